@@ -30,7 +30,8 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=slots", "+test=limits", "+test=framing", "+test=coefficient",
+                 "+test=resets", "+test=ring", "+test=snapshot", "+test=hops"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/bpa_ref_pkg.sv",

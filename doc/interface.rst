@@ -207,9 +207,11 @@ Framing is decided beat by beat, before any table is consulted.
 - If a truncated block is followed by a block start fewer than 8 edges after
   the truncated block's last beat, the new block is dropped whole and counted
   in ``BLOCKS_DROPPED``. Its beats are consumed as a block, so a block start
-  inside it truncates it again, but a dropped block never arms this rule. This
-  keeps the single-port banks free of collisions between a truncated block's
-  write-back and the next block's reads.
+  inside it truncates it again. A block dropped by this rule never arms it.
+  Every other block does, including one that admission drops or refuses, so
+  the rule counts from the last beat of the latest truncated block that it did
+  not drop itself. This keeps the single-port banks free of collisions between
+  a truncated block's write-back and the next block's reads.
 
 Every ignored beat counts in ``STRAY_BEATS``.
 
@@ -237,7 +239,8 @@ in this order. The newest stamp ``N`` has no value after a core reset.
    block continues the hop.
 
 A block that is truncated after admission aborts its hop at the block start
-that truncates it, before that block's own steps. Aborting a hop frees its
+that truncates it, before that block's own steps, and also when that block
+start is itself dropped by framing or by step 1. Aborting a hop frees its
 in-flight entry and its record and counts in ``HOPS_ABORTED``. Every freed
 entry or record is available to the opening step that follows in the same
 beat.

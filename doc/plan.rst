@@ -1,0 +1,259 @@
+Beam power assembler: plan
+==========================
+
+The beam power assembler (``bpa``) sits after the channel estimator of the
+massive-MIMO radio unit. It accumulates per-beam SRS power for every hop in
+eight SRAM banks, keeps the newest committed hop of each user and subband, and
+sends one report per ready user to the weight calculator: 64 assembled beam
+powers and the indices of the eight strongest beams. The radio unit carries two
+instances, one per 100 MHz carrier. Each is one flat macro in ASAP7, closed at
+1.0625 GHz (941.18 ps) at SS 0.63 V 100 C.
+
+What is seen at the ports and registers is specified in ``interface.rst``. This
+document covers how the block is built, and derives its sizes and margins.
+
+Data flow
+---------
+
+Estimates enter on the west edge, one 128-bit beat per cycle with no
+backpressure. Each beat carries four beams. The power stage squares and adds I
+and Q and drops 7 bits, giving 25-bit powers. The record tracker decides, at
+the first beat of every PRB-group block, which record the block accumulates
+into, and at the last beat of a hop whether the hop commits. The beat's four
+powers are added into one 128-bit word of one bank by read-modify-write.
+
+When a commit leaves a user ready, the user becomes pending. The assembly
+scheduler takes pending users round-robin, snapshots their records, reads the
+records' words from the banks in the cycles that ingest leaves free, and feeds
+the lanes. The lanes scale each beam sum by its subband's coefficient, add over
+subbands, round and saturate. The report formatter sends the 16 power beats
+and the top-8 selector beat on the east edge.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - job
+   * - ``bpa_ingest``
+     - input registers, framing, drop guard after truncation, port closure
+       after reset, bank commands and bank busy forecast
+   * - ``bpa_power``
+     - ``I*I + Q*Q >> 7`` for four beams, two stages
+   * - ``bpa_tracker``
+     - in-flight table (32 entries), user table (24 x 4), free list (128
+       records), newest stamp, record sweep, leases, commit decision
+   * - ``bpa_bank``, ``bpa_bank_ram``
+     - one bank each: SRAM wrapper, read-modify-write with saturating adds,
+       assembly read port
+   * - ``bpa_assembly_sched``
+     - pending set, readiness, round-robin choice, snapshot, lease signals,
+       bank reads in a window of beam groups, output pacing
+   * - ``bpa_coef``
+     - exact coefficient ``floor((2w + n) / (2n))`` for each subband
+   * - ``bpa_lane``
+     - multiply, accumulate over subbands, round half up, saturate
+   * - ``bpa_top8``, ``bpa_report``
+     - sorted top 8 and the report beats
+   * - ``bpa_ring``
+     - ring node, configuration registers, counters, both clock crossings
+   * - ``bpa_clock_gate``, ``bpa_sync``
+     - ICG cell wrapper, two-flop synchronizer
+
+Memory map
+----------
+
+A record holds 64 beams of 32-bit sums, which is 16 words of 128 bits. Beam
+group ``g`` (beams ``4g`` to ``4g + 3``) of record ``r`` lives in bank
+``g mod 8`` at word address ``{r[6:0], g[3]}``. Each bank therefore holds two
+words of every record, and 8 banks of 256 words hold exactly 128 records.
+Within a word, bits ``[32j+31:32j]`` belong to beam ``4g + j``.
+
+Consecutive beats of a block step through the banks in order, so ingest visits
+a bank once every eight beats and never collides with itself. A block always
+starts at bank 0 and ends at bank 7, so a complete block followed by the next
+block keeps the step. A truncated block breaks it, which is why a block start
+fewer than 8 edges after a truncated block's last beat is dropped.
+
+Ingest pipeline
+---------------
+
+The stage table counts cycles from the edge ``e`` at which a beat enters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - ingest
+     - tracker
+   * - ``e``
+     - input register, framing
+     -
+   * - ``e+1``
+     - power stage 1
+     - in-flight lookup
+   * - ``e+2``
+     - power stage 2
+     - admission or commit decision, allocation, frees
+   * - ``e+3``
+     - bank read on the SRAM pins
+     - tables show the result, commit signalled
+   * - ``e+4``
+     - SRAM read data
+     -
+   * - ``e+5``
+     - saturating add
+     -
+   * - ``e+6``
+     - bank write on the SRAM pins
+     -
+
+Every admission, commit, release and allocation is made in the single decision
+cycle ``e+2``, one beat per cycle, so the tracker applies them in beat order.
+Where two events of consecutive beats meet in the lookup and decision stages,
+the second sees the first through bypasses, never through a stall.
+
+A bank is busy in cycle ``e+3`` for the read and ``e+6`` for the write of every
+beat of every block that framing accepts, including blocks that admission later
+drops and first blocks, which need no read. Marking them all keeps the busy
+pattern regular: two busy cycles in any six for one bank, as shown below.
+
+Assembly and the report timing
+------------------------------
+
+Assembly reads ``LANES / 4`` words per cycle, one beam group's words in
+subband order. Ingest holds at most two banks in a cycle, one read and one
+write. The scheduler keeps a window of three beam groups (four at
+``LANES = 8``) and each cycle reads the oldest group in the window whose bank
+ingest leaves free.
+
+Latency
+~~~~~~~
+
+With the engine free, a committing beat that enters at ``e`` gives a first
+report beat at ``e + F``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - step
+   * - ``e`` to ``e+2``
+     - input register, lookup, commit decision
+   * - ``e+3``
+     - table shows the commit, readiness evaluated
+   * - ``e+4``
+     - pending set, round-robin choice
+   * - ``e+5``
+     - snapshot read and check (cycle ``C0``)
+   * - ``e+6`` to ``e+11``
+     - the ``H`` reads of beam group 0 on the pins, two stalls at most
+   * - ``e+13``, ``e+14``
+     - bank read register, transport register at the lanes
+   * - ``e+15`` to ``e+17``
+     - multiply (two stages), accumulate
+   * - ``e+18``
+     - round, saturate, output register
+   * - ``e+19``
+     - first beat leaves
+
+So ``F = 19``, within the bound of 20, with no spare stage. The stall bound
+comes from the bank pattern: ingest reads a bank at most once in eight cycles
+and writes it three cycles after each read, so any six consecutive cycles hold
+at most two busy cycles of one bank, and the four reads of beam group 0 finish
+within six. At ``LANES = 8``, beam groups 0 and 1 are read side by side from
+banks 0 and 1 with the same bound, so ``F`` is the same. ``LANES = 2`` would
+need eight lane cycles for the 16 products of beam group 0 and cannot meet the
+bound.
+
+The first beat is padded to the worst case, so the latency is one number. The
+coefficients are computed beside the first reads: the snapshot gives the
+counts and stamps in cycle ``e+6``, the weight and a reciprocal constant are
+looked up in ``e+7``, and the two-stage multiply gives the exact quotient in
+``e+9``. The first word of subband 0 reaches the lanes in that same cycle when
+it is read without a stall, so the coefficient is just in time.
+
+Visibility
+~~~~~~~~~~
+
+The snapshot reads the user table in cycle ``C0 = t - 14``. A commit shows in
+the table from cycle ``e + 3``, so the report with first beat ``t`` holds the
+commits with ``e + 3 <= t - 14``, which gives ``V = 17``. The round-robin
+choice is made one cycle earlier from the pending set, which a commit sets one
+cycle after it shows, so the choice sees the commits up to ``t - F``. ``V``
+and ``F`` differ because a queued report does not wait for the readiness and
+choice stages.
+
+Interval and pacing
+~~~~~~~~~~~~~~~~~~~
+
+A report needs ``16 * H`` word reads, 64 at ``H = 4``, which is 64 cycles at
+``LANES = 4`` and 32 at ``LANES = 8``. Ingest blocks a given bank in at most
+two cycles of eight, and the window lets the scheduler read another group's
+bank in those cycles, so stalls are rare. We add 8 spare cycles, so the
+interval is ``I = 256 / LANES + 8``: 72 at ``LANES = 4`` and 40 at
+``LANES = 8``. The bench measures the interval under sustained ingest. Every report holds the engine for its whole interval, and power
+beat ``g`` leaves no earlier than ``t + 16g / LANES``, so a report at ``H = 1``
+spreads over the same interval as one at ``H = 4``. The latency bound therefore
+holds for every hop count, and only one lease is ever active.
+
+Leases
+~~~~~~
+
+The records that a report reads are leased from its snapshot until ``C0 + I``.
+A record that is replaced or swept under a lease is released at the end of it.
+An opening block is decided two cycles after it enters, so it sees the release
+from ``t + I - 16``, which is ``L = 56`` at ``LANES = 4`` and 24 at
+``LANES = 8``.
+
+Record budget
+~~~~~~~~~~~~~
+
+The worst case needs 96 committed records, 32 in flight and 4 held by a lease,
+which is 132 of 128. An opening block that finds no free record or entry is
+refused and counted, and the interface document states this limit.
+
+Configuration and counters
+--------------------------
+
+The ring registers are the master copy, on ``ring_clk``. The ring side holds a
+copy of all its registers in a data register and raises a request. The core
+side synchronizes the request, loads its own copy and raises the acknowledge,
+and the handshake then repeats. The core copy is reset to the register reset
+values by a core reset, and the estimate port stays closed for 64 cycles after
+a core reset so that the first full copy (about 50 core cycles at most) lands
+before any hop can commit. A reset on either side leaves the handshake in a
+state from which the next complete round carries a full copy, so no write is
+lost or repeated. The counters come back the same way in the other direction.
+
+Clocks and resets
+-----------------
+
+- ``clk`` (941.18 ps) feeds every core register, the eight SRAMs and the clock
+  gates. ``ring_clk`` (10 ns, asynchronous) feeds only the ring node.
+- The crossings are the configuration copy and the counter copy, each held data
+  qualified by a synchronized request.
+- Each reset is synchronized in its own domain by two flops. Core registers use
+  synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+
+Scan and clock gating
+---------------------
+
+- Full scan in 16 chains: 15 on ``clk`` and one on ``ring_clk``, so no chain
+  mixes domains. Flops are swapped to ``SDFH`` by our own database script before
+  placement and stitched by location after global placement. The SRAMs are not
+  scanned. Shift runs at 200 MHz with ``scan_en`` high.
+- Clock gates are ICG cells behind ``bpa_clock_gate``, with ``SE`` on
+  ``scan_en``. The bank read registers, power stage, lanes, selector and report
+  registers are gated by their valid.
+
+Vt plan
+-------
+
+Synthesis and repair use RVT and LVT. SLVT is allowed only where repair needs
+it, and stays at or below 35% of cells at every stage. After closure the ECO
+``bpa_vt`` swaps cells with setup and hold slack to RVT on the routed
+database until RVT is at least 30% of cells, and reports TT leakage before and
+after.

@@ -1,0 +1,1274 @@
+module bpa_tb;
+  import bpa_ref_pkg::*;
+
+  localparam int  LANES       = bpa_pkg::LANES;
+  localparam int  INTERVAL    = 256 / LANES + 8;
+  localparam int  LEASE       = INTERVAL - 16;
+  localparam int  BEAT_STEP   = 16 / LANES;
+  localparam real RING_PERIOD = 10.0;
+  localparam real RING_PHASE  = 3.71;
+
+  // PORTS
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         ring_clk = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic         est_tvalid = 1'b0;
+  logic [127:0] est_tdata = '0;
+  logic [31:0]  est_tuser = '0;
+  logic         rpt_tvalid;
+  logic         rpt_tlast;
+  logic [127:0] rpt_tdata;
+  logic [18:0]  rpt_tuser;
+  logic         ring_in_valid = 1'b0;
+  logic [7:0]   ring_in_data = '0;
+  logic         ring_out_valid;
+  logic [7:0]   ring_out_data;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  bpa dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .est_tvalid     (est_tvalid),
+    .est_tdata      (est_tdata),
+    .est_tuser      (est_tuser),
+    .rpt_tvalid     (rpt_tvalid),
+    .rpt_tlast      (rpt_tlast),
+    .rpt_tdata      (rpt_tdata),
+    .rpt_tuser      (rpt_tuser),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  event core_tick;
+  event ring_tick;
+
+  class bpa_bench;
+
+    // STIMULUS TYPES
+    typedef struct {
+      bit           rst_n;
+      bit           valid;
+      logic [127:0] data;
+      logic [31:0]  user;
+    } core_item_t;
+
+    typedef struct {
+      bit         rst_n;
+      bit         valid;
+      logic [7:0] data;
+    } ring_item_t;
+
+    typedef logic [127:0] block_t [16];
+
+    typedef struct {
+      int user;
+      int subband;
+      int stamp;
+      int count;
+      int sent;
+      int shape;
+    } hop_plan_t;
+
+    // RUN STATE
+    string       test_name;
+    real         clk_period;
+    bpa_model    model;
+    core_item_t  core_q [$];
+    ring_item_t  ring_q [$];
+    longint      core_now = -1;
+    longint      ring_now = -1;
+    bit          idle_noise = 1'b0;
+    int unsigned rng_state = 32'h2545_F491;
+    int          failures = 0;
+    int          max_failures = 1;
+    longint      watchdog_edges = 200000;
+    longint      valid_driven = 0;
+
+    // REPORT CHECKER STATE
+    bit            cur_active = 1'b0;
+    report_t       cur;
+    int            cur_beat;
+    logic [127:0]  cand [8][17];
+    int            cand_n;
+    longint        reports_done = 0;
+    longint        max_interval = 0;
+    int            latency = -1;
+    report_t       last_of [USERS];
+    bit            coef_seen [512][4];
+
+    // RING CHECKER STATE
+    bit  exp_ring_valid = 1'b0;
+    byte exp_ring_choices [$];
+    int  exp_ring_pos = 0;
+    bit  exp_ring_taken = 1'b0;
+    byte exp_ring_in = 8'h00;
+
+    // FAILURES
+
+    function void fail(string text);
+      if (failures >= max_failures) return;
+      failures++;
+      $display("BENCH FAIL %s: %s (clk edge %0d, ring edge %0d)", test_name, text, core_now, ring_now);
+      if (failures >= max_failures) begin
+        $display("BENCH FAIL %s: stopped after %0d failures", test_name, failures);
+        $finish;
+      end
+    endfunction
+
+    function void drain_model_errors();
+      while (model.errors.size() > 0) fail({"stimulus: ", model.errors.pop_front()});
+    endfunction
+
+    // RANDOM NUMBERS
+
+    function int unsigned rand32();
+      rng_state ^= rng_state << 13;
+      rng_state ^= rng_state >> 17;
+      rng_state ^= rng_state << 5;
+      return rng_state;
+    endfunction
+
+    function int below(int n);
+      return int'(rand32() % n);
+    endfunction
+
+    // BLOCK DATA
+
+    // Signed component with the given number of magnitude bits.
+    function logic [15:0] component(int bits);
+      int unsigned r = rand32();
+      if (bits >= 16) return r[15:0];
+      return 16'($signed(r[15:0]) >>> (16 - bits));
+    endfunction
+
+    // Shapes: 0 full range, 1 graded by beam, 2 full scale, 3 zero, 4 small.
+    function block_t make_block(int shape);
+      block_t b;
+      for (int g = 0; g < 16; g++)
+        for (int j = 0; j < 4; j++) begin
+          int beam = 4 * g + j;
+          int bits;
+          case (shape)
+            1:       bits = 16 - (beam % 11);
+            4:       bits = 6;
+            default: bits = 16;
+          endcase
+          if (shape == 2) b[g][32*j +: 32] = 32'h8000_8000;
+          else if (shape == 3) b[g][32*j +: 32] = '0;
+          else b[g][32*j +: 32] = {component(bits), component(bits)};
+        end
+      return b;
+    endfunction
+
+    function logic [31:0] sideband(int user, int subband, int stamp, int count, bit first);
+      return {1'b1, first, 9'(count), 14'(stamp & STAMP_MASK), 2'(subband), 5'(user)};
+    endfunction
+
+    // CORE STIMULUS
+
+    function core_item_t idle_item();
+      core_item_t item;
+      item.rst_n = 1'b1;
+      item.valid = 1'b0;
+      item.data = '0;
+      item.user = '0;
+      return item;
+    endfunction
+
+    function longint next_edge();
+      return core_now + 1 + core_q.size();
+    endfunction
+
+    function void push_idle(int n);
+      repeat (n) core_q.push_back(idle_item());
+    endfunction
+
+    function void push_reset(int n);
+      core_item_t item = idle_item();
+      item.rst_n = 1'b0;
+      repeat (n) core_q.push_back(item);
+    endfunction
+
+    function void push_beat(logic [127:0] data, logic [31:0] user);
+      core_item_t item = idle_item();
+      item.valid = 1'b1;
+      item.data = data;
+      item.user = user;
+      core_q.push_back(item);
+    endfunction
+
+    // Beats 1 to 15 carry a sideband that must not be read, so it is scrambled when asked.
+    function void push_block(logic [31:0] side, block_t data, int beats = 16, int gap_pct = 0,
+                             bit scramble = 1'b0);
+      for (int g = 0; g < beats; g++) begin
+        logic [31:0] user = side;
+        if (g > 0) user = scramble ? {1'b0, 31'(rand32())} : {1'b0, side[30:0]};
+        push_beat(data[g], user);
+        if (gap_pct > 0 && g < beats - 1 && below(100) < gap_pct) push_idle(1 + below(3));
+      end
+    endfunction
+
+    function void push_hop_block(int user, int subband, int stamp, int count, bit first, int shape);
+      push_block(sideband(user, subband, stamp, count, first), make_block(shape));
+    endfunction
+
+    // Idle until the next pushed beat enters at edge e.
+    function void pad_to(longint e);
+      if (next_edge() > e) fail($sformatf("stimulus: edge %0d already taken, queue reaches %0d", e, next_edge()));
+      while (next_edge() < e) push_idle(1);
+    endfunction
+
+    task throttle(int depth);
+      while (core_q.size() > depth) @(core_tick);
+    endtask
+
+    task drain();
+      while (core_q.size() > 0) @(core_tick);
+      @(core_tick);
+    endtask
+
+    function bit engine_busy();
+      if (cur_active || model.reports.size() > 0) return 1'b1;
+      if (model.pending.size() > 0) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    task quiesce();
+      do @(core_tick); while (core_q.size() > 0 || engine_busy());
+      ring_drain();
+      #(300.0);
+    endtask
+
+    // Interleaves the blocks of the planned hops, keeping a number of hops in flight.
+    task run_hops(hop_plan_t plans [$], int in_flight, int gap_pct = 0, bit scramble = 1'b0,
+                  int depth = 48);
+      hop_plan_t active [$];
+      int rr = 0;
+      while (plans.size() > 0 || active.size() > 0) begin
+        hop_plan_t h;
+        while (active.size() < in_flight && plans.size() > 0) active.push_back(plans.pop_front());
+        rr = rr % active.size();
+        h = active[rr];
+        push_block(sideband(h.user, h.subband, h.stamp, h.count, h.sent == 0), make_block(h.shape),
+                   16, gap_pct, scramble);
+        active[rr].sent++;
+        if (active[rr].sent == h.count) active.delete(rr);
+        else rr++;
+        throttle(depth);
+      end
+    endtask
+
+    function hop_plan_t plan(int user, int subband, int stamp, int count, int shape = 0);
+      hop_plan_t h;
+      h.user = user;
+      h.subband = subband;
+      h.stamp = stamp & STAMP_MASK;
+      h.count = count;
+      h.sent = 0;
+      h.shape = shape;
+      return h;
+    endfunction
+
+    // One count-1 hop in each of the first n subbands of a user.
+    function void commit_user(int user, int stamp, int subbands, int shape = 0);
+      for (int k = 0; k < subbands; k++) push_hop_block(user, k, stamp, 1, 1'b1, shape);
+    endfunction
+
+    // RING STIMULUS
+
+    function ring_item_t ring_idle();
+      ring_item_t item;
+      item.rst_n = 1'b1;
+      item.valid = 1'b0;
+      item.data = '0;
+      return item;
+    endfunction
+
+    function void ring_push(bit valid, logic [7:0] data, bit rst = 1'b1);
+      ring_item_t item;
+      item.rst_n = rst;
+      item.valid = valid;
+      item.data = data;
+      ring_q.push_back(item);
+    endfunction
+
+    function void ring_frame(logic [7:0] b0, logic [7:0] b1, logic [7:0] b2, logic [7:0] b3,
+                             int length = 4, int gap = 1);
+      logic [7:0] bytes [4] = '{b0, b1, b2, b3};
+      for (int i = 0; i < length; i++) ring_push(1'b1, bytes[i]);
+      repeat (gap) ring_push(1'b0, 8'h00);
+    endfunction
+
+    function void ring_write(int address, int value, int gap = 1);
+      ring_frame(8'h00, 8'h80 | 8'(address), 8'(value >> 8), 8'(value), 4, gap);
+    endfunction
+
+    function void ring_read(int address, int gap = 1);
+      ring_frame(8'h00, 8'(address), 8'h00, 8'h00, 4, gap);
+    endfunction
+
+    task ring_drain();
+      while (ring_q.size() > 0) @(ring_tick);
+      repeat (2) @(ring_tick);
+    endtask
+
+    function void ring_reset(int edges);
+      repeat (edges) ring_push(1'b0, 8'h00, 1'b0);
+    endfunction
+
+    function void read_counters();
+      for (int a = 8'h10; a <= 8'h16; a++) ring_read(a);
+    endfunction
+
+    function void set_weights(int w0, int w1, int w2, int w3);
+      ring_write(0, w0);
+      ring_write(1, w1);
+      ring_write(2, w2);
+      ring_write(3, w3);
+    endfunction
+
+    // Writes the configuration and waits until the core's copy holds it.
+    task configure(int window, int hop_count);
+      ring_write(8, window);
+      ring_write(9, hop_count);
+      ring_drain();
+      #(COPY_NS + 50.0);
+    endtask
+
+    // MODEL PROBE
+
+    // Reports that the model predicts from the queued stimulus and idle edges up to the horizon.
+    function void probe(longint horizon, ref report_t found [$]);
+      bpa_model m = model.clone();
+      longint e = core_now + 1;
+      foreach (core_q[i]) begin
+        m.core_edge(e, core_q[i].rst_n, core_q[i].valid, core_q[i].data, core_q[i].user);
+        e++;
+      end
+      for (; e <= horizon; e++) m.core_edge(e, 1'b1, 1'b0, '0, '0);
+      found = m.reports;
+    endfunction
+
+    // REPORT CHECKER
+
+    task start_report(longint e);
+      config_t cfgs [$];
+      cur = model.reports.pop_front();
+      cur_active = 1'b1;
+      cur_beat = 0;
+      model.report_configs(cur, cfgs);
+      cand_n = 0;
+      foreach (cfgs[i]) begin
+        report_beats_t beats = assemble(cur, cfgs[i]);
+        bit seen = 1'b0;
+        for (int j = 0; j < cand_n; j++) begin
+          bit same = 1'b1;
+          foreach (beats[g]) if (cand[j][g] !== beats[g]) same = 1'b0;
+          if (same) seen = 1'b1;
+        end
+        if (!seen && cand_n < 8) begin
+          foreach (beats[g]) cand[cand_n][g] = beats[g];
+          cand_n++;
+        end
+      end
+      if (cand_n == 0) fail("no configuration available for a report");
+    endtask
+
+    task finish_report();
+      cur_active = 1'b0;
+      if (cur_beat < 17) return;
+      reports_done++;
+      last_of[cur.user] = cur;
+      if (cur.saturated && cur.t - cur.previous > max_interval) max_interval = cur.t - cur.previous;
+      if (cur.lone) begin
+        int measured = int'(cur.t - cur.trigger);
+        if (latency >= 0 && measured != latency)
+          fail($sformatf("report latency %0d differs from the earlier %0d", measured, latency));
+        latency = measured;
+      end
+      if (cur.hops == 2 && cur.age[0] < 4 && cur.count[0] < 512) coef_seen[cur.count[0]][cur.age[0]] = 1'b1;
+    endtask
+
+    task check_beat(longint e);
+      int g = cur_beat;
+      int kept = 0;
+      logic [18:0] user = {14'(cur.stamp), 5'(cur.user)};
+      if (g == 0 && e != cur.t) fail($sformatf("report beat 0 of user %0d at edge %0d, due at %0d", cur.user, e, cur.t));
+      if (g > 0 && g < 16 && e < cur.t + g * BEAT_STEP)
+        fail($sformatf("power beat %0d of user %0d at edge %0d, before %0d", g, cur.user, e, cur.t + g * BEAT_STEP));
+      if (rpt_tuser !== user)
+        fail($sformatf("rpt_tuser %h on beat %0d, expected user %0d stamp %0d", rpt_tuser, g, cur.user, cur.stamp));
+      if (rpt_tlast !== (g == 16)) fail($sformatf("rpt_tlast %b on beat %0d", rpt_tlast, g));
+      for (int i = 0; i < cand_n; i++)
+        if (cand[i][g] === rpt_tdata) begin
+          if (kept != i) foreach (cand[i][b]) cand[kept][b] = cand[i][b];
+          kept++;
+        end
+      if (kept == 0)
+        fail($sformatf("report of user %0d at %0d beat %0d: rpt_tdata %h, expected %h", cur.user, cur.t, g,
+                       rpt_tdata, cand[0][g]));
+      else cand_n = kept;
+      cur_beat++;
+    endtask
+
+    task check_reports(longint e);
+      bit settling = model.core_settling(e);
+      if (!cur_active && model.reports.size() > 0 && model.reports[0].t == e) start_report(e);
+      if (model.reports.size() > 0 && model.reports[0].t <= e)
+        fail($sformatf("model reports overlap at edge %0d", e));
+
+      if (rpt_tvalid === 1'b1) begin
+        if (!cur_active) fail("rpt_tvalid high with no report due");
+        else check_beat(e);
+      end else begin
+        if (rpt_tvalid !== 1'b0) fail("rpt_tvalid unknown");
+        if (!settling && (rpt_tlast !== 1'b0 || rpt_tdata !== '0 || rpt_tuser !== '0))
+          fail("rpt_tlast, rpt_tdata or rpt_tuser not zero while rpt_tvalid is low");
+        if (cur_active && cur_beat == 0 && e == cur.t && !settling)
+          fail($sformatf("report of user %0d due at edge %0d did not start", cur.user, e));
+      end
+
+      if (cur_active) begin
+        if (model.in_reset || (cur.cut >= 0 && e >= cur.cut)) finish_report();
+        else if (cur_beat == 17) finish_report();
+        else if (e >= cur.t + INTERVAL - 1) begin
+          fail($sformatf("report of user %0d at %0d has %0d beats by edge %0d", cur.user, cur.t, cur_beat, e));
+          finish_report();
+        end
+      end
+    endtask
+
+    // RING CHECKER
+
+    task check_ring(longint k, bit expected, byte choices [$], int pos, bit taken, byte data);
+      bit settling = model.ring_settling(k);
+      string kind = taken ? "taken" : "passing";
+      string what = $sformatf("byte %0d of a %s frame (in %h)", pos, kind, data);
+      if (ring_out_valid === 1'b1) begin
+        bit match = 1'b0;
+        foreach (choices[i]) if (ring_out_data === choices[i]) match = 1'b1;
+        if (!expected) fail("ring_out_valid high with no byte due");
+        else if (!match) fail($sformatf("ring_out_data %h on %s, expected %h", ring_out_data, what, choices[0]));
+      end else if (ring_out_valid === 1'b0) begin
+        if (expected && !settling) fail({"ring_out_valid low on ", what});
+      end else fail("ring_out_valid unknown");
+    endtask
+
+    // DOMAIN LOOPS
+
+    task core_step(longint e);
+      core_item_t item = idle_item();
+      if (core_q.size() > 0) item = core_q.pop_front();
+      else if (idle_noise) begin
+        item.data = {rand32(), rand32(), rand32(), rand32()};
+        item.user = rand32();
+      end
+      rst_n = item.rst_n;
+      est_tvalid = item.valid;
+      est_tdata = item.data;
+      est_tuser = item.user;
+      if (item.valid) valid_driven++;
+      model.core_edge(e, item.rst_n, item.valid, item.data, item.user);
+      core_now = e;
+      if (e >= 3) check_reports(e);
+      drain_model_errors();
+      if (e >= watchdog_edges) begin
+        $display("BENCH FAIL %s: watchdog, run still going after %0d edges", test_name, e);
+        $finish;
+      end
+      ->core_tick;
+    endtask
+
+    task ring_step(longint k);
+      ring_item_t item = ring_idle();
+      bit expected = exp_ring_valid;
+      byte choices [$] = exp_ring_choices;
+      if (ring_q.size() > 0) item = ring_q.pop_front();
+      else if (idle_noise) item.data = 8'(rand32());
+      ring_rst_n = item.rst_n;
+      ring_in_valid = item.valid;
+      ring_in_data = item.data;
+      model.ring_edge(k, item.rst_n, item.valid, item.data);
+      ring_now = k;
+      if ($test$plusargs("trace_ring"))
+        $display("ring %0d: in %b %b %h  out %b %h  expected %b %p", k, item.rst_n, item.valid, item.data, ring_out_valid, ring_out_data, expected, choices);
+      if (k >= 3) check_ring(k, expected, choices, exp_ring_pos, exp_ring_taken, exp_ring_in);
+      exp_ring_valid = model.ro_valid;
+      exp_ring_choices = model.ro_choices;
+      exp_ring_pos = model.rg_prev_pos;
+      exp_ring_taken = model.rg_taken;
+      exp_ring_in = item.data;
+      drain_model_errors();
+      ->ring_tick;
+    endtask
+
+    task core_loop();
+      for (longint e = 0; ; e++) begin
+        real rise = clk_period + real'(e) * clk_period;
+        #(rise - clk_period / 2.0 - $realtime);
+        clk = 1'b0;
+        core_step(e);
+        #(rise - $realtime);
+        clk = 1'b1;
+      end
+    endtask
+
+    task ring_loop();
+      for (longint k = 0; ; k++) begin
+        real rise = RING_PHASE + real'(k) * RING_PERIOD;
+        if (rise - RING_PERIOD / 2.0 > $realtime) #(rise - RING_PERIOD / 2.0 - $realtime);
+        ring_clk = 1'b0;
+        ring_step(k);
+        #(rise - $realtime);
+        ring_clk = 1'b1;
+      end
+    endtask
+
+    // RUN START AND END
+
+    // Both resets from time zero, the ring released first so the core copies settled registers.
+    task start_run();
+      push_reset(100);
+      ring_reset(4);
+      while (core_now < 170) @(core_tick);
+    endtask
+
+    task finish_run();
+      quiesce();
+      read_counters();
+      ring_drain();
+      drain_model_errors();
+      if (cur_active) fail("report still in progress at the end");
+      $display("FIGURE lanes %0d", LANES);
+      $display("FIGURE cycles %0d", core_now);
+      if (latency >= 0) $display("FIGURE report_latency_cycles %0d", latency);
+      $display("BENCH %s: %0d reports checked, counters %p", test_name, reports_done, model.count);
+      if (failures == 0) $display("BENCH PASS");
+      $finish;
+    endtask
+
+    task expect_count(int index, int value, string what);
+      if (model.count[index] != value)
+        fail($sformatf("stimulus: %s, model counter %0d is %0d, intended %0d", what, index, model.count[index], value));
+    endtask
+
+    // WORKLOAD
+
+    task test_workload();
+      hop_plan_t plans [$];
+      longint first;
+      longint last;
+      longint stored;
+      longint valid_before;
+      int stamp = 16379;
+      watchdog_edges = 40000;
+      for (int s = 0; s < 5; s++) begin
+        int order [USERS];
+        foreach (order[i]) order[i] = i;
+        for (int i = USERS - 1; i > 0; i--) begin
+          int j = below(i + 1);
+          int swap = order[i];
+          order[i] = order[j];
+          order[j] = swap;
+        end
+        foreach (order[i])
+          for (int k = 0; k < SUBBANDS; k++) plans.push_back(plan(order[i], k, stamp + s, 1 + below(4)));
+      end
+      drain();
+      stored = model.stored_beats;
+      valid_before = valid_driven;
+      first = next_edge();
+      run_hops(plans, 12);
+      last = next_edge() - 1;
+      drain();
+      if (valid_driven - valid_before != last - first + 1) fail("workload stream has idle cycles");
+      expect_count(C_REFUSED, 0, "no refusals in the workload");
+      quiesce();
+      $display("FIGURE report_interval_cycles %0d", max_interval);
+      $display("FIGURE ingest_beats_per_cycle %.3f", real'(model.stored_beats - stored) / real'(last - first + 1));
+      $display("FIGURE window_start_ns %.1f", clk_period * real'(first + 1));
+      $display("FIGURE window_end_ns %.1f", clk_period * real'(last + 1));
+      finish_run();
+    endtask
+
+    // SLOT ORDER
+
+    task test_slots();
+      int slot0 = 16300;
+      int period [USERS];
+      int offset [USERS];
+      int pause_user = 14;
+      int alias_user = 15;
+      int committed;
+      longint returned = 0;
+      watchdog_edges = 80000;
+      configure(2, 1);
+
+      // Periodic users across the 14-bit wrap, with disorder injected around their occasions
+      foreach (period[u]) period[u] = 0;
+      period[0] = 40;   offset[0] = 0;
+      period[2] = 64;   offset[2] = 3;
+      period[4] = 2560; offset[4] = 5;
+      period[5] = 2560; offset[5] = 1285;
+      period[pause_user] = 9000; offset[pause_user] = 11;
+      for (int s = 0; s <= 9100; s++) begin
+        int stamp = (slot0 + s) & STAMP_MASK;
+        for (int u = 0; u < USERS; u++) begin
+          if (period[u] == 0 || s < offset[u] || (s - offset[u]) % period[u] != 0) continue;
+          if (u == pause_user) begin
+            returned = next_edge();
+            commit_user(u, stamp, 2);
+            drain();
+            if (model.table_entry[4 * u].stamp != stamp || model.table_entry[4 * u + 1].stamp != stamp)
+              fail("stimulus: returning user did not commit");
+            continue;
+          end
+          case (below(8))
+            0: begin
+              push_hop_block(u, 1, stamp, 1, 1'b1, 0);
+              push_hop_block(u, 0, stamp, 1, 1'b1, 0);
+            end
+            1: begin
+              commit_user(u, stamp, 2);
+              push_hop_block(u, 0, stamp, 1, 1'b1, 0);
+            end
+            2: begin
+              push_hop_block(u, 0, stamp, 2, 1'b1, 0);
+              push_hop_block(u, 1, stamp, 1, 1'b1, 0);
+              push_hop_block(u, 0, stamp - 2, 1, 1'b1, 0);
+              push_hop_block(u, 0, stamp, 2, 1'b0, 0);
+            end
+            3: begin
+              push_hop_block(u, 0, stamp - 3, 2, 1'b1, 0);
+              push_hop_block(u, 0, stamp, 1, 1'b1, 0);
+              push_hop_block(u, 1, stamp, 1, 1'b1, 0);
+              push_hop_block(u, 0, stamp - 3, 2, 1'b0, 0);
+            end
+            4: begin
+              commit_user(u, stamp, 2);
+              push_hop_block(u, 1, stamp - 8, 1, 1'b1, 0);
+              push_hop_block(u, 1, stamp - 9, 1, 1'b1, 0);
+            end
+            default: commit_user(u, stamp, 2);
+          endcase
+        end
+        throttle(64);
+      end
+      quiesce();
+      if (last_of[pause_user].t < returned) fail("stimulus: no report for the returning user");
+
+      // A pause of one full stamp cycle, so the old records alias the new stamps unless swept
+      begin
+        int base = model.newest;
+        commit_user(alias_user, base, 2);
+        for (int step = 1; step <= 4; step++) begin
+          for (int i = 0; i < (step == 2 ? 110 : 4); i++) push_hop_block(16, 0, base + 4000 * step, 1, 1'b1, 4);
+        end
+        push_hop_block(16, 0, base + 16380, 1, 1'b1, 4);
+        quiesce();
+        committed = model.count[C_COMMITTED];
+        commit_user(alias_user, base - 4, 2);
+        quiesce();
+        if (model.count[C_COMMITTED] != committed + 2) fail("stimulus: aliased stamps were not swept");
+        if (last_of[alias_user].stamp != ((base - 4) & STAMP_MASK)) fail("stimulus: aliased user not reported");
+      end
+      finish_run();
+    endtask
+
+    // LIMITS
+
+    // Fills the table with count-2 first blocks at a stamp for the given pairs of user and subband.
+    function void open_fillers(int first_pair, int pairs, int stamp);
+      for (int i = first_pair; i < first_pair + pairs; i++) push_hop_block(i / 4, i % 4, stamp, 2, 1'b1, 0);
+    endfunction
+
+    // Users A, B and T each become pending by one commit, so T's report waits two intervals and
+    // commits for T can be placed around its cutoff. Fillers leave exactly three records free, which
+    // T's replacing hops take while the records they replace stay leased.
+    task lease_trial(input int d, input int delta, ref int stamp);
+      int a_user = 20;
+      int b_user = 21;
+      int t_user = 23;
+      longint a_commit;
+      longint t_start;
+      longint target;
+      int refused;
+      stamp += 11;
+      commit_user(a_user, stamp, 4);
+      commit_user(b_user, stamp, 4);
+      commit_user(t_user, stamp, 4);
+      quiesce();
+      open_fillers(0, 29, stamp);
+      a_commit = next_edge() + 15;
+      push_hop_block(a_user, 0, stamp + 1, 1, 1'b1, 0);
+      push_hop_block(b_user, 0, stamp + 1, 1, 1'b1, 0);
+      push_hop_block(t_user, 0, stamp + 1, 1, 1'b1, 0);
+      t_start = a_commit + F_EDGES + 2 * INTERVAL;
+      pad_to(t_start - V_EDGES + d - 15);
+      for (int k = 1; k < 4; k++) push_hop_block(t_user, k, stamp + 1, 1, 1'b1, 0);
+      target = t_start + LEASE + delta;
+      pad_to(target);
+      while (core_q.size() > 1) @(core_tick);
+      refused = model.count[C_REFUSED];
+      push_hop_block(22, 3, stamp + 1, 2, 1'b1, 0);
+      drain();
+      if (last_of[t_user].t != t_start && !(cur_active && cur.t == t_start))
+        fail($sformatf("stimulus: report of user %0d not at edge %0d", t_user, t_start));
+      if ((model.count[C_REFUSED] != refused) != (d > 0 && delta < 0))
+        fail($sformatf("stimulus: lease trial d %0d delta %0d missed its case", d, delta));
+      push_hop_block(19, 0, stamp + 10, 1, 1'b1, 0);
+      stamp += 10;
+      quiesce();
+    endtask
+
+    task test_limits();
+      int stamp = 100;
+      int refused;
+      int aborted;
+      int committed;
+      block_t data;
+      watchdog_edges = 60000;
+      configure(1, 3);
+
+      // Full user table
+      for (int u = 0; u < USERS; u++) commit_user(u, stamp, 4);
+      quiesce();
+
+      // Full in-flight table, then every commit frees an entry and a record for the next opening
+      stamp += 2;
+      open_fillers(0, 32, stamp);
+      drain();
+      refused = model.count[C_REFUSED];
+      push_hop_block(8, 0, stamp, 2, 1'b1, 0);
+      drain();
+      expect_count(C_REFUSED, refused + 1, "opening with the table full");
+      for (int i = 0; i < 64; i++) begin
+        push_hop_block(i / 4, i % 4, stamp, 2, 1'b0, 0);
+        if (i < 32) push_hop_block(8 + i / 4, i % 4, stamp, 2, 1'b1, 0);
+      end
+      drain();
+      expect_count(C_REFUSED, refused + 1, "openings right after commits");
+      quiesce();
+
+      // Lease releases around t+L, and a commit on either side of the cutoff
+      for (int delta = -3; delta <= 3; delta++) lease_trial(1, delta, stamp);
+      lease_trial(0, -1, stamp);
+      lease_trial(-1, -1, stamp);
+
+      // Abandoned, inconsistent, restarted, truncated and stale hops
+      stamp += 11;
+      aborted = model.count[C_ABORTED];
+      for (int u = 0; u < 6; u++) push_hop_block(u, 0, stamp, 3, 1'b1, 0);
+      push_hop_block(6, 0, stamp, 3, 1'b1, 0);
+      push_hop_block(6, 0, stamp, 4, 1'b0, 0);
+      push_hop_block(7, 0, stamp, 2, 1'b1, 2);
+      push_hop_block(7, 0, stamp, 2, 1'b1, 0);
+      push_hop_block(8, 0, stamp, 2, 1'b1, 0);
+      push_block(sideband(8, 0, stamp, 2, 1'b0), make_block(0), 5);
+      push_idle(9);
+      push_hop_block(9, 0, stamp, 2, 1'b0, 0);
+      push_hop_block(10, 0, stamp - 9, 1, 1'b1, 0);
+      push_hop_block(7, 0, stamp, 2, 1'b0, 0);
+      push_hop_block(11, 0, stamp + 9, 1, 1'b1, 0);
+      drain();
+      expect_count(C_ABORTED, aborted + 9, "abandoned and inconsistent hops aborted");
+      stamp += 9;
+      committed = model.count[C_COMMITTED];
+      begin
+        hop_plan_t plans [$];
+        for (int i = 0; i < 32; i++) plans.push_back(plan(12 + i / 4, i % 4, stamp, 2 + i % 2));
+        run_hops(plans, 32);
+      end
+      drain();
+      expect_count(C_COMMITTED, committed + 32, "32 hops in flight all commit");
+      quiesce();
+
+      // Saturated sums over 300 blocks and saturated powers
+      stamp++;
+      begin
+        hop_plan_t plans [$];
+        plans.push_back(plan(3, 0, stamp, 300, 2));
+        plans.push_back(plan(3, 1, stamp, 2, 2));
+        plans.push_back(plan(3, 2, stamp, 1, 0));
+        plans.push_back(plan(3, 3, stamp, 1, 2));
+        run_hops(plans, 4);
+      end
+      quiesce();
+
+      // Ties in the top 8
+      stamp++;
+      data = make_block(4);
+      foreach (data[g]) begin
+        if (g % 3 == 1) data[g][31:0] = 32'h4000_4000;
+        if (g % 4 == 3) data[g][63:32] = 32'h4000_4000;
+        if (g % 5 == 2) data[g][127:96] = 32'h4000_4000;
+      end
+      for (int k = 0; k < 4; k++) push_block(sideband(4, k, stamp, 1, 1'b1), data);
+      commit_user(5, stamp, 4, 3);
+      quiesce();
+      finish_run();
+    endtask
+
+    // FRAMING
+
+    task framing_case(int lead_beats, int distance, int variant, ref int stamp);
+      int lead_user = variant == 1 ? 26 : below(USERS);
+      stamp++;
+      if (variant == 2) begin
+        push_block(sideband(below(USERS), 0, stamp, 1, 1'b1), make_block(0), 3);
+        push_idle(1);
+      end
+      push_block(sideband(lead_user, 0, stamp, 1, 1'b1), make_block(0), lead_beats, 0, 1'b1);
+      push_idle(distance - 1);
+      push_block(sideband(below(USERS), 0, stamp, 1, 1'b1), make_block(0), 16, 10, 1'b1);
+    endtask
+
+    task test_framing();
+      int stamp = 5000;
+      int dropped;
+      int stray;
+      watchdog_edges = 40000;
+      idle_noise = 1'b1;
+      configure(0, 0);
+
+      // Stray beats before the first block start
+      for (int i = 0; i < 5; i++) push_beat({rand32(), rand32(), rand32(), rand32()}, {1'b0, 31'(rand32())});
+      push_hop_block(0, 0, stamp, 1, 1'b1, 0);
+      drain();
+      expect_count(C_STRAY, 5, "stray beats before the first block");
+
+      // Truncation after every beat count, next start at every distance
+      for (int k = 1; k <= 15; k++) begin
+        for (int d = 1; d <= 9; d++) begin
+          dropped = model.count[C_DROPPED];
+          framing_case(k, d, 0, stamp);
+          drain();
+          expect_count(C_DROPPED, dropped + (d < 8), "truncation drop rule");
+        end
+        read_counters();
+      end
+
+      // A block dropped at admission still arms the rule, a framing-dropped block never does
+      for (int i = 0; i < 3; i++) begin
+        int k = i == 0 ? 1 : (i == 1 ? 7 : 15);
+        for (int d = 6; d <= 9; d++) begin
+          framing_case(k, d, 1, stamp);
+          framing_case(k, d, 2, stamp);
+        end
+      end
+
+      // Over-long blocks, gaps and continuation blocks
+      stray = model.count[C_STRAY];
+      for (int i = 0; i < 4; i++) begin
+        stamp++;
+        push_block(sideband(i, 0, stamp, 2, 1'b1), make_block(0), 16, 30, 1'b1);
+        repeat (i + 1) push_beat({rand32(), rand32(), rand32(), rand32()}, {1'b0, 31'(rand32())});
+        push_block(sideband(i, 0, stamp, 2, 1'b0), make_block(0), 16, 30, 1'b1);
+        push_idle(i);
+      end
+      drain();
+      expect_count(C_STRAY, stray + 10, "beats after beat 15");
+
+      // Dropped at admission: user above 23, count 0, continuation of a hop never opened
+      push_hop_block(24, 0, stamp, 1, 1'b1, 0);
+      push_hop_block(31, 0, stamp, 1, 1'b1, 0);
+      push_hop_block(2, 0, stamp, 0, 1'b1, 0);
+      push_hop_block(2, 0, stamp, 3, 1'b0, 0);
+      quiesce();
+
+      // Core reset in the middle of a block, the rest of it and more beats after reopening
+      stamp++;
+      push_hop_block(5, 0, stamp, 1, 1'b1, 0);
+      push_block(sideband(6, 0, stamp, 1, 1'b1), make_block(0), 8);
+      push_reset(4);
+      push_block(sideband(6, 0, stamp, 1, 1'b1), make_block(0), 8);
+      push_idle(70);
+      for (int i = 0; i < 3; i++) push_beat({rand32(), rand32(), rand32(), rand32()}, {1'b0, 31'(rand32())});
+      push_hop_block(7, 0, stamp, 1, 1'b1, 0);
+      push_hop_block(8, 0, stamp, 2, 1'b1, 0);
+      push_block(sideband(8, 0, stamp, 2, 1'b0), make_block(0), 9);
+      push_hop_block(9, 0, stamp, 1, 1'b1, 0);
+      drain();
+      expect_count(C_STRAY, 3, "stray beats after the core reset");
+      finish_run();
+    endtask
+
+    // COEFFICIENT
+
+    // One expensive hop per count in subband 0, then count-1 hops in subband 1 at ages 0 to 3.
+    int coef_stamp;
+    int coef_count [USERS];
+    int coef_sent [USERS];
+    int coef_phase [USERS];
+    bit coef_waiting [USERS];
+    int coef_next;
+
+    // Retrigger blocks go first, so each reaches a report of its own before the next.
+    function void coefficient_fill();
+      while (core_q.size() < 40) begin
+        int pick = -1;
+        for (int u = 0; u < USERS && pick < 0; u++)
+          if (coef_phase[u] >= 1 && coef_phase[u] <= 4 && !coef_waiting[u]) pick = u;
+        if (pick >= 0) begin
+          push_hop_block(pick, 1, coef_stamp + coef_phase[pick] - 1, 1, 1'b1, 4);
+          coef_waiting[pick] = 1'b1;
+          continue;
+        end
+        for (int i = 0; i < USERS && pick < 0; i++) begin
+          int u = (coef_next + i) % USERS;
+          if (coef_phase[u] == 0 && coef_sent[u] < coef_count[u]) pick = u;
+        end
+        if (pick < 0) break;
+        push_hop_block(pick, 0, coef_stamp, coef_count[pick], coef_sent[pick] == 0, 1);
+        coef_sent[pick]++;
+        coef_next = pick + 1;
+      end
+    endfunction
+
+    function bit coefficient_advance();
+      bit done = 1'b1;
+      for (int u = 0; u < USERS; u++) begin
+        if (coef_phase[u] == 0 && coef_sent[u] == coef_count[u]) begin
+          if (model.table_entry[4 * u].valid && model.table_entry[4 * u].stamp == coef_stamp &&
+              model.table_entry[4 * u].count == coef_count[u]) coef_phase[u] = 1;
+        end else if (coef_waiting[u]) begin
+          if (model.table_entry[4 * u + 1].stamp == ((coef_stamp + coef_phase[u] - 1) & STAMP_MASK) &&
+              model.table_entry[4 * u + 1].valid && !model.is_pending(u)) begin
+            coef_waiting[u] = 1'b0;
+            coef_phase[u]++;
+          end
+        end
+        if (coef_phase[u] != 5) done = 1'b0;
+      end
+      return done;
+    endfunction
+
+    task test_coefficient();
+      watchdog_edges = 2400000;
+      set_weights(16'h0001, 16'h4000, 16'h8000, 16'hFFFF);
+      configure(3, 1);
+      for (int round = 0; round * USERS < 511; round++) begin
+        coef_stamp = 300 + 4 * round;
+        coef_next = 0;
+        for (int j = 0; j < USERS; j++) begin
+          int u = (j + round) % USERS;
+          coef_count[u] = round * USERS + 1 + j;
+          coef_sent[u] = 0;
+          coef_phase[u] = coef_count[u] > 511 ? 5 : 0;
+          coef_waiting[u] = 1'b0;
+        end
+        do begin
+          coefficient_fill();
+          @(core_tick);
+        end while (!coefficient_advance());
+      end
+      quiesce();
+      for (int n = 1; n <= 511; n++)
+        for (int a = 0; a < 4; a++)
+          if (!coef_seen[n][a]) fail($sformatf("stimulus: count %0d never reported at age %0d", n, a));
+      finish_run();
+    endtask
+
+    // RESETS
+
+    // A core reset of the given length, then idle up to the edge where the next beat should enter.
+    task core_reset_to(int length, int after_release);
+      push_reset(length);
+      push_idle(after_release);
+    endtask
+
+    task test_resets();
+      int stamp = 700;
+      longint opening;
+      watchdog_edges = 60000;
+      configure(3, 1);
+
+      // Core reset alone in mid-traffic, with hops open, a report under way and ring reads going on
+      begin
+        hop_plan_t plans [$];
+        for (int u = 0; u < 12; u++)
+          for (int k = 0; k < 2; k++) plans.push_back(plan(u, k, stamp, 1 + below(3)));
+        run_hops(plans, 6, 0, 1'b0, 100000);
+      end
+      while (!(cur_active && cur_beat > 3)) @(core_tick);
+      if (core_q.size() < 16) fail("stimulus: traffic ended before the core reset");
+      core_q.delete();
+      for (int a = 0; a < 10; a++) ring_read(a);
+
+      // First block start after a core reset: r+63 is ignored, r+64 is accepted
+      core_reset_to(3, 63);
+      push_hop_block(3, 0, stamp, 1, 1'b1, 0);
+      drain();
+      expect_count(C_STRAY, 15, "block start at r+63 ignored");
+      core_reset_to(3, 64);
+      commit_user(4, stamp, 2);
+      quiesce();
+      expect_count(C_COMMITTED, 2, "block start at r+64 accepted");
+
+      // Ring reset alone in mid-traffic, with only the weights away from their reset values
+      set_weights(16'h1111, 16'h2222, 16'h3333, 16'h4444);
+      configure(3, 3);
+      stamp++;
+      begin
+        hop_plan_t plans [$];
+        for (int u = 0; u < 24; u++)
+          for (int k = 0; k < 4; k++) plans.push_back(plan(u, k, stamp, 1 + below(2)));
+        fork
+          run_hops(plans, 8);
+          begin
+            #(2000.0);
+            ring_write(0, 16'h5555, 0);
+            ring_push(1'b1, 8'h00);
+            ring_push(1'b1, 8'h09);
+            ring_reset(3);
+            ring_push(1'b1, 8'h00);
+            ring_push(1'b1, 8'h00);
+          end
+        join
+      end
+      quiesce();
+      for (int a = 0; a < 10; a++) ring_read(a);
+
+      // First ring byte after a ring reset: r+1 is ignored, r+2 starts a frame
+      ring_reset(3);
+      ring_push(1'b0, 8'h00);
+      ring_frame(8'h00, 8'h00, 8'h80, 8'h12, 4, 0);
+      ring_push(1'b1, 8'h34);
+      ring_push(1'b0, 8'h00);
+      ring_reset(3);
+      repeat (2) ring_push(1'b0, 8'h00);
+      ring_write(1, 16'h2468);
+      for (int a = 0; a < 10; a++) ring_read(a);
+      ring_drain();
+
+      // Ring reset after one and after two writes: reports return to the reset values
+      for (int writes = 1; writes <= 2; writes++) begin
+        ring_write(2, 16'h0123);
+        if (writes == 2) ring_write(9, 0);
+        ring_reset(2);
+        ring_drain();
+        #(COPY_NS + 50.0);
+        for (int a = 0; a < 10; a++) ring_read(a);
+        stamp++;
+        for (int u = 0; u < 3; u++) commit_user(u, stamp, 4);
+        quiesce();
+      end
+
+      // Core reset after one and after two writes: reports keep the ring's values
+      for (int writes = 1; writes <= 2; writes++) begin
+        ring_write(0, 16'h0ACE);
+        if (writes == 2) ring_write(9, 1);
+        ring_drain();
+        #(COPY_NS + 50.0);
+        core_reset_to(2 + writes, 64);
+        stamp++;
+        for (int u = 0; u < 3; u++) commit_user(u + 8, stamp, 4);
+        quiesce();
+        for (int a = 0; a < 10; a++) ring_read(a);
+      end
+
+      // A one-block hop right at the opening, judged with the ring's hop count and weights
+      ring_write(9, 0);
+      ring_write(0, 16'h1234);
+      ring_drain();
+      #(COPY_NS + 50.0);
+      core_reset_to(5, 64);
+      opening = next_edge();
+      stamp++;
+      push_hop_block(17, 0, stamp, 1, 1'b1, 0);
+      quiesce();
+      expect_count(C_COMMITTED, 1, "hop at the port opening");
+      if (last_of[17].t != opening + 15 + F_EDGES) fail("stimulus: hop at the opening not reported");
+      finish_run();
+    endtask
+
+    // RING
+
+    task test_ring();
+      int stamp = 40;
+      watchdog_edges = 80000;
+      idle_noise = 1'b1;
+
+      // Every address read at reset, then written with a pattern and read back
+      for (int a = 0; a < 128; a++) ring_read(a, a % 3);
+      for (int a = 0; a < 128; a++) ring_write(a, (16'hA5C3 ^ (a * 16'h0101)) & 16'hFFFF, a % 2);
+      for (int a = 0; a < 128; a++) ring_read(a, 0);
+      for (int a = 0; a < 10; a++) ring_write(a, 16'hFFFF, 0);
+      for (int a = 0; a < 10; a++) ring_read(a, 0);
+      for (int a = 0; a < 10; a++) ring_write(a, 16'h0000, 0);
+      for (int a = 0; a < 10; a++) ring_read(a, 1);
+
+      // Frames for other nodes, with hop counts 1 to 0xFF
+      for (int h = 1; h < 256; h++)
+        ring_frame(8'(h), (h % 2 ? 8'h80 : 8'h00) | 8'(h % 12), 8'(rand32()), 8'(rand32()), 4, h % 4 == 0);
+      for (int a = 0; a < 10; a++) ring_read(a, 0);
+
+      // Partial frames, taken or not, cut after one, two or three bytes
+      for (int length = 1; length <= 3; length++) begin
+        ring_frame(8'h00, 8'h80 | 8'(length), 8'h00, 8'h77, length, 1);
+        ring_frame(8'h00, 8'h05, 8'h00, 8'h00, length, 2);
+        ring_frame(8'h02, 8'h80, 8'h12, 8'h34, length, 1);
+      end
+      for (int a = 0; a < 10; a++) ring_read(a, 0);
+      ring_drain();
+
+      // Counters after traffic, read in quiet and during traffic
+      set_weights(16'h8000, 16'h6000, 16'h4000, 16'h2000);
+      configure(3, 1);
+      for (int u = 0; u < 8; u++) commit_user(u, stamp, 2);
+      push_hop_block(30, 0, stamp, 1, 1'b1, 0);
+      quiesce();
+      read_counters();
+      ring_drain();
+      stamp++;
+      begin
+        hop_plan_t plans [$];
+        for (int u = 0; u < 24; u++)
+          for (int k = 0; k < 2; k++) plans.push_back(plan(u, k, stamp + k, 1 + below(3)));
+        fork
+          run_hops(plans, 8);
+          begin
+            // Weight writes and counter reads while reports are assembled
+            for (int i = 0; i < 6; i++) begin
+              #(900.0);
+              ring_write(below(4), rand32() & 16'hFFFF, 0);
+              read_counters();
+            end
+          end
+        join
+      end
+      quiesce();
+      finish_run();
+    endtask
+
+    // SNAPSHOT
+
+    // Keeps many users pending: one commit re-arms a user whose other subband is still in the window.
+    function void load_users(int first, int users, int stamp);
+      for (int i = 0; i < users; i++) begin
+        int u = (first + i) % USERS;
+        entry_t other = model.table_entry[4 * u + 1];
+        if (other.valid && behind(stamp, other.stamp) <= 3) push_hop_block(u, 0, stamp, 1, 1'b1, 0);
+        else commit_user(u, stamp, 2);
+      end
+    endfunction
+
+    task snapshot_case(int offset, bit breaks, ref int stamp, ref int next_load);
+      report_t found [$];
+      int target = -1;
+      longint t = 0;
+      longint due;
+      drain();
+      stamp = (model.newest + 1) & STAMP_MASK;
+      load_users(next_load, 10, stamp);
+      drain();
+      probe(core_now + 3000, found);
+      foreach (found[i])
+        if (target < 0 && (found[i].user - next_load + USERS) % USERS < 10 &&
+            found[i].t - F_EDGES - 2 - 15 >= next_edge()) begin
+          target = found[i].user;
+          t = found[i].t;
+        end
+      next_load = (next_load + 10) % USERS;
+      if (target < 0) begin
+        fail("stimulus: no queued report to aim at");
+        return;
+      end
+      due = t + offset;
+      pad_to(due - 15);
+      push_hop_block(target, 1, breaks ? stamp + 8 : stamp + 1, 1, 1'b1, 0);
+      while (core_now < t - V_EDGES || core_now < due) @(core_tick);
+      if (model.is_pending(target) != (!breaks && offset > -F_EDGES))
+        fail($sformatf("stimulus: user %0d pending after the choice at %0d is %0d", target, t,
+                       model.is_pending(target)));
+      while (core_now < t + INTERVAL) @(core_tick);
+      if (breaks && (last_of[target].t == t) != (offset > -V_EDGES))
+        fail($sformatf("stimulus: readiness check at %0d missed its case", t));
+      if (!breaks && (last_of[target].t != t || (last_of[target].stamp == ((stamp + 1) & STAMP_MASK)) !=
+          (offset <= -V_EDGES)))
+        fail($sformatf("stimulus: report of user %0d at %0d missed its case", target, t));
+    endtask
+
+    task test_snapshot();
+      int stamp = 9000;
+      int next_load = 0;
+      watchdog_edges = 60000;
+      configure(3, 1);
+      load_users(0, 24, stamp);
+      for (int offset = -F_EDGES - 2; offset <= -F_EDGES + 4; offset++)
+        snapshot_case(offset, 1'b0, stamp, next_load);
+      for (int offset = -F_EDGES; offset <= -V_EDGES + 1; offset++)
+        snapshot_case(offset, 1'b1, stamp, next_load);
+      finish_run();
+    endtask
+
+    // HOP COUNTS
+
+    task test_hops();
+      int stamp = 12000;
+      longint interval_max = 0;
+      watchdog_edges = 60000;
+      for (int h = 1; h <= 4; h++) begin
+        configure(h == 1 ? 0 : 7 - h, h - 1);
+        stamp += 10;
+        commit_user(h, stamp, h);
+        quiesce();
+        stamp++;
+        max_interval = 0;
+        for (int u = 0; u < USERS; u++) commit_user(u, stamp, h);
+        quiesce();
+        $display("BENCH hops %0d: report interval %0d", h, max_interval);
+        if (max_interval > interval_max) interval_max = max_interval;
+      end
+      $display("FIGURE report_interval_cycles %0d", interval_max);
+      finish_run();
+    endtask
+
+    // MAIN
+
+    task main();
+      if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.9412;
+      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+      void'($value$plusargs("max_failures=%d", max_failures));
+      model = new(LANES, clk_period, clk_period, RING_PERIOD, RING_PHASE);
+      foreach (last_of[u]) last_of[u].t = -1;
+      foreach (coef_seen[n, a]) coef_seen[n][a] = 1'b0;
+      fork
+        core_loop();
+        ring_loop();
+      join_none
+      start_run();
+      case (test_name)
+        "workload":    test_workload();
+        "slots":       test_slots();
+        "limits":      test_limits();
+        "framing":     test_framing();
+        "coefficient": test_coefficient();
+        "resets":      test_resets();
+        "ring":        test_ring();
+        "snapshot":    test_snapshot();
+        "hops":        test_hops();
+        default:       fail($sformatf("unknown test %s", test_name));
+      endcase
+    endtask
+
+  endclass
+
+  bpa_bench bench;
+
+  initial begin : main
+    bench = new;
+    bench.main();
+  end
+
+endmodule
