@@ -380,8 +380,8 @@ Report beats
      - 1
 
 ``rpt_tuser[4:0]`` holds the user and ``rpt_tuser[18:5]`` the newest stamp,
-on every beat. Between reports, ``rpt_tvalid`` is low and the other outputs
-are 0.
+on every beat. Whenever ``rpt_tvalid`` is low, between reports and in gaps
+inside one, the other report outputs are 0.
 
 Beat 0 leaves at ``t``. Power beat ``g`` leaves no earlier than
 ``t + g * 16 / LANES`` and after beat ``g - 1``, so every report spreads over
@@ -434,8 +434,12 @@ the edge before had no valid byte or carried byte 3.
      - for a taken frame, bits [7:0] of the register after the access
 
 A taken write changes the register's writable bits when byte 3 arrives. A
-frame cut short by an edge without a valid byte makes no access and is
-forwarded as it stood. Frames not taken here pass with only byte 0 changed.
+taken read returns the register as it stood when byte 1 arrived, so a 16-bit
+counter is never torn between its two bytes. A frame cut short by an edge
+without a valid byte makes no access and is forwarded as it stood, so a write
+cut after byte 2 has already sent byte 2 as the write would have left it.
+Frames not taken here pass with only byte 0 changed. ``ring_out_data`` is 0
+whenever ``ring_out_valid`` is low.
 
 Registers
 ~~~~~~~~~
@@ -538,7 +542,8 @@ Ring reset alone
 ~~~~~~~~~~~~~~~~
 
 It restores the ring registers to their reset values and clears the ring's
-framing. The core, its tables and traffic go on, and the core's copy follows
+framing. The counters, which live in the core, are not cleared. The core, its
+tables and traffic go on, and the core's copy follows
 the reset values within 200 ns. The first byte accepted is the one at ring
 edge ``r + 2``, and ``ring_out_valid`` is low from ring edge ``a + 3`` until a
 byte is forwarded after the reset.

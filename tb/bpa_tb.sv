@@ -516,10 +516,8 @@ module bpa_tb;
       for (longint e = 0; ; e++) begin
         real rise = clk_period + real'(e) * clk_period;
         #(rise - clk_period / 2.0 - $realtime);
-        clk = 1'b0;
         core_step(e);
         #(rise - $realtime);
-        clk = 1'b1;
       end
     endtask
 
@@ -527,10 +525,8 @@ module bpa_tb;
       for (longint k = 0; ; k++) begin
         real rise = RING_PHASE + real'(k) * RING_PERIOD;
         if (rise - RING_PERIOD / 2.0 > $realtime) #(rise - RING_PERIOD / 2.0 - $realtime);
-        ring_clk = 1'b0;
         ring_step(k);
         #(rise - $realtime);
-        ring_clk = 1'b1;
       end
     endtask
 
@@ -1265,6 +1261,35 @@ module bpa_tb;
   endclass
 
   bpa_bench bench;
+
+  // CLOCKS
+  // Both clocks are driven from module processes. Verilator does not wake the
+  // clock gates' outputs when a clock is written from a class task, so gated
+  // registers would never load.
+  real gen_period;
+  real gen_rise;
+  real gen_ring_rise;
+
+  initial begin : core_clock
+    if (!$value$plusargs("period_ns=%f", gen_period)) gen_period = 0.9412;
+    for (longint e = 0; ; e++) begin
+      gen_rise = gen_period + real'(e) * gen_period;
+      #(gen_rise - gen_period / 2.0 - $realtime);
+      clk = 1'b0;
+      #(gen_rise - $realtime);
+      clk = 1'b1;
+    end
+  end
+
+  initial begin : ring_clock
+    for (longint k = 0; ; k++) begin
+      gen_ring_rise = RING_PHASE + real'(k) * RING_PERIOD;
+      if (gen_ring_rise - RING_PERIOD / 2.0 > $realtime) #(gen_ring_rise - RING_PERIOD / 2.0 - $realtime);
+      ring_clk = 1'b0;
+      #(gen_ring_rise - $realtime);
+      ring_clk = 1'b1;
+    end
+  end
 
   initial begin : main
     bench = new;
