@@ -1,0 +1,928 @@
+// Record tracker for in-flight hops, the committed user table, free records and leases.
+module bpa_tracker
+  import bpa_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+
+  // framed beat events, one cycle after the input register
+  input  logic                        beat_start,
+  input  logic                        beat_dropped,    // start of a block dropped by framing
+  input  logic                        beat_truncates,  // start that truncates a block framing kept
+  input  logic                        beat_last,       // beat 15 of a block framing kept
+  input  sideband_t                   beat_sideband,
+
+  // current block, valid from the cycle after its decision
+  output logic                        block_store,
+  output logic                        block_first,
+  output logic [RECORD_BITS-1:0]      block_record,
+
+  // commits
+  output logic                        commit_valid,
+  output logic [USER_BITS-1:0]        commit_user,
+
+  // user-table read ports
+  input  logic [USER_BITS-1:0]        tbl_a_user,
+  output user_entry_t [SUBBANDS-1:0]  tbl_a_entry,
+  input  logic [USER_BITS-1:0]        tbl_b_user,
+  output user_entry_t [SUBBANDS-1:0]  tbl_b_entry,
+
+  // leases
+  input  logic                        snap_valid,
+  input  logic [USER_BITS-1:0]        snap_user,
+  input  logic [HOPS_BITS-1:0]        snap_hops,
+  input  logic                        lease_end,
+  input  logic                        lease_drop,
+
+  // counter events
+  output logic                        ev_committed,
+  output logic                        ev_discarded,
+  output logic [5:0]                  ev_aborted,
+  output logic                        ev_dropped,
+  output logic                        ev_refused
+);
+
+  localparam int LEASE_SLOTS = SUBBANDS;
+
+  typedef logic [FLIGHT_ENTRIES-1:0] flight_mask_t;
+  typedef logic [RECORDS-1:0]        record_mask_t;
+
+  // HELPERS
+
+  // An open hop is at most 8 behind N, so its age plus the advance of N cannot wrap.
+  function automatic logic ages_out(
+    input logic [3:0]            age,
+    input logic [STAMP_BITS-1:0] advance
+  );
+    return (advance[STAMP_BITS-1:4] != '0) || ({1'b0, age} + {1'b0, advance[3:0]} >= 5'(STALE_DISTANCE));
+  endfunction
+
+  function automatic logic is_swept(
+    input logic [STAMP_BITS-1:0] newest,
+    input logic [STAMP_BITS-1:0] slot
+  );
+    return stamp_distance(newest, slot) > STAMP_BITS'(SWEEP_DISTANCE);
+  endfunction
+
+  function automatic logic [2:0] lowest_of_8(input logic [7:0] bits);
+    logic [2:0] index;
+    index = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (bits[i]) begin
+        index = 3'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [3:0] lowest_of_16(input logic [15:0] bits);
+    logic [3:0] index;
+    index = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (bits[i]) begin
+        index = 4'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // Two-level encoder keeps the free-list search shallow.
+  function automatic logic [RECORD_BITS-1:0] lowest_record(input record_mask_t bits);
+    logic [15:0]      group_any;
+    logic [15:0][2:0] group_low;
+    logic [3:0]       group;
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |bits[8*g +: 8];
+      group_low[g] = lowest_of_8(bits[8*g +: 8]);
+    end
+    group = lowest_of_16(group_any);
+    return {group, group_low[group]};
+  endfunction
+
+  function automatic flight_mask_t lowest_bit(input flight_mask_t bits);
+    flight_mask_t below;
+    below[0] = 1'b0;
+    for (int i = 1; i < FLIGHT_ENTRIES; i++) begin
+      below[i] = below[i-1] | bits[i-1];
+    end
+    return bits & ~below;
+  endfunction
+
+  function automatic logic [FLIGHT_BITS-1:0] entry_index(input flight_mask_t onehot);
+    logic [FLIGHT_BITS-1:0] index;
+    index = '0;
+    for (int i = 0; i < FLIGHT_ENTRIES; i++) begin
+      if (onehot[i]) begin
+        index |= FLIGHT_BITS'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [RECORD_BITS-1:0] entry_record(
+    input flight_mask_t                               onehot,
+    input logic [FLIGHT_ENTRIES-1:0][RECORD_BITS-1:0] records
+  );
+    logic [RECORD_BITS-1:0] record;
+    record = '0;
+    for (int i = 0; i < FLIGHT_ENTRIES; i++) begin
+      if (onehot[i]) begin
+        record |= records[i];
+      end
+    end
+    return record;
+  endfunction
+
+  function automatic record_mask_t record_bit(input logic [RECORD_BITS-1:0] record);
+    record_mask_t mask;
+    mask = '0;
+    mask[record] = 1'b1;
+    return mask;
+  endfunction
+
+  // STATE
+
+  // in-flight table
+  flight_mask_t                                flight_valid;  // hop open
+  flight_mask_t                                flight_holds;  // entry owns its record, open or not
+  logic [FLIGHT_ENTRIES-1:0][USER_BITS-1:0]    flight_user;
+  logic [FLIGHT_ENTRIES-1:0][SUBBAND_BITS-1:0] flight_subband;
+  logic [FLIGHT_ENTRIES-1:0][STAMP_BITS-1:0]   flight_slot;
+  logic [FLIGHT_ENTRIES-1:0][COUNT_BITS-1:0]   flight_count;
+  logic [FLIGHT_ENTRIES-1:0][COUNT_BITS-1:0]   flight_left;  // blocks still due after the current one
+  logic [FLIGHT_ENTRIES-1:0][RECORD_BITS-1:0]  flight_record;
+  logic [FLIGHT_ENTRIES-1:0][3:0]              flight_age;   // N minus the hop's stamp
+
+  // user table, index 4 * user + subband
+  logic [USER_ENTRIES-1:0]                     table_valid;
+  logic [USER_ENTRIES-1:0][RECORD_BITS-1:0]    table_record;
+  logic [USER_ENTRIES-1:0][STAMP_BITS-1:0]     table_slot;
+  logic [USER_ENTRIES-1:0][COUNT_BITS-1:0]     table_count;
+
+  record_mask_t                                free_record;
+
+  // newest stamp and sweep
+  logic                                        newest_valid;
+  logic [STAMP_BITS-1:0]                       newest;
+  logic [6:0]                                  sweep_index;
+  logic [6:0]                                  sweep_following;
+
+  // current block
+  logic                                        block_last;
+  logic [3:0]                                  block_age;  // age of the block's hop, fixed during the block
+  logic [FLIGHT_BITS-1:0]                      block_entry;
+  logic [USER_BITS-1:0]                        block_user;
+  logic [SUBBAND_BITS-1:0]                     block_subband;
+  logic [STAMP_BITS-1:0]                       block_slot;
+  logic [COUNT_BITS-1:0]                       block_count;
+  logic [6:0]                                  block_index;
+
+  assign block_index = {block_user, block_subband};
+
+  // lease of the report being assembled
+  logic [LEASE_SLOTS-1:0]                      lease_valid;
+  logic [LEASE_SLOTS-1:0]                      lease_held;  // released while leased, freed at the end
+  logic [LEASE_SLOTS-1:0][RECORD_BITS-1:0]     lease_record;
+
+  // LOOKUP
+
+  // The lookup runs one cycle ahead of the decision, so it corrects for the decision in flight.
+  // That decision can move N and the sweep pointer, and a commit can rewrite the swept entry.
+  // Entries it allocates are never looked up by the next beat, because that beat can only be
+  // a block start that truncates the block just admitted.
+  logic                    d_start;
+  logic                    d_admit;
+  logic                    d_last;
+  logic [STAMP_BITS-1:0]   d_newest;
+  logic [STAMP_BITS-1:0]   d_advance;
+  logic                    d_found_valid;
+  logic [STAMP_BITS-1:0]   d_found_slot;
+  logic                    commit_found;     // committed entry of the current block exists
+  logic [STAMP_BITS-1:0]   commit_distance;  // its stamp minus the block's stamp
+
+  logic                    admissible;
+  logic                    base_valid;
+  logic [STAMP_BITS-1:0]   base_newest;
+  logic [STAMP_BITS-1:0]   beat_ahead;
+  logic                    beat_newer;
+  logic [STAMP_BITS-1:0]   lookup_newest;
+  logic [STAMP_BITS-1:0]   lookup_advance;
+  logic [STAMP_BITS-1:0]   beat_behind;
+  logic                    lookup_self_stale;
+  logic [3:0]              lookup_self_age;
+  logic [STAMP_BITS-1:0]   advance_newer;
+  logic [STAMP_BITS-1:0]   advance_kept;
+  flight_mask_t            lookup_stale;
+  flight_mask_t            lookup_match;
+  flight_mask_t            lookup_match_count;
+  logic [6:0]              sweep_now;
+  logic [6:0]              read_index;
+  logic                    found_valid;
+  logic [RECORD_BITS-1:0]  found_record;
+  logic [STAMP_BITS-1:0]   found_slot;
+  logic                    lookup_swept;
+  logic                    lookup_bypass_swept;
+  logic                    lookup_bypass;
+  logic                    lookup_discard;
+
+  always_comb begin
+    admissible = (beat_sideband.user < 5'(USERS)) && (beat_sideband.count != '0);
+
+    // N as the decision in flight leaves it, then as this block leaves it
+    base_valid = d_admit || newest_valid;
+    base_newest = d_admit ? d_newest : newest;
+    beat_ahead = stamp_distance(beat_sideband.slot, base_newest);
+    beat_newer = !base_valid || ((beat_ahead != '0) && !beat_ahead[STAMP_BITS-1]);
+    lookup_newest = beat_newer ? beat_sideband.slot : base_newest;
+    lookup_advance = beat_newer ? beat_ahead : '0;
+    beat_behind = stamp_distance(base_newest, beat_sideband.slot);
+    lookup_self_stale = !beat_newer && (beat_behind >= STAMP_BITS'(STALE_DISTANCE));
+    lookup_self_age = beat_newer ? '0 : beat_behind[3:0];
+
+    // advance of N over the registered ages, with or without this block's stamp
+    advance_newer = stamp_distance(beat_sideband.slot, newest);
+    advance_kept = d_admit ? d_advance : '0;
+
+    for (int i = 0; i < FLIGHT_ENTRIES; i++) begin
+      lookup_stale[i] = ages_out(flight_age[i], beat_newer ? advance_newer : advance_kept);
+      lookup_match[i] = (flight_user[i] == beat_sideband.user)
+                     && (flight_subband[i] == beat_sideband.subband)
+                     && (flight_slot[i] == beat_sideband.slot);
+      lookup_match_count[i] = lookup_match[i] && (flight_count[i] == beat_sideband.count);
+    end
+
+    // The one table read returns the swept entry at a block start and the current block's
+    // entry otherwise. That entry and the block's stamp hold still from beat 1 to the commit,
+    // so the commit compare is taken from the reads of the cycles before beat 15.
+    sweep_now = d_admit ? sweep_following : sweep_index;
+    read_index = beat_start ? sweep_now : block_index;
+    found_valid = 1'b0;
+    found_record = '0;
+    found_slot = '0;
+    for (int i = 0; i < USER_ENTRIES; i++) begin
+      if (read_index == 7'(i)) begin
+        found_valid |= table_valid[i];
+        found_record |= table_record[i];
+        found_slot |= table_slot[i];
+      end
+    end
+
+    lookup_swept = beat_newer ? is_swept(beat_sideband.slot, found_slot)
+                              : is_swept(base_newest, found_slot);
+    // The swept entry may be the hop that committed in the cycle before, whose stamp is its
+    // block's age behind N. Only this block's stamp can move N far enough to sweep it.
+    lookup_bypass_swept = beat_newer && ({1'b0, advance_newer} + 15'(block_age) > 15'(SWEEP_DISTANCE));
+    lookup_bypass = d_last && (block_index == sweep_now);
+
+    lookup_discard = commit_found && (commit_distance <= STAMP_BITS'(DISCARD_DISTANCE));
+  end
+
+  // DECISION REGISTERS
+
+  logic                    d_dropped;
+  logic                    d_bad;
+  logic                    d_truncates;
+  sideband_t               d_sideband;
+  logic                    d_self_stale;
+  logic [3:0]              d_self_age;
+  flight_mask_t            d_stale;
+  flight_mask_t            d_match;
+  flight_mask_t            d_match_count;
+  logic [RECORD_BITS-1:0]  d_found_record;
+  logic                    d_swept;
+  logic                    d_bypass_swept;
+  logic                    d_bypass;
+  logic                    d_discard;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d_start <= 1'b0;
+      d_admit <= 1'b0;
+      d_bad <= 1'b0;
+      d_last <= 1'b0;
+    end
+    else begin
+      d_start <= beat_start;
+      d_admit <= beat_start && !beat_dropped && admissible;
+      d_bad <= beat_start && !beat_dropped && !admissible;
+      d_last <= beat_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d_dropped <= beat_dropped;
+    d_truncates <= beat_truncates;
+    d_sideband <= beat_sideband;
+    d_newest <= lookup_newest;
+    d_advance <= lookup_advance;
+    d_self_age <= lookup_self_age;
+    d_self_stale <= lookup_self_stale;
+    d_stale <= lookup_stale;
+    d_match <= lookup_match;
+    d_match_count <= lookup_match_count;
+    d_found_valid <= found_valid;
+    d_found_record <= found_record;
+    d_swept <= lookup_swept;
+    d_bypass_swept <= lookup_bypass_swept;
+    d_bypass <= lookup_bypass;
+    d_found_slot <= found_slot;
+    d_discard <= lookup_discard;
+    commit_found <= d_found_valid;
+    commit_distance <= stamp_distance(d_found_slot, block_slot);
+  end
+
+  // LEASE MATCH
+
+  logic                    lease_ending;
+  record_mask_t            lease_free;
+  logic                    lease_free_any;
+  logic [RECORD_BITS-1:0]  lease_free_record;
+
+  always_comb begin
+    lease_ending = lease_end || lease_drop;
+    lease_free = '0;
+    lease_free_any = 1'b0;
+    lease_free_record = '0;
+    for (int k = LEASE_SLOTS - 1; k >= 0; k--) begin
+      if (lease_ending && lease_valid[k] && lease_held[k]) begin
+        lease_free[lease_record[k]] = 1'b1;
+        lease_free_any = 1'b1;
+        lease_free_record = lease_record[k];
+      end
+    end
+  end
+
+  // DECISION
+
+  logic                    truncate_any;
+  flight_mask_t            truncate_abort;
+  flight_mask_t            stale_abort;
+  logic                    stale_any;
+  flight_mask_t            stale_first;
+  logic [RECORD_BITS-1:0]  abort_record;
+  flight_mask_t            gone;
+  flight_mask_t            match;
+  logic                    hop_open;
+  logic                    same_count;
+  logic                    own_steps;
+  logic                    first;
+  logic                    restart;
+  logic                    mismatch;
+  logic                    do_continue;
+  flight_mask_t            abort;
+  logic                    abort_any;
+
+  logic                    sweep_from_commit;
+  logic                    sweep_valid;
+  logic [RECORD_BITS-1:0]  sweep_record;
+  logic                    sweep_clear;
+  logic [LEASE_SLOTS-1:0]  sweep_in_lease;
+  logic [LEASE_SLOTS-1:0]  sweep_in_snapshot;
+  logic [LEASE_SLOTS-1:0]  sweep_hold_lease;
+  logic [LEASE_SLOTS-1:0]  sweep_hold_snapshot;
+  logic                    sweep_free;
+
+  logic                    commit_event;
+  logic                    do_commit;
+  logic                    do_discard;
+  logic                    commit_release;
+  logic [LEASE_SLOTS-1:0]  commit_in_lease;
+  logic [LEASE_SLOTS-1:0]  commit_in_snapshot;
+  logic [LEASE_SLOTS-1:0]  commit_hold_lease;
+  logic [LEASE_SLOTS-1:0]  commit_hold_snapshot;
+  logic                    commit_free;
+
+  flight_mask_t            idle;
+  flight_mask_t            empty;
+  logic                    idle_any;
+  logic                    empty_any;
+  logic                    pool_any;
+  flight_mask_t            idle_first;
+  flight_mask_t            empty_first;
+  logic [RECORD_BITS-1:0]  pool_record;
+  flight_mask_t            abort_first;
+  flight_mask_t            alloc_select;
+  logic                    release_any;
+  logic [RECORD_BITS-1:0]  release_record;
+  logic                    use_idle;
+  logic                    use_pool;
+  logic                    use_abort;
+  logic                    use_release;
+  logic [FLIGHT_BITS-1:0]  alloc_entry;
+  logic [RECORD_BITS-1:0]  alloc_record;
+  logic                    want_open;
+  logic                    do_open;
+  logic                    take_pool;
+  logic                    take_release;
+  logic                    refused;
+  logic                    dropped;
+
+  logic [FLIGHT_BITS-1:0]  match_entry;
+  logic [RECORD_BITS-1:0]  match_record;
+  logic                    match_last;
+
+  record_mask_t            freed;
+
+  always_comb begin
+    // blocks truncated after admission, then stale hops
+    truncate_any = d_start && d_truncates && block_store;
+    truncate_abort = '0;
+    if (truncate_any) begin
+      truncate_abort[block_entry] = 1'b1;
+    end
+    stale_abort = d_admit ? (d_stale & flight_valid) : '0;
+    stale_any = |stale_abort;
+    gone = truncate_abort | stale_abort;
+
+    // The block's own hop. When it is stale the block is stale too and its own steps do not
+    // run, so only the truncated entry needs taking out of the match here. That entry is also
+    // the only one the decision before could have taken with a different key.
+    match = d_match & flight_valid & ~truncate_abort;
+    hop_open = |match;
+    same_count = |(d_match_count & flight_valid & ~truncate_abort);
+    own_steps = d_admit && !d_self_stale;
+    first = d_sideband.first_block;
+    restart = own_steps && first && hop_open;
+    mismatch = own_steps && !first && hop_open && !same_count;
+    do_continue = own_steps && !first && hop_open && same_count;
+    abort = gone | ((restart || mismatch) ? match : '0);
+    abort_any = truncate_any || stale_any || restart || mismatch;
+
+    match_entry = '0;
+    match_record = '0;
+    match_last = 1'b0;
+    for (int i = 0; i < FLIGHT_ENTRIES; i++) begin
+      if (match[i]) begin
+        match_entry |= FLIGHT_BITS'(i);
+        match_record |= flight_record[i];
+        match_last |= (flight_left[i] == COUNT_BITS'(1));
+      end
+    end
+
+    // sweep of one committed entry
+    sweep_from_commit = d_bypass && commit_valid;
+    sweep_valid = sweep_from_commit || d_found_valid;
+    sweep_record = sweep_from_commit ? block_record : d_found_record;
+    sweep_clear = d_admit && sweep_valid && (sweep_from_commit ? d_bypass_swept : d_swept);
+
+    // A release is held when it hits the lease in force, or in the snapshot cycle when it
+    // releases a subband of the chosen user that the new lease is about to capture.
+    // A record committed in the cycle before cannot be in a lease captured by then, so a
+    // swept entry taken from that commit needs no lease compare.
+    for (int k = 0; k < LEASE_SLOTS; k++) begin
+      commit_in_lease[k] = !lease_ending && lease_valid[k] && (lease_record[k] == d_found_record);
+      sweep_in_lease[k] = !sweep_from_commit && commit_in_lease[k];
+    end
+    sweep_in_snapshot = '0;
+    if (snap_valid && (sweep_index[6:2] == snap_user) && ({1'b0, sweep_index[1:0]} < snap_hops)) begin
+      sweep_in_snapshot[sweep_index[1:0]] = 1'b1;
+    end
+    commit_in_snapshot = '0;
+    if (snap_valid && (block_user == snap_user) && ({1'b0, block_subband} < snap_hops)) begin
+      commit_in_snapshot[block_subband] = 1'b1;
+    end
+
+    sweep_hold_lease = sweep_clear ? sweep_in_lease : '0;
+    sweep_hold_snapshot = sweep_clear ? sweep_in_snapshot : '0;
+    sweep_free = sweep_clear && !(|sweep_hold_lease) && !(|sweep_hold_snapshot);
+
+    // commit or discard at beat 15 of a last block
+    commit_event = d_last && block_store && block_last;
+    do_commit = commit_event && !d_discard;
+    do_discard = commit_event && d_discard;
+    commit_release = do_commit && d_found_valid;
+    commit_hold_lease = commit_release ? commit_in_lease : '0;
+    commit_hold_snapshot = commit_release ? commit_in_snapshot : '0;
+    commit_free = commit_release && !(|commit_hold_lease) && !(|commit_hold_snapshot);
+
+    // An aborted or discarded hop leaves its record with its entry (an idle entry), and an
+    // opening block takes such an entry together with its record. The candidates are tried
+    // in a fixed order: an idle entry, an empty entry with a record from the free list, an
+    // entry aborted in this cycle, an empty entry with a record released in this cycle. All
+    // but the third come from registers, which keeps the aborts off most of the path.
+    idle = flight_holds & ~flight_valid;
+    empty = ~flight_holds;
+    idle_any = |idle;
+    empty_any = |empty;
+    pool_any = |free_record;
+    idle_first = lowest_bit(idle);
+    empty_first = lowest_bit(empty);
+    pool_record = lowest_record(free_record);
+    release_any = sweep_free || lease_free_any;
+    release_record = sweep_free ? sweep_record : lease_free_record;
+
+    // An aborted entry is taken with its record. The truncated entry comes first, since its
+    // record is the current block's, then the lowest stale one, then the restarted hop.
+    stale_first = lowest_bit(stale_abort);
+    if (truncate_any) begin
+      abort_first = truncate_abort;
+      abort_record = block_record;
+    end
+    else if (stale_any) begin
+      abort_first = stale_first;
+      abort_record = entry_record(stale_first, flight_record);
+    end
+    else begin
+      abort_first = match;
+      abort_record = match_record;
+    end
+
+    use_idle = idle_any;
+    use_pool = !idle_any && empty_any && pool_any;
+    use_abort = !idle_any && !(empty_any && pool_any) && abort_any;
+    use_release = !idle_any && !(empty_any && pool_any) && !abort_any && empty_any && release_any;
+
+    if (use_idle) begin
+      alloc_select = idle_first;
+      alloc_record = entry_record(idle_first, flight_record);
+    end
+    else if (use_pool) begin
+      alloc_select = empty_first;
+      alloc_record = pool_record;
+    end
+    else if (use_abort) begin
+      alloc_select = abort_first;
+      alloc_record = abort_record;
+    end
+    else begin
+      alloc_select = empty_first;
+      alloc_record = release_record;
+    end
+    alloc_entry = entry_index(alloc_select);
+
+    want_open = own_steps && first;
+    do_open = want_open && (idle_any || abort_any || (empty_any && (pool_any || release_any)));
+    take_pool = do_open && use_pool;
+    take_release = do_open && use_release;
+    refused = want_open && !do_open;
+    dropped = d_start && (d_dropped || d_bad || (d_admit && d_self_stale)
+                          || (own_steps && !first && !do_continue));
+
+    // records returned to the free list, less one taken from this cycle's releases
+    freed = lease_free;
+    if (sweep_free) begin
+      freed[sweep_record] = 1'b1;
+    end
+    if (commit_free) begin
+      freed[d_found_record] = 1'b1;
+    end
+    if (take_release) begin
+      freed[release_record] = 1'b0;
+    end
+  end
+
+  // IN-FLIGHT TABLE
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_valid <= '0;
+      flight_holds <= '0;
+    end
+    else begin
+      for (int i = 0; i < FLIGHT_ENTRIES; i++) begin
+        if (do_open && alloc_select[i]) begin
+          flight_valid[i] <= 1'b1;
+          flight_holds[i] <= 1'b1;
+        end
+        else if (abort[i] || (commit_event && (block_entry == FLIGHT_BITS'(i)))) begin
+          flight_valid[i] <= 1'b0;
+          flight_holds[i] <= !do_commit;
+        end
+      end
+    end
+  end
+
+  // Entry data load only when the entry is taken, so each entry has its own clock gate.
+  for (genvar i = 0; i < FLIGHT_ENTRIES; i++) begin : g_flight
+    logic load;
+    logic entry_clk;
+
+    assign load = do_open && alloc_select[i];
+
+    bpa_clock_gate gate (
+      .clk(clk),
+      .enable(load),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    logic [USER_BITS-1:0]    user;
+    logic [SUBBAND_BITS-1:0] subband;
+    logic [STAMP_BITS-1:0]   slot;
+    logic [COUNT_BITS-1:0]   count;
+    logic [RECORD_BITS-1:0]  record;
+
+    always_ff @(posedge entry_clk) begin
+      user <= d_sideband.user;
+      subband <= d_sideband.subband;
+      slot <= d_sideband.slot;
+      count <= d_sideband.count;
+    end
+
+    // An entry taken again keeps its own record.
+    always_ff @(posedge clk) begin
+      if (load && (take_pool || take_release)) begin
+        record <= take_pool ? pool_record : release_record;
+      end
+    end
+
+    assign flight_user[i] = user;
+    assign flight_subband[i] = subband;
+    assign flight_slot[i] = slot;
+    assign flight_count[i] = count;
+    assign flight_record[i] = record;
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        flight_left[i] <= d_sideband.count - COUNT_BITS'(1);
+      end
+      else if (do_continue && match[i]) begin
+        flight_left[i] <= flight_left[i] - COUNT_BITS'(1);
+      end
+    end
+  end
+
+  // Ages follow every move of N. Hops that age past 8 are aborted in the same cycle.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < FLIGHT_ENTRIES; i++) begin
+      if (do_open && alloc_select[i]) begin
+        flight_age[i] <= d_self_age;
+      end
+      else if (d_admit) begin
+        flight_age[i] <= flight_age[i] + d_advance[3:0];
+      end
+    end
+  end
+
+  // USER TABLE
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_valid <= '0;
+    end
+    else begin
+      if (do_commit) begin
+        table_valid[block_index] <= 1'b1;
+      end
+      if (sweep_clear) begin
+        table_valid[sweep_index] <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < USER_ENTRIES; i++) begin : g_table
+    logic entry_clk;
+
+    bpa_clock_gate gate (
+      .clk(clk),
+      .enable(do_commit && (block_index == 7'(i))),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    logic [RECORD_BITS-1:0] record;
+    logic [STAMP_BITS-1:0]  slot;
+    logic [COUNT_BITS-1:0]  count;
+
+    always_ff @(posedge entry_clk) begin
+      record <= block_record;
+      slot <= block_slot;
+      count <= block_count;
+    end
+
+    assign table_record[i] = record;
+    assign table_slot[i] = slot;
+    assign table_count[i] = count;
+  end
+
+  user_entry_t [SUBBANDS-1:0][USERS-1:0] table_by_subband;
+
+  always_comb begin
+    for (int k = 0; k < SUBBANDS; k++) begin
+      for (int u = 0; u < USERS; u++) begin
+        table_by_subband[k][u] = '{valid: table_valid[4*u+k], record: table_record[4*u+k],
+                                   slot: table_slot[4*u+k], count: table_count[4*u+k]};
+      end
+    end
+    // decoded and-or selects, which map to far fewer cells than an indexed read
+    for (int k = 0; k < SUBBANDS; k++) begin
+      tbl_a_entry[k] = '0;
+      tbl_b_entry[k] = '0;
+      for (int u = 0; u < USERS; u++) begin
+        tbl_a_entry[k] |= (tbl_a_user == 5'(u)) ? table_by_subband[k][u] : '0;
+        tbl_b_entry[k] |= (tbl_b_user == 5'(u)) ? table_by_subband[k][u] : '0;
+      end
+    end
+  end
+
+  // FREE LIST
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_record <= '1;
+    end
+    else begin
+      free_record <= (free_record | freed) & ~(take_pool ? record_bit(pool_record) : '0);
+    end
+  end
+
+  // NEWEST STAMP AND SWEEP POINTER
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      newest_valid <= 1'b0;
+      sweep_index <= '0;
+      sweep_following <= 7'd1;
+    end
+    else if (d_admit) begin
+      newest_valid <= 1'b1;
+      sweep_index <= sweep_following;
+      sweep_following <= (sweep_following == 7'(USER_ENTRIES - 1)) ? '0 : sweep_following + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d_admit) begin
+      newest <= d_newest;
+    end
+  end
+
+  // CURRENT BLOCK
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_store <= 1'b0;
+    end
+    else if (d_start) begin
+      block_store <= do_open || do_continue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d_start) begin
+      block_first <= do_open;
+      block_last <= do_open ? (d_sideband.count == COUNT_BITS'(1)) : match_last;
+      block_age <= d_self_age;
+      block_entry <= do_open ? alloc_entry : match_entry;
+      block_record <= do_open ? alloc_record : match_record;
+      block_user <= d_sideband.user;
+      block_subband <= d_sideband.subband;
+      block_slot <= d_sideband.slot;
+      block_count <= d_sideband.count;
+    end
+  end
+
+  // LEASES
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lease_valid <= '0;
+      lease_held <= '0;
+    end
+    else if (snap_valid) begin
+      for (int k = 0; k < LEASE_SLOTS; k++) begin
+        lease_valid[k] <= (k < int'(snap_hops)) && tbl_b_entry[k].valid;
+      end
+      lease_held <= sweep_hold_snapshot | commit_hold_snapshot;
+    end
+    else if (lease_ending) begin
+      lease_valid <= '0;
+      lease_held <= '0;
+    end
+    else begin
+      lease_held <= lease_held | sweep_hold_lease | commit_hold_lease;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snap_valid) begin
+      for (int k = 0; k < LEASE_SLOTS; k++) begin
+        lease_record[k] <= tbl_b_entry[k].record;
+      end
+    end
+  end
+
+  // EVENTS
+
+  flight_mask_t aborted;
+  logic         abort_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_valid <= 1'b0;
+      ev_committed <= 1'b0;
+      ev_discarded <= 1'b0;
+      ev_dropped <= 1'b0;
+      ev_refused <= 1'b0;
+      abort_seen <= 1'b0;
+      ev_aborted <= '0;
+    end
+    else begin
+      commit_valid <= do_commit;
+      ev_committed <= do_commit;
+      ev_discarded <= do_discard;
+      ev_dropped <= dropped;
+      ev_refused <= refused;
+      abort_seen <= abort_any;
+      if (abort_seen) begin
+        ev_aborted <= 6'(count_ones(aborted));
+      end
+      else begin
+        ev_aborted <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    aborted <= abort;
+    if (do_commit) begin
+      commit_user <= block_user;
+    end
+  end
+
+  function automatic logic [5:0] count_ones(input flight_mask_t bits);
+    logic [5:0] total;
+    total = '0;
+    for (int i = 0; i < FLIGHT_ENTRIES; i++) begin
+      total = total + 6'(bits[i]);
+    end
+    return total;
+  endfunction
+
+  // CHECKS
+
+  a_alloc_record_free: assert property (@(posedge clk) disable iff (!rst_n)
+    !take_pool || free_record[alloc_record]);
+
+  a_alloc_release: assert property (@(posedge clk) disable iff (!rst_n)
+    !take_release || (sweep_free && (alloc_record == sweep_record))
+                  || (lease_free[alloc_record] && !free_record[alloc_record]));
+
+  a_alloc_entry_empty: assert property (@(posedge clk) disable iff (!rst_n)
+    !(take_pool || take_release) || !flight_holds[alloc_entry]);
+
+  a_fresh_commit_unleased: assert property (@(posedge clk) disable iff (!rst_n)
+    !(sweep_from_commit && !lease_ending) || ((lease_valid & {lease_record[3] == block_record,
+      lease_record[2] == block_record, lease_record[1] == block_record, lease_record[0] == block_record}) == '0));
+
+  a_block_age: assert property (@(posedge clk) disable iff (!rst_n)
+    !(d_last && block_store) || ((flight_age[block_entry] == block_age)
+                                 && (stamp_distance(newest, block_slot) == STAMP_BITS'(block_age))));
+
+  a_truncated_open: assert property (@(posedge clk) disable iff (!rst_n)
+    !truncate_any || (flight_valid[block_entry] && (flight_record[block_entry] == block_record)));
+
+  a_alloc_entry_free: assert property (@(posedge clk) disable iff (!rst_n)
+    !do_open || !flight_valid[alloc_entry] || abort[alloc_entry]);
+
+  a_no_double_free: assert property (@(posedge clk) disable iff (!rst_n)
+    (freed & free_record) == '0);
+
+  a_open_holds: assert property (@(posedge clk) disable iff (!rst_n)
+    (flight_valid & ~flight_holds) == '0);
+
+  a_unique_hop: assert property (@(posedge clk) disable iff (!rst_n)
+    (match & (match - 1'b1)) == '0);
+
+  a_commit_entry_open: assert property (@(posedge clk) disable iff (!rst_n)
+    !commit_event || flight_valid[block_entry]);
+
+  a_lookup_after_alloc: assert property (@(posedge clk) disable iff (!rst_n)
+    !(d_start && (do_open || do_continue) && beat_start) || beat_truncates);
+
+  // The commit compare reads the table two cycles ahead of beat 15.
+  logic start_before;
+
+  always_ff @(posedge clk) begin
+    start_before <= d_start;
+  end
+
+  a_commit_lookup_quiet: assert property (@(posedge clk) disable iff (!rst_n)
+    !beat_last || !(d_start || d_last || start_before));
+
+  a_start_sideband: assert property (@(posedge clk) disable iff (!rst_n)
+    !d_start || d_sideband.block_start);
+
+  a_snapshot_port: assert property (@(posedge clk) disable iff (!rst_n)
+    !snap_valid || (tbl_b_user == snap_user));
+
+  a_one_lease: assert property (@(posedge clk) disable iff (!rst_n)
+    !snap_valid || (lease_ending || (lease_valid == '0)));
+
+  a_no_drop_and_end: assert property (@(posedge clk) disable iff (!rst_n)
+    !(lease_end && lease_drop));
+
+  // Entries that hold records never share one, and never hold a free one.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int i = 0; i < FLIGHT_ENTRIES; i++) begin
+        for (int j = i + 1; j < FLIGHT_ENTRIES; j++) begin
+          assert (!(flight_holds[i] && flight_holds[j] && (flight_record[i] == flight_record[j])));
+        end
+        assert (!(flight_holds[i] && free_record[flight_record[i]]));
+      end
+    end
+  end
+
+endmodule
