@@ -15,16 +15,22 @@ BENCH_VFLAGS := --binary --timing -j 2 --build-jobs 2 --timescale 1ns/1ps -Wno-f
 
 .PHONY: bench bench-build
 
-bench-build:
-	@mkdir -p $(BENCH_DIR)
-	verilator $(BENCH_VFLAGS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o V$(BENCH_TOP) \
+BENCH_VERILATE = verilator $(BENCH_VFLAGS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o V$(BENCH_TOP) \
 	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
+bench-build:
+	@mkdir -p $(BENCH_DIR)
+	$(BENCH_VERILATE)
+
 # One run per plusargs entry from the project root, each judged on the last line the bench prints
 # itself (Verilator's own closing lines start with "- ").
-bench: bench-build
-	@failed=0; \
+# Builds and runs hold a lock on the folder, so benches started side by side take turns.
+bench:
+	@mkdir -p $(BENCH_DIR); \
+	exec 9>$(BENCH_DIR)/.lock; flock 9; \
+	$(BENCH_VERILATE); \
+	failed=0; \
 	while IFS= read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	  log=$(BENCH_DIR)/$$name.log; \

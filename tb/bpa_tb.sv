@@ -28,6 +28,16 @@ module bpa_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
+  // Values the bench class chooses at each falling edge. The clock processes
+  // below copy them onto the ports a quarter period later.
+  logic         drive_rst_n = 1'b0;
+  logic         drive_ring_rst_n = 1'b0;
+  logic         drive_est_tvalid = 1'b0;
+  logic [127:0] drive_est_tdata = '0;
+  logic [31:0]  drive_est_tuser = '0;
+  logic         drive_ring_in_valid = 1'b0;
+  logic [7:0]   drive_ring_in_data = '0;
+
   bpa dut (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -473,10 +483,10 @@ module bpa_tb;
         item.data = {rand32(), rand32(), rand32(), rand32()};
         item.user = rand32();
       end
-      rst_n = item.rst_n;
-      est_tvalid = item.valid;
-      est_tdata = item.data;
-      est_tuser = item.user;
+      drive_rst_n = item.rst_n;
+      drive_est_tvalid = item.valid;
+      drive_est_tdata = item.data;
+      drive_est_tuser = item.user;
       if (item.valid) valid_driven++;
       model.core_edge(e, item.rst_n, item.valid, item.data, item.user);
       core_now = e;
@@ -495,9 +505,9 @@ module bpa_tb;
       byte choices [$] = exp_ring_choices;
       if (ring_q.size() > 0) item = ring_q.pop_front();
       else if (idle_noise) item.data = 8'(rand32());
-      ring_rst_n = item.rst_n;
-      ring_in_valid = item.valid;
-      ring_in_data = item.data;
+      drive_ring_rst_n = item.rst_n;
+      drive_ring_in_valid = item.valid;
+      drive_ring_in_data = item.data;
       model.ring_edge(k, item.rst_n, item.valid, item.data);
       ring_now = k;
       if ($test$plusargs("trace_ring"))
@@ -1262,10 +1272,10 @@ module bpa_tb;
 
   bpa_bench bench;
 
-  // CLOCKS
-  // Both clocks are driven from module processes. Verilator does not wake the
-  // clock gates' outputs when a clock is written from a class task, so gated
-  // registers would never load.
+  // CLOCKS AND PORT DRIVE
+  // Clocks and inputs are driven from module processes. Verilator does not
+  // wake logic that depends on a variable written from a class task: a gated
+  // clock never rises, and a gate-level netlist keeps a stale input.
   real gen_period;
   real gen_rise;
   real gen_ring_rise;
@@ -1276,6 +1286,11 @@ module bpa_tb;
       gen_rise = gen_period + real'(e) * gen_period;
       #(gen_rise - gen_period / 2.0 - $realtime);
       clk = 1'b0;
+      #(gen_period / 4.0);
+      rst_n = drive_rst_n;
+      est_tvalid = drive_est_tvalid;
+      est_tdata = drive_est_tdata;
+      est_tuser = drive_est_tuser;
       #(gen_rise - $realtime);
       clk = 1'b1;
     end
@@ -1286,6 +1301,10 @@ module bpa_tb;
       gen_ring_rise = RING_PHASE + real'(k) * RING_PERIOD;
       if (gen_ring_rise - RING_PERIOD / 2.0 > $realtime) #(gen_ring_rise - RING_PERIOD / 2.0 - $realtime);
       ring_clk = 1'b0;
+      #(RING_PERIOD / 4.0);
+      ring_rst_n = drive_ring_rst_n;
+      ring_in_valid = drive_ring_in_valid;
+      ring_in_data = drive_ring_in_data;
       #(gen_ring_rise - $realtime);
       ring_clk = 1'b1;
     end

@@ -1,0 +1,50 @@
+Runs
+====
+
+Every run below used ``LANES = 4``, the SS corner (0.63 V, 100 C) for setup,
+941.18 ps with 30 ps setup uncertainty and 5% derates, and the scan flops
+swapped in before placement. Area is standard cells without the SRAMs (11,236
+um2). Cells are the placed instances, taps and the temporary scan tie cells
+included. No run has gone past detailed placement, so hold, overflow after
+routing and DRC are not measured yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+     - Vt mix (R/L/SL)
+   * - ``place-1``
+     - RTL of 564bff1, flow of 66382f1
+     - detailed placement
+     - -498.9
+     - -1180.1
+     - not run
+     - 0 in a trial global route
+     - not run
+     - 10,607 (synthesis)
+     - 98,493
+     - 72.3 / 24.2 / 3.5 %
+   * - ``place-2``
+     - RTL of 564bff1, flow with ``ABC_AREA = 1``
+     - detailed placement
+     - -147.1
+     - -60.1
+     - not run
+     - not run
+     - not run
+     - 11,605 (synthesis)
+     - 121,974
+     - 81.7 / 18.3 / 0 %
+
+Records: ``place-1.rst``, ``place-2.rst``. The placed picture of ``place-2`` is
+``place-2.png`` (made by ``scripts/layout_dump.tcl`` and
+``scripts/layout_picture.py``).
