@@ -228,6 +228,57 @@ before any hop can commit. A reset on either side leaves the handshake in a
 state from which the next complete round carries a full copy, so no write is
 lost or repeated. The counters come back the same way in the other direction.
 
+Size and outline
+----------------
+
+The first synthesis of the whole design at ``LANES = 4`` gave 79,498 cells
+with the kit's default delay script and 96,556 cells (11,605 um2 of standard
+cells) with the delay script the flow now uses. ``LANES = 8`` gave 97,333 cells
+with the first script, nearly all of the growth in the lanes. We keep
+``LANES = 4``, the nearer of the two to the planned 50,000 placed instances.
+The plan's estimate was low by about a factor of two: the tracker alone is
+about 32,000 generic cells (5,100 flops in its tables), the four lanes 20,000,
+the top-8 selector 11,000 and the eight banks 10,000. The placed design holds
+121,974 instances, of which about 5,000 are taps and 12,000 the tie cells that
+hold the scan inputs until the chains are stitched.
+
+The outline is derived from the synthesized netlist. Standard cells (11,605
+um2) plus the eight SRAMs (8 x 16.72 x 84 um = 11,236 um2) over a core at 54%
+utilization give 42,300 um2. Twice as wide as tall, on the row and site grid,
+that is a core of 294.84 x 145.26 um (53.9%) inside a die of 299.16 x 149.58
+um (44,748 um2). These numbers follow the synthesis until RTL freeze.
+
+The SRAM row is 84 um tall and stands on the south core edge, so 61 um of rows
+remain above it for the tracker tables, the ingest broadcast and the read
+return. The row spans 8 x 16.72 um of macros and three 20 um channels between
+the back-to-back pairs, about 194 um, which leaves west and east columns of
+about 50 um for the ingest and power stage and for the lanes, selector and
+report.
+
+Protocol models
+---------------
+
+The record protocol is model-checked with rumur (``make model``, about five
+minutes on two threads). The message-level model runs every admission step,
+commit, discard, sweep and lease atomically in beat order, on 2 users x 1
+subband and on 1 user x 2 subbands, with 3 in-flight entries, 4 records and
+stamps scaled to 6 values with the stale and sweep limits kept in order. It
+checks that every record is in exactly one place (free, one open hop, one
+user-table entry or held by a lease), that an assembly reads only the complete
+data of the hop committed at its snapshot, and that every record can be freed
+again. It leaves out the age window, the pending set and round-robin choice,
+the coefficients and core resets.
+
+The pipeline model runs the tracker cycle by cycle (lookup in ``e+1``,
+decision in ``e+2``, bank write of the last beat, snapshot in ``C0``, lease
+end at ``C0 + I``) against an in-order reference tracker. It passes with the
+bypasses stated above plus one the plan did not state: the decision drops a
+lookup hit whose entry the previous decision freed. Removing any bypass in turn
+gives a counterexample, and ``make model`` checks that each such variant is
+caught. For its state space it uses one subband, stale stamps one slot behind
+the newest, a short interval and a short block, and follows only the last
+write of a hop.
+
 Clocks and resets
 -----------------
 
