@@ -26,4 +26,4 @@ signoff-ci:
 signoff-early: ci-place
 	signoff run signoff/bpa.toml --early $(PLACED_ODB)
 
-ci: coef-test signoff-ci ci-place signoff-early floorplan-check floorplan-check-test
+ci: coef-test signoff-ci ci-place signoff-early floorplan-check floorplan-check-test scan-sim

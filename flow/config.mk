@@ -49,5 +49,14 @@ export POST_DETAIL_PLACE_TCL = $(BPA_FLOW)/detail_place_post.tcl
 # REPAIR
 export HOLD_SLACK_MARGIN  = 10# ps kept for the slack a parent sees below this block
 
+# CLOCK TREE
+# The tree stage skips its own repair. POST_CTS_TCL reads the SDC again with
+# the tree's arrivals and then repairs both corners.
+export CTS_BUF_LIST       = BUFx12_ASAP7_75t_R
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL        = $(BPA_FLOW)/cts_pre.tcl
+export POST_CTS_TCL       = $(BPA_FLOW)/cts_post.tcl
+
 # ROUTING
 export MAX_ROUTING_LAYER  = M7
+export POST_GLOBAL_ROUTE_TCL = $(BPA_FLOW)/route_post.tcl

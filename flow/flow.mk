@@ -64,5 +64,97 @@ floorplan-check-test:
 	! CHECK_ODB=$(FLOW_DIR)/objects/wrong_pin_side.odb CHECK_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
 		$(OPENROAD) scripts/floorplan_check.tcl
 
+# SCAN SHIFT SIMULATION
+# The stitch in global placement writes the chain list next to the database.
+SCAN_SIM_ODB ?= $(PLACED_ODB)
+SCAN_SIM = python3 scripts/scan_shift_sim.py --threads $(FLOW_CORES) --chains $(FLOW_RESULTS)/scan_chains.txt
+SCAN_SIM_TEST_LOG = $(FLOW_DIR)/logs/scan_sim_test.log
+
+.PHONY: scan-sim scan-sim-test
+
+scan-sim:
+	set -o pipefail; $(SCAN_SIM) --odb $(SCAN_SIM_ODB) --work $(FLOW_DIR)/objects/scan_sim \
+		2>&1 | tee $(FLOW_DIR)/logs/scan_sim.log
+
+# With chain 3 cut open and two links of chain 9 swapped, the simulation must
+# fail on those two chains and on no other.
+scan-sim-test:
+	CHECK_ODB=$(PLACED_ODB) CASE_ODB=$(FLOW_DIR)/objects/scan_broken_chains.odb \
+		$(OPENROAD) tests/cases/scan_broken_chains.tcl
+	set -o pipefail; ! $(SCAN_SIM) --odb $(FLOW_DIR)/objects/scan_broken_chains.odb \
+		--work $(FLOW_DIR)/objects/scan_sim_test 2>&1 | tee $(SCAN_SIM_TEST_LOG)
+	grep -q '^chain  3: FAIL' $(SCAN_SIM_TEST_LOG)
+	grep -q '^chain  9: FAIL' $(SCAN_SIM_TEST_LOG)
+	grep -q '^scan sim: FAIL, 2 of 16 chains$$' $(SCAN_SIM_TEST_LOG)
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# CLOCK TREES, ROUTING AND FINISH
+# Each stage starts from the results already in FLOW_DIR, so a stage can be run
+# again on its own. A missing placement is built first.
+CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
+GRT_ODB = $(FLOW_RESULTS)/5_1_grt.odb
+ROUTED_ODB = $(FLOW_RESULTS)/5_route.odb
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+VIEW_CORNERS = slow fast
+
+# Clock tree figures of one database at every corner: $(1) database, $(2) SPEF
+# stem or empty for placement estimates, $(3) report name.
+CLOCK_CHECK = for corner in $(VIEW_CORNERS); do \
+	CHECK_CORNER=$$corner CHECK_ODB=$(1) CHECK_SDC=flow/bpa_func.sdc \
+	CHECK_SPEF=$(if $(2),$(2)_$$corner.spef) CHECK_REPORT=$(FLOW_DIR)/reports/clock_$(3)_$$corner.rpt \
+	$(OPENROAD) scripts/clock_check.tcl || exit 1; done
+
+.PHONY: cts grt route final views route-picture clock-check clock-check-test
+
+$(FLOW_RESULTS)/3_place.odb:
+	$(MAKE) place
+
+$(CTS_ODB): $(FLOW_RESULTS)/3_place.odb flow/bpa_func.sdc flow/cts_pre.tcl flow/cts_post.tcl
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-cts
+
+cts: $(CTS_ODB) clock-check
+
+clock-check: $(CTS_ODB)
+	$(call CLOCK_CHECK,$(CTS_ODB),,cts)
+
+# A tree with one input register clocked late must fail the clock check.
+clock-check-test: $(CTS_ODB)
+	CHECK_ODB=$(CTS_ODB) CASE_ODB=$(FLOW_DIR)/objects/late_port_register.odb \
+		$(OPENROAD) tests/cases/clock_late_port_register.tcl
+	! CHECK_CORNER=slow CHECK_ODB=$(FLOW_DIR)/objects/late_port_register.odb CHECK_SDC=flow/bpa_func.sdc \
+		$(OPENROAD) scripts/clock_check.tcl
+
+# Global routing stops the flow on any overflow, before detailed routing.
+$(GRT_ODB): $(CTS_ODB) flow/route_post.tcl
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_1_grt
+
+grt: $(GRT_ODB)
+
+$(ROUTED_ODB): $(GRT_ODB)
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(ROUTED_ODB)
+
+$(FINAL_GDS): $(ROUTED_ODB)
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-finish do-gds
+
+final: $(FINAL_GDS)
+	CHECK_ODB="$(CTS_ODB) $(ROUTED_ODB) $(FLOW_RESULTS)/6_final.odb" $(OPENROAD) scripts/vt_mix.tcl
+
+# HAND-OFF VIEWS
+# One session for each corner, because with both corners loaded the fast
+# timing model takes the slow clock-to-output delays.
+views: $(FINAL_GDS)
+	for corner in $(VIEW_CORNERS); do \
+		$(ORFS) CORNERS=$$corner RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner run \
+		|| exit 1; done
+	cp $(FINAL_GDS) $(FLOW_RESULTS)/bpa.gds
+	$(call CLOCK_CHECK,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/bpa,final)
+
+# Picture of the routed cells, before fill covers the empty rows.
+route-picture: $(ROUTED_ODB)
+	PICTURE_ODB=$(FLOW_RESULTS)/5_2_route.odb PICTURE_BOXES=$(FLOW_DIR)/routed_boxes.txt \
+		$(OPENROAD) scripts/layout_dump.tcl
+	python3 scripts/layout_picture.py $(FLOW_DIR)/routed_boxes.txt $(FLOW_DIR)/routed.png

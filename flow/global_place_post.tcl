@@ -1,3 +1,6 @@
+# SCAN CHAINS
+source $::env(BPA_FLOW)/scan_stitch.tcl
+
 # SUPPLIES OF NEW CELLS
 # Port and repair buffers appear after the grid is built, and the stock flow
 # connects their supply pins only at the final report.

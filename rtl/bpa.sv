@@ -52,6 +52,7 @@ module bpa
   logic [BANKS-1:0]                   ingest_busy_next;
   logic                               commit_valid;
   logic [USER_BITS-1:0]               commit_user;
+  user_entry_t [SUBBANDS-1:0]         commit_row;
   logic [USER_BITS-1:0]               tbl_a_user;
   user_entry_t [SUBBANDS-1:0]         tbl_a_entry;
   logic [USER_BITS-1:0]               tbl_b_user;
@@ -81,6 +82,7 @@ module bpa
     .ingest_busy_next(ingest_busy_next),
     .commit_valid(commit_valid),
     .commit_user(commit_user),
+    .commit_row(commit_row),
     .tbl_a_user(tbl_a_user),
     .tbl_a_entry(tbl_a_entry),
     .tbl_b_user(tbl_b_user),
@@ -105,9 +107,9 @@ module bpa
 
   config_t                                  core_config;
   logic [HOPS_BITS-1:0]                     core_hops;
-  logic [SUBBANDS-1:0][COUNT_BITS-1:0]      snap_count;
+  logic [SUBBANDS-1:0][COUNT_BITS-1:0]      fetched_count;
+  logic                                     commit_hit;
   logic [SUBBANDS-1:0][AGE_BITS-1:0]        snap_age;
-  logic [7:0][WEIGHT_BITS-1:0]              snap_weight;
   logic [STREAMS-1:0][BANKS-1:0]            lane_bank_select;
   logic [STREAMS-1:0]                       lane_transport_en;
   logic [STREAMS-1:0][1:0]                  lane_coef_select;
@@ -116,7 +118,7 @@ module bpa
   logic [STREAMS-1:0][SLOT_BITS-1:0]        lane_product_slot;
   logic [STREAMS-1:0]                       lane_product_first;
   logic [STREAMS-1:0]                       lane_acc_en;
-  logic [STREAMS-1:0][SLOT_BITS-1:0]        lane_out_slot;
+  logic [STREAMS-1:0][SLOTS-1:0]            lane_out_select;
   logic                                     beat_load;
   logic                                     beat_first;
   logic [3:0]                               beat_group;
@@ -129,10 +131,12 @@ module bpa
     .clk(clk),
     .rst_n(core_reset_n),
     .scan_en(scan_en),
-    .core_config(core_config),
+    .core_window(core_config.window),
+    .core_hop_count(core_config.hop_count),
     .core_hops(core_hops),
     .commit_valid(commit_valid),
     .commit_user(commit_user),
+    .commit_row(commit_row),
     .tbl_a_user(tbl_a_user),
     .tbl_a_entry(tbl_a_entry),
     .tbl_b_user(tbl_b_user),
@@ -145,9 +149,9 @@ module bpa
     .ingest_busy_next(ingest_busy_next),
     .asm_rd_en(asm_rd_en),
     .asm_addr(asm_addr),
-    .snap_count(snap_count),
+    .fetched_count(fetched_count),
+    .commit_hit(commit_hit),
     .snap_age(snap_age),
-    .snap_weight(snap_weight),
     .lane_bank_select(lane_bank_select),
     .lane_transport_en(lane_transport_en),
     .lane_coef_select(lane_coef_select),
@@ -156,7 +160,7 @@ module bpa
     .lane_product_slot(lane_product_slot),
     .lane_product_first(lane_product_first),
     .lane_acc_en(lane_acc_en),
-    .lane_out_slot(lane_out_slot),
+    .lane_out_select(lane_out_select),
     .beat_load(beat_load),
     .beat_first(beat_first),
     .beat_group(beat_group),
@@ -168,23 +172,26 @@ module bpa
 
   // COEFFICIENTS
 
-  logic [SUBBANDS-1:0][COEF_BITS-1:0] coef;
-  logic                               coef_write;
-  logic [1:0]                         coef_write_index;
-  logic [COEF_BITS-1:0]               coef_next;
+  logic [SUBBANDS-1:0][COEF_BITS-1:0]  coef;
+  logic [SUBBANDS-1:0][COUNT_BITS-1:0] commit_count;
+
+  always_comb begin
+    for (int k = 0; k < SUBBANDS; k++) begin
+      commit_count[k] = commit_row[k].count;
+    end
+  end
 
   bpa_coef coef_unit (
     .clk(clk),
     .rst_n(core_reset_n),
     .scan_en(scan_en),
     .start(snap_valid),
-    .count(snap_count),
+    .count(fetched_count),
+    .count_other(commit_count),
+    .pick_other(commit_hit),
     .age(snap_age),
-    .weight(snap_weight),
-    .coef(coef),
-    .coef_write(coef_write),
-    .coef_write_index(coef_write_index),
-    .coef_next(coef_next)
+    .weight(core_config.weight),
+    .coef(coef)
   );
 
   // LANES
@@ -211,14 +218,12 @@ module bpa
       .transport_en(lane_transport_en[STREAM]),
       .coef(coef),
       .coef_select(lane_coef_select[STREAM]),
-      .coef_bypass_en(coef_write && (coef_write_index == lane_coef_select[STREAM])),
-      .coef_bypass(coef_next),
       .multiply_en(lane_multiply_en[STREAM]),
       .product_en(lane_product_en[STREAM]),
       .product_slot(lane_product_slot[STREAM]),
       .product_first(lane_product_first[STREAM]),
       .acc_en(lane_acc_en[STREAM]),
-      .out_slot(lane_out_slot[STREAM]),
+      .out_select(lane_out_select[STREAM]),
       .power(lane_power[l])
     );
   end

@@ -7,12 +7,14 @@ module bpa_assembly_sched
   input  logic                                        scan_en,
 
   // configuration
-  input  config_t                                     core_config,
+  input  logic [2:0]                                  core_window,
+  input  logic [1:0]                                  core_hop_count,   // H - 1
   input  logic [HOPS_BITS-1:0]                        core_hops,
 
   // commits and user table
   input  logic                                        commit_valid,
   input  logic [USER_BITS-1:0]                        commit_user,
+  input  user_entry_t [SUBBANDS-1:0]                  commit_row,
   output logic [USER_BITS-1:0]                        tbl_a_user,
   input  user_entry_t [SUBBANDS-1:0]                  tbl_a_entry,
   output logic [USER_BITS-1:0]                        tbl_b_user,
@@ -30,10 +32,10 @@ module bpa_assembly_sched
   output logic [BANKS-1:0]                            asm_rd_en,
   output logic [BANKS-1:0][ADDR_BITS-1:0]             asm_addr,
 
-  // coefficient unit
-  output logic [SUBBANDS-1:0][COUNT_BITS-1:0]         snap_count,
+  // coefficient unit, in the snapshot cycle
+  output logic [SUBBANDS-1:0][COUNT_BITS-1:0]         fetched_count,
+  output logic                                        commit_hit,   // the snapshot takes commit_row
   output logic [SUBBANDS-1:0][AGE_BITS-1:0]           snap_age,
-  output logic [7:0][WEIGHT_BITS-1:0]                 snap_weight,
 
   // lane control, one set per stream
   output logic [STREAMS-1:0][BANKS-1:0]               lane_bank_select,
@@ -44,7 +46,7 @@ module bpa_assembly_sched
   output logic [STREAMS-1:0][SLOT_BITS-1:0]           lane_product_slot,
   output logic [STREAMS-1:0]                          lane_product_first,
   output logic [STREAMS-1:0]                          lane_acc_en,
-  output logic [STREAMS-1:0][SLOT_BITS-1:0]           lane_out_slot,
+  output logic [STREAMS-1:0][SLOTS-1:0]               lane_out_select,  // one-hot
 
   // report beats
   output logic                                        beat_load,
@@ -76,32 +78,53 @@ module bpa_assembly_sched
 
   // HELPERS
 
-  // A user is ready when one of subbands 0 to H-1 is at most W newer than every one of them.
-  function automatic readiness_t check_ready(
+  function automatic logic [SUBBANDS-1:0] used_subbands(input logic [1:0] hop_count);
+    logic [SUBBANDS-1:0] used;
+    for (int k = 0; k < SUBBANDS; k++) begin
+      used[k] = 2'(k) <= hop_count;
+    end
+    return used;
+  endfunction
+
+  // A user is ready when subbands 0 to H-1 all hold a record and one of them is at most W newer
+  // than every one of them. This part checks the stamps only, the valid bits are left to the caller.
+  function automatic readiness_t check_stamps(
     input user_entry_t [SUBBANDS-1:0] entry,
     input logic [1:0]                 hop_count,
     input logic [2:0]                 window
   );
-    readiness_t           result;
-    logic [SUBBANDS-1:0]  used;
-    logic [SUBBANDS-1:0]  covers;
-    for (int k = 0; k < SUBBANDS; k++) begin
-      used[k] = 2'(k) <= hop_count;
-    end
+    readiness_t                             result;
+    logic [SUBBANDS-1:0]                    used;
+    logic [SUBBANDS-1:0]                    covers;
+    logic [SUBBANDS-1:0]                    leads;
+    logic [SUBBANDS-1:0][SUBBANDS-1:0][3:0] low_distance;   // [m][k] stamp m - stamp k, modulo 16
+    used = used_subbands(hop_count);
     for (int m = 0; m < SUBBANDS; m++) begin
-      covers[m] = used[m] && entry[m].valid;
+      covers[m] = used[m];
       for (int k = 0; k < SUBBANDS; k++) begin
         if (used[k] && (k != m)) begin
-          covers[m] &= entry[k].valid && stamp_within(entry[m].slot, entry[k].slot, window);
+          covers[m] &= stamp_within(entry[m].slot, entry[k].slot, window);
         end
       end
     end
+    // The newest stamp and the ages only matter for a ready user, whose covering subband is at
+    // most 7 ahead of every other. The differences modulo 16 find such a subband without the full
+    // compare, and two subbands found that way hold the same stamp once the user is ready.
     result = '0;
-    for (int m = SUBBANDS - 1; m >= 0; m--) begin
-      if (covers[m]) begin
-        result.newest = entry[m].slot;
+    for (int m = 0; m < SUBBANDS; m++) begin
+      leads[m] = used[m];
+      for (int k = 0; k < SUBBANDS; k++) begin
+        low_distance[m][k] = entry[m].slot[3:0] - entry[k].slot[3:0];
+        if (used[k]) begin
+          leads[m] &= !low_distance[m][k][3];
+        end
+      end
+    end
+    for (int m = 0; m < SUBBANDS; m++) begin
+      if (leads[m]) begin
+        result.newest |= entry[m].slot;
         for (int k = 0; k < SUBBANDS; k++) begin
-          result.age[k] = entry[m].slot[AGE_BITS-1:0] - entry[k].slot[AGE_BITS-1:0];
+          result.age[k] |= low_distance[m][k][AGE_BITS-1:0];
         end
       end
     end
@@ -112,9 +135,9 @@ module bpa_assembly_sched
   function automatic logic [USER_BITS-1:0] lowest_user(input logic [USERS-1:0] bits);
     logic [USER_BITS-1:0] user;
     user = '0;
-    for (int u = USERS - 1; u >= 0; u--) begin
-      if (bits[u]) begin
-        user = USER_BITS'(u);
+    for (int u = 0; u < USERS; u++) begin
+      if (bits[u] && ((bits & ((USERS'(1) << u) - USERS'(1))) == '0)) begin
+        user |= USER_BITS'(u);
       end
     end
     return user;
@@ -144,59 +167,156 @@ module bpa_assembly_sched
     return difference[SLOT_BITS-1:0];
   endfunction
 
+  // [i][j] set when slot i holds an older group than slot j, for a given head
+  function automatic logic [SLOTS-1:0][SLOTS-1:0] age_order(input logic [SLOT_BITS-1:0] head);
+    logic [SLOTS-1:0][SLOTS-1:0] older;
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int j = 0; j < SLOTS; j++) begin
+        older[i][j] = slot_sub(SLOT_BITS'(i), head) < slot_sub(SLOT_BITS'(j), head);
+      end
+    end
+    return older;
+  endfunction
+
+  // slot of the r-th group of a new report, one-hot per rank
+  function automatic logic [SLOTS-1:0][SLOTS-1:0] rank_slots(
+    input logic [SLOT_BITS-1:0] head,
+    input logic [SLOT_BITS-1:0] leftover_count
+  );
+    logic [SLOTS-1:0][SLOTS-1:0] map;
+    logic [SLOT_BITS-1:0]        base;
+    base = slot_add(head, leftover_count);
+    for (int r = 0; r < SLOTS; r++) begin
+      for (int j = 0; j < SLOTS; j++) begin
+        map[r][j] = slot_add(base, SLOT_BITS'(r)) == SLOT_BITS'(j);
+      end
+    end
+    return map;
+  endfunction
+
   // PENDING USERS
 
-  logic             commit_ready;
-  logic [USERS-1:0] pending;
-  logic [USERS-1:0] pending_set;
-  logic [USERS-1:0] pending_clear;
-  logic [USERS-1:0] above_last;
-  logic [USERS-1:0] upper;
-  logic [USER_BITS-1:0] last_user;
-  logic [USER_BITS-1:0] choice;
-  logic             arbitrate;
-  logic             engine_busy;
+  // The readiness of a commit goes into late_set and joins the pending set in the next cycle, the
+  // arbitration cycle of the contract, so the stamp check drives a register only. The round-robin
+  // choice over the registered pending set is made a cycle ahead into lookup_user. An arbitration
+  // is never followed by another in the next cycle, so that choice sees the pending set and last
+  // user of the cycle in which it is used. late_first tells whether the late user goes first.
+  readiness_t             commit_check;
+  logic                   commit_ready;
+  logic [SUBBANDS-1:0]    commit_present;
+  logic [USERS-1:0]       pending;
+  logic                   late_set;
+  logic [USER_BITS-1:0]   late_user;
+  logic                   late_first;
+  logic [USERS-1:0]       pending_now;      // including the late set
+  logic [USERS-1:0]       pending_clear;
+  logic [USERS-1:0]       above_last;
+  logic [USERS-1:0]       upper;
+  logic                   commit_above_last;
+  logic [USERS-1:0]       ahead_of_commit;  // users served before the committing one
+  logic [USER_BITS-1:0]   last_user;
+  logic [USER_BITS-1:0]   lookup_user;      // round-robin choice over the registered pending set
+  logic [USER_BITS-1:0]   next_choice;
+  logic [USER_BITS-1:0]   choice;
+  logic                   arbitrate;
+  logic                   engine_busy;
   logic [COUNT_WIDTH-1:0] engine_count;
 
-  assign tbl_a_user = commit_user;
-  assign commit_ready = check_ready(tbl_a_entry, core_config.hop_count, core_config.window).ready;
+  always_comb begin
+    commit_check = check_stamps(commit_row, core_hop_count, core_window);
+    for (int k = 0; k < SUBBANDS; k++) begin
+      commit_present[k] = commit_row[k].valid || !used_subbands(core_hop_count)[k];
+    end
+    commit_ready = commit_check.ready && (&commit_present);
+  end
 
   always_comb begin
+    commit_above_last = commit_user > last_user;
     for (int u = 0; u < USERS; u++) begin
-      pending_set[u] = commit_valid && commit_ready && (commit_user == USER_BITS'(u));
+      pending_now[u] = pending[u] || (late_set && (late_user == USER_BITS'(u)));
       above_last[u] = USER_BITS'(u) > last_user;
+      ahead_of_commit[u] = (above_last[u] && !commit_above_last)
+                        || ((above_last[u] == commit_above_last) && (USER_BITS'(u) < commit_user));
     end
-    upper = pending & above_last;
-    choice = (|upper) ? lowest_user(upper) : lowest_user(pending);
-    arbitrate = (|pending) && !snap_valid
-             && (!engine_busy || (engine_count == COUNT_WIDTH'(I - 1)));
+    upper = pending_now & above_last;
+    next_choice = (|upper) ? lowest_user(upper) : lowest_user(pending_now);
+    choice = (late_set && late_first) ? late_user : lookup_user;
+    arbitrate = (|pending_now) && !snap_valid
+             && (!engine_busy || lease_drop || (engine_count == COUNT_WIDTH'(I - 1)));
     for (int u = 0; u < USERS; u++) begin
       pending_clear[u] = arbitrate && (choice == USER_BITS'(u));
     end
   end
 
-  // A commit in the choice cycle keeps its user pending.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
+      late_set <= 1'b0;
       last_user <= USER_BITS'(USERS - 1);
     end
     else begin
-      pending <= (pending & ~pending_clear) | pending_set;
+      pending <= pending_now & ~pending_clear;
+      late_set <= commit_valid && commit_ready;
       if (arbitrate) begin
         last_user <= choice;
       end
     end
   end
 
+  // In the snapshot cycle lookup_user holds the chosen user, as port B needs.
+  always_ff @(posedge clk) begin
+    late_user <= commit_user;
+    late_first <= (pending_now & ahead_of_commit) == '0;
+    lookup_user <= arbitrate ? choice : next_choice;
+  end
+
   // ENGINE
 
-  readiness_t snap_check;
-  logic       reading_phase;
+  // The first read of a report goes out in the snapshot cycle before the readiness check is
+  // known. When the check fails, lease_drop in the next cycle cancels that read's tag, stops the
+  // reads and frees the engine.
+  user_entry_t [SUBBANDS-1:0] fetched_row;
+  user_entry_t [SUBBANDS-1:0] snap_row;
+  logic                       fetch_clk;
+  logic [SUBBANDS-1:0]        snap_present;
+  readiness_t                 snap_check;
+  logic                       snap_ready;
+  logic                       reading_phase;
 
-  assign tbl_b_user = snap_user;
+  // The arbitration cycle reads the row of the choice, through port A when it is the late user and
+  // through port B otherwise, so both ports are addressed from registers.
+  assign tbl_a_user = late_user;
+  assign tbl_b_user = lookup_user;
   assign snap_hops = core_hops;
-  assign snap_check = check_ready(tbl_b_entry, core_config.hop_count, core_config.window);
+
+  bpa_clock_gate fetch_gate (
+    .clk(clk),
+    .enable(arbitrate),
+    .scan_en(scan_en),
+    .gated_clk(fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    fetched_row <= (late_set && late_first) ? tbl_a_entry : tbl_b_entry;
+  end
+
+  // The row fetched in the arbitration cycle misses only a commit or a sweep that lands in the
+  // snapshot cycle. A commit of the chosen user brings its whole row, whose check is the one the
+  // pending set already makes, and a sweep only clears valid bits, which come from port B itself.
+  readiness_t fetched_check;
+
+  always_comb begin
+    commit_hit = commit_valid && (commit_user == snap_user);
+    fetched_check = check_stamps(fetched_row, core_hop_count, core_window);
+    snap_check = commit_hit ? commit_check : fetched_check;
+    snap_row = commit_hit ? commit_row : fetched_row;
+    for (int k = 0; k < SUBBANDS; k++) begin
+      snap_present[k] = tbl_b_entry[k].valid || !used_subbands(core_hop_count)[k];
+      fetched_count[k] = fetched_row[k].count;
+    end
+    snap_ready = snap_check.ready && (&snap_present);
+    snap_age = snap_check.age;
+  end
 
   always_ff @(posedge clk) begin
     if (arbitrate) begin
@@ -215,24 +335,24 @@ module bpa_assembly_sched
     end
     else begin
       snap_valid <= arbitrate;
-      lease_drop <= snap_valid && !snap_check.ready;
+      lease_drop <= snap_valid && !snap_ready;
       lease_end <= engine_busy && (engine_count == COUNT_WIDTH'(I - 1));
 
       if (snap_valid) begin
-        engine_busy <= snap_check.ready;
+        engine_busy <= 1'b1;
         engine_count <= COUNT_WIDTH'(1);
       end
       else if (engine_busy) begin
         engine_count <= engine_count + COUNT_WIDTH'(1);
-        if (engine_count == COUNT_WIDTH'(I - 1)) begin
+        if (lease_drop || (engine_count == COUNT_WIDTH'(I - 1))) begin
           engine_busy <= 1'b0;
         end
       end
 
       if (snap_valid) begin
-        reading_phase <= snap_check.ready;
+        reading_phase <= 1'b1;
       end
-      else if (engine_count == COUNT_WIDTH'(I - 2)) begin
+      else if (lease_drop || (engine_count == COUNT_WIDTH'(I - 2))) begin
         reading_phase <= 1'b0;
       end
     end
@@ -253,22 +373,24 @@ module bpa_assembly_sched
 
   always_ff @(posedge snapshot_clk) begin
     for (int k = 0; k < SUBBANDS; k++) begin
-      snap_record[k] <= tbl_b_entry[k].record;
-      snap_count[k] <= tbl_b_entry[k].count;
+      snap_record[k] <= snap_row[k].record;
     end
-    snap_age <= snap_check.age;
-    snap_weight <= core_config.weight;
-    report_hop_count <= core_config.hop_count;
+    report_hop_count <= core_hop_count;
     report_stamp <= snap_check.newest;
     report_user <= snap_user;
   end
 
   // OUTPUT PACING
 
+  // A power beat goes when its group is complete at the head of its stream and its time has come.
+  // Both are taken a cycle ahead into registers, so that beat_load, which steers the whole port,
+  // comes from a few gates.
   logic                     out_active;
   logic [4:0]               out_beat;
   logic [COUNT_WIDTH-1:0]   out_time;
-  logic [1:0]               select_delay;
+  logic                     out_more;       // a power beat is left
+  logic                     out_due;        // the next power beat's time has come
+  logic [3:0]               select_delay;   // beat 15 to the selector, through the top-8 stages
   logic                     out_start;
   logic [STREAMS-1:0]       head_ready;
   logic [STREAMS-1:0]       pop;
@@ -281,13 +403,11 @@ module bpa_assembly_sched
     beat_first = out_start;
     beat_group = out_start ? 4'd0 : out_beat[3:0];
     beat_stream = out_start ? '0 : out_stream;
-    beat_load = out_start
-             || (out_active && !snap_valid && (out_beat < 5'(GROUPS)) && head_ready[out_stream]
-                 && (out_time >= COUNT_WIDTH'(BEAT_SPACING * out_beat)));
+    beat_load = out_start || (out_active && !snap_valid && out_more && out_due && head_ready[out_stream]);
     for (int s = 0; s < STREAMS; s++) begin
       pop[s] = beat_load && (beat_stream == STREAM_BITS'(s));
     end
-    select_load = select_delay[1];
+    select_load = select_delay[3];
   end
 
   always_ff @(posedge clk) begin
@@ -295,19 +415,28 @@ module bpa_assembly_sched
       out_active <= 1'b0;
       out_beat <= '0;
       out_time <= '0;
+      out_more <= 1'b0;
+      out_due <= 1'b0;
       select_delay <= '0;
     end
     else begin
-      select_delay <= {select_delay[0], beat_load && (beat_group == 4'(GROUPS - 1))};
+      select_delay <= {select_delay[2:0], beat_load && (beat_group == 4'(GROUPS - 1))};
       if (out_start) begin
         out_active <= 1'b1;
         out_beat <= 5'd1;
         out_time <= COUNT_WIDTH'(1);
+        out_more <= 1'b1;
+        out_due <= BEAT_SPACING <= 1;
       end
       else if (out_active) begin
         out_time <= out_time + COUNT_WIDTH'(1);
         if (beat_load) begin
           out_beat <= out_beat + 5'd1;
+          out_more <= out_beat + 5'd1 < 5'(GROUPS);
+          out_due <= out_time + COUNT_WIDTH'(1) >= COUNT_WIDTH'(BEAT_SPACING) * COUNT_WIDTH'(out_beat + 5'd1);
+        end
+        else begin
+          out_due <= out_time + COUNT_WIDTH'(1) >= COUNT_WIDTH'(BEAT_SPACING) * COUNT_WIDTH'(out_beat);
         end
         if (select_load) begin
           out_active <= 1'b0;
@@ -332,23 +461,20 @@ module bpa_assembly_sched
     logic [SLOTS-1:0][BANKS-1:0]        slot_bank;      // one-hot bank of the group
     logic [SLOTS-1:0][2:0]              slot_next;      // next subband to read
     logic [SLOT_BITS-1:0]               head;           // oldest slot, next to leave
+    logic [SLOTS-1:0]                   head_select;    // the same, one-hot
+    logic [SLOTS-1:0]                   head_after;     // the slot after it, one-hot
+    logic [SLOTS-1:0][SLOTS-1:0]        older;          // age order, older[i][j] when i is older
+    logic                               head_complete;  // the head slot holds a complete group
     logic [GROUP_WIDTH-1:0]             next_group;
     logic [5:0]                         tag_valid;      // read tags, pins to accumulators
     read_tag_t [5:0]                    tag;
-
-    // age order
-    logic [SLOTS-1:0][SLOT_BITS-1:0]    rel;
-    logic [SLOTS-1:0][SLOTS-1:0]        older;          // set when slot i is older than slot j
+    logic [SLOTS-1:0][SLOT_BITS-1:0]    rel;            // position in age order
 
     always_comb begin
       for (int j = 0; j < SLOTS; j++) begin
         rel[j] = slot_sub(SLOT_BITS'(j), head);
       end
-      for (int i = 0; i < SLOTS; i++) begin
-        for (int j = 0; j < SLOTS; j++) begin
-          older[i][j] = rel[i] < rel[j];
-        end
-      end
+      head_after = {head_select[SLOTS-2:0], head_select[SLOTS-1]};
     end
 
     // A new report gives its groups, in order, to every slot that holds no group waiting to leave.
@@ -356,11 +482,6 @@ module bpa_assembly_sched
     logic [SLOTS-1:0]                   leftover;
     logic [SLOT_BITS-1:0]               leftover_count;
     logic [SLOTS-1:0][3:0]              start_group;
-    logic [SLOTS-1:0]                   start_free;
-    logic [SLOT_BITS-1:0]               start_rank;
-    logic                               start_any;
-    logic [SLOT_BITS-1:0]               start_slot;
-    logic [BANKS-1:0]                   start_bank;
 
     always_comb begin
       leftover_count = '0;
@@ -371,22 +492,74 @@ module bpa_assembly_sched
       for (int j = 0; j < SLOTS; j++) begin
         start_group[j] = 4'(s) + 4'(STREAMS) * 4'(rel[j] - leftover_count);
       end
-      for (int r = 0; r < SLOTS; r++) begin
-        start_free[r] = (SLOT_BITS'(r) < SLOT_BITS'(SLOTS) - leftover_count)
-                     && !ingest_busy_next[(s + STREAMS * r) % BANKS];
+    end
+
+    // The r-th group of a report goes to slot head + leftover_count + r. That map is taken a cycle
+    // ahead into registers. A pop in between moves the head on and takes one slot off the count,
+    // so only the number of open ranks changes, and a failed check clears fresh slots only, which
+    // is chosen between two ready-made maps. No read is issued in the cycle before a snapshot.
+    logic [SLOTS-1:0]                   kept;           // leftover slots that a failed check keeps
+    logic [SLOT_BITS-1:0]               kept_count;
+    logic [SLOT_BITS-1:0]               open_count;     // open ranks, every leftover slot staying
+    logic [SLOT_BITS-1:0]               kept_open_count;
+    logic [SLOTS-1:0][SLOTS-1:0]        rank_map_next;
+    logic [SLOTS-1:0]                   rank_open_next;
+    logic [SLOTS-1:0][SLOTS-1:0]        rank_map;       // [r][j] set when slot j takes rank r
+    logic [SLOTS-1:0]                   rank_open;      // rank r has a slot
+
+    always_comb begin
+      kept_count = '0;
+      for (int j = 0; j < SLOTS; j++) begin
+        kept[j] = leftover[j] && !slot_fresh[j];
+        kept_count += SLOT_BITS'(kept[j]);
       end
-      start_any = |start_free;
-      start_rank = '0;
-      for (int r = SLOTS - 1; r >= 0; r--) begin
-        if (start_free[r]) begin
-          start_rank = SLOT_BITS'(r);
+      open_count = SLOT_BITS'(SLOTS) - leftover_count;
+      kept_open_count = SLOT_BITS'(SLOTS) - kept_count;
+      rank_map_next = lease_drop ? rank_slots(head, kept_count) : rank_slots(head, leftover_count);
+      for (int r = 0; r < SLOTS; r++) begin
+        if (lease_drop) begin
+          rank_open_next[r] = (SLOT_BITS'(r) < kept_open_count)
+                           || (pop[s] && (SLOT_BITS'(r) == kept_open_count));
+        end
+        else begin
+          rank_open_next[r] = (SLOT_BITS'(r) < open_count) || (pop[s] && (SLOT_BITS'(r) == open_count));
         end
       end
-      start_slot = slot_add(head, slot_add(leftover_count, start_rank));
-      start_bank = '0;
+    end
+
+    always_ff @(posedge clk) begin
+      rank_map <= rank_map_next;
+      rank_open <= rank_open_next;
+    end
+
+    logic [SLOTS-1:0]                   start_free;
+    logic [SLOTS-1:0]                   start_pick;
+    logic                               start_any;
+    logic [SLOT_BITS-1:0]               start_slot;
+    logic [BANKS-1:0]                   start_bank;
+    logic [SLOTS-1:0]                   start_issued;
+
+    always_comb begin
       for (int r = 0; r < SLOTS; r++) begin
-        if (start_rank == SLOT_BITS'(r)) begin
+        start_free[r] = rank_open[r] && !ingest_busy_next[(s + STREAMS * r) % BANKS];
+      end
+      start_any = |start_free;
+      start_slot = '0;
+      start_bank = '0;
+      start_issued = '0;
+      for (int r = 0; r < SLOTS; r++) begin
+        start_pick[r] = start_free[r];
+        for (int q = 0; q < r; q++) begin
+          start_pick[r] &= !start_free[q];
+        end
+        if (start_pick[r]) begin
           start_bank[(s + STREAMS * r) % BANKS] = 1'b1;
+        end
+        for (int j = 0; j < SLOTS; j++) begin
+          if (start_pick[r] && rank_map[r][j]) begin
+            start_slot |= SLOT_BITS'(j);
+            start_issued[j] = 1'b1;
+          end
         end
       end
     end
@@ -397,18 +570,20 @@ module bpa_assembly_sched
     logic                               run_any;
     logic [SLOT_BITS-1:0]               run_slot;
     logic [2:0]                         run_subband;
-    logic                               run_upper;
     logic [BANKS-1:0]                   run_bank;
+    logic [SLOTS-1:0][ADDR_BITS-1:0]    slot_addr;      // word of the slot's next read
+    logic [ADDR_BITS-1:0]               run_addr;
 
     always_comb begin
       for (int j = 0; j < SLOTS; j++) begin
-        candidate[j] = reading_phase && slot_busy[j] && slot_reading[j]
+        candidate[j] = reading_phase && !lease_drop && slot_busy[j] && slot_reading[j]
                     && ((slot_bank[j] & ingest_busy_next) == '0);
+        slot_addr[j] = {snap_record[slot_next[j][1:0]], slot_group[j][3]};
       end
       run_slot = '0;
       run_subband = '0;
-      run_upper = 1'b0;
       run_bank = '0;
+      run_addr = '0;
       for (int j = 0; j < SLOTS; j++) begin
         pick[j] = candidate[j];
         for (int i = 0; i < SLOTS; i++) begin
@@ -419,8 +594,8 @@ module bpa_assembly_sched
         if (pick[j]) begin
           run_slot |= SLOT_BITS'(j);
           run_subband |= slot_next[j];
-          run_upper |= slot_group[j][3];
           run_bank |= slot_bank[j];
+          run_addr |= slot_addr[j];
         end
       end
       run_any = |candidate;
@@ -430,21 +605,17 @@ module bpa_assembly_sched
     logic                               tag_next_valid;
     read_tag_t                          tag_next;
     logic [SLOTS-1:0]                   issued;
-    logic [RECORD_BITS-1:0]             run_record;
 
     always_comb begin
-      run_record = snap_record[run_subband[1:0]];
       if (snap_valid) begin
-        tag_next_valid = start_any && snap_check.ready;
+        tag_next_valid = start_any;
         tag_next.bank = start_bank;
         tag_next.slot = start_slot;
         tag_next.subband = '0;
         tag_next.first = 1'b1;
-        tag_next.last = core_config.hop_count == 2'd0;
-        issue_addr[s] = {tbl_b_entry[0].record, 1'b0};
-        for (int j = 0; j < SLOTS; j++) begin
-          issued[j] = start_any && (start_slot == SLOT_BITS'(j));
-        end
+        tag_next.last = core_hop_count == 2'd0;
+        issue_addr[s] = {snap_row[0].record, 1'b0};
+        issued = start_issued;
       end
       else begin
         tag_next_valid = run_any;
@@ -453,7 +624,7 @@ module bpa_assembly_sched
         tag_next.subband = run_subband[1:0];
         tag_next.first = run_subband == 3'd0;
         tag_next.last = run_subband[1:0] == report_hop_count;
-        issue_addr[s] = {run_record, run_upper};
+        issue_addr[s] = run_addr;
         issued = pick;
       end
     end
@@ -461,21 +632,43 @@ module bpa_assembly_sched
     assign issue_valid[s] = tag_next_valid;
     assign issue_bank[s] = tag_next.bank;
 
-    // window state
+    // window state, first without the head leaving, which only touches the head slot
     logic                               refill;
     logic [SLOTS-1:0]                   check_alloc;
     logic [SLOTS-1:0]                   pop_alloc;
+    logic [SLOTS-1:0]                   busy_next;
+    logic [SLOTS-1:0]                   reading_next;
+    logic [SLOTS-1:0]                   done_next;
 
     always_comb begin
       refill = reading_phase && (next_group < GROUP_WIDTH'(GROUPS));
+      busy_next = slot_busy;
+      reading_next = slot_reading;
+      done_next = slot_done;
       for (int j = 0; j < SLOTS; j++) begin
         check_alloc[j] = snap_valid && !leftover[j];
-        pop_alloc[j] = pop[s] && refill && (head == SLOT_BITS'(j));
+        pop_alloc[j] = pop[s] && refill && head_select[j];
+        if (check_alloc[j]) begin
+          busy_next[j] = 1'b1;
+          reading_next[j] = 1'b1;
+          done_next[j] = 1'b0;
+        end
+        else if (lease_drop && slot_fresh[j]) begin
+          busy_next[j] = 1'b0;
+          reading_next[j] = 1'b0;
+        end
+        if (issued[j]) begin
+          reading_next[j] = !tag_next.last;
+        end
+        if (tag_valid[5] && tag[5].last && (tag[5].slot == SLOT_BITS'(j))) begin
+          done_next[j] = 1'b1;
+        end
       end
     end
 
     // The snapshot cycle allocates without waiting for the readiness check, to keep that check off
-    // the window state. A failed check frees those slots in the next cycle.
+    // the window state. A failed check frees those slots in the next cycle. A leaving head slot
+    // is either refilled with the next group or freed.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_busy <= '0;
@@ -483,12 +676,24 @@ module bpa_assembly_sched
         slot_done <= '0;
         slot_fresh <= '0;
         head <= '0;
+        head_select <= SLOTS'(1);
+        older <= age_order('0);
+        head_complete <= 1'b0;
         next_group <= '0;
       end
       else begin
         slot_fresh <= check_alloc;
+        slot_busy <= busy_next & ~((pop[s] && !refill) ? head_select : '0);
+        slot_reading <= reading_next | ((pop[s] && refill) ? head_select : '0);
+        slot_done <= done_next & ~(pop[s] ? head_select : '0);
         if (pop[s]) begin
           head <= slot_add(head, SLOT_BITS'(1));
+          head_select <= head_after;
+          older <= age_order(slot_add(head, SLOT_BITS'(1)));
+          head_complete <= |(busy_next & done_next & head_after);
+        end
+        else begin
+          head_complete <= |(busy_next & done_next & head_select);
         end
 
         if (snap_valid) begin
@@ -496,34 +701,6 @@ module bpa_assembly_sched
         end
         else if (pop[s] && refill) begin
           next_group <= next_group + GROUP_WIDTH'(STREAMS);
-        end
-
-        for (int j = 0; j < SLOTS; j++) begin
-          if (check_alloc[j]) begin
-            slot_busy[j] <= 1'b1;
-            slot_reading[j] <= 1'b1;
-            slot_done[j] <= 1'b0;
-          end
-          else if (pop_alloc[j]) begin
-            slot_reading[j] <= 1'b1;
-            slot_done[j] <= 1'b0;
-          end
-          else if (pop[s] && (head == SLOT_BITS'(j))) begin
-            slot_busy[j] <= 1'b0;
-            slot_done[j] <= 1'b0;
-          end
-          else if (lease_drop && slot_fresh[j]) begin
-            slot_busy[j] <= 1'b0;
-            slot_reading[j] <= 1'b0;
-          end
-
-          if (issued[j]) begin
-            slot_reading[j] <= !tag_next.last;
-          end
-
-          if (tag_valid[5] && tag[5].last && (tag[5].slot == SLOT_BITS'(j))) begin
-            slot_done[j] <= 1'b1;
-          end
         end
       end
     end
@@ -554,7 +731,7 @@ module bpa_assembly_sched
         tag_valid <= '0;
       end
       else begin
-        tag_valid <= {tag_valid[4:0], tag_next_valid};
+        tag_valid <= {tag_valid[4:1], tag_valid[0] && !lease_drop, tag_next_valid};
       end
     end
 
@@ -570,8 +747,8 @@ module bpa_assembly_sched
     assign lane_product_slot[s] = tag[4].slot;
     assign lane_product_first[s] = tag[4].first;
     assign lane_acc_en[s] = tag_valid[5];
-    assign lane_out_slot[s] = head;
-    assign head_ready[s] = slot_busy[head] && slot_done[head];
+    assign lane_out_select[s] = head_select;
+    assign head_ready[s] = head_complete;
     assign reads_open[s] = (|(slot_busy & slot_reading)) || (next_group < GROUP_WIDTH'(GROUPS));
 
     // CHECKS
@@ -584,22 +761,36 @@ module bpa_assembly_sched
 
     a_one_pick: assert property (@(posedge clk) disable iff (!rst_n)
       (pick & (pick - SLOTS'(1))) == '0);
+
+    a_head_state: assert property (@(posedge clk) disable iff (!rst_n)
+      (head_select == (SLOTS'(1) << head)) && (older == age_order(head))
+      && (head_complete == (slot_busy[head] && slot_done[head])));
+
+    for (genvar r = 0; r < SLOTS; r++) begin : g_rank_check
+      logic [SLOT_BITS-1:0] direct_slot;
+
+      assign direct_slot = slot_add(head, slot_add(leftover_count, SLOT_BITS'(r)));
+
+      a_rank_map: assert property (@(posedge clk) disable iff (!rst_n)
+        !snap_valid || ((rank_open[r] == (SLOT_BITS'(r) < SLOT_BITS'(SLOTS) - leftover_count))
+                        && (rank_map[r] == (SLOTS'(1) << direct_slot))));
+    end
+
+    a_no_read_before_snapshot: assert property (@(posedge clk) disable iff (!rst_n)
+      !arbitrate || !tag_next_valid);
   end
 
   // BANK READ REGISTERS
 
-  logic [BANKS-1:0]                 read_next;
-  logic [BANKS-1:0][ADDR_BITS-1:0]  addr_next;
+  // A bank is only ever read by the stream of its parity, and its address is a don't-care while
+  // it is not read, so the address registers load every cycle.
+  logic [BANKS-1:0] read_next;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       read_next[b] = 1'b0;
-      addr_next[b] = asm_addr[b];
       for (int s = 0; s < STREAMS; s++) begin
-        if (issue_valid[s] && issue_bank[s][b]) begin
-          read_next[b] = 1'b1;
-          addr_next[b] = issue_addr[s];
-        end
+        read_next[b] |= issue_valid[s] && issue_bank[s][b];
       end
     end
   end
@@ -614,13 +805,28 @@ module bpa_assembly_sched
   end
 
   always_ff @(posedge clk) begin
-    asm_addr <= addr_next;
+    for (int b = 0; b < BANKS; b++) begin
+      asm_addr[b] <= issue_addr[b % STREAMS];
+    end
   end
 
   // CHECKS
 
   a_bank_free: assert property (@(posedge clk) disable iff (!rst_n)
     (read_next & ingest_busy_next) == '0);
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_parity_check
+    logic [BANKS-1:0] own_banks;
+
+    always_comb begin
+      for (int b = 0; b < BANKS; b++) begin
+        own_banks[b] = (b % STREAMS) == s;
+      end
+    end
+
+    a_bank_parity: assert property (@(posedge clk) disable iff (!rst_n)
+      !issue_valid[s] || ((issue_bank[s] & ~own_banks) == '0));
+  end
 
   a_reads_before_next_snapshot: assert property (@(posedge clk) disable iff (!rst_n)
     !(engine_busy && (engine_count == COUNT_WIDTH'(I - 1))) || (reads_open == '0));
@@ -630,5 +836,9 @@ module bpa_assembly_sched
 
   a_select_in_interval: assert property (@(posedge clk) disable iff (!rst_n)
     !select_load || (out_time <= COUNT_WIDTH'(I - 1)));
+
+  a_pacing_flags: assert property (@(posedge clk) disable iff (!rst_n)
+    !out_active || ((out_more == (out_beat < 5'(GROUPS)))
+                    && (out_due == (out_time >= COUNT_WIDTH'(BEAT_SPACING) * COUNT_WIDTH'(out_beat)))));
 
 endmodule

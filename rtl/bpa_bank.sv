@@ -10,9 +10,10 @@ module bpa_bank
   input  logic                                      ingest_busy,  // ingest owns the pins this cycle
   input  logic                                      ingest_read,
   input  logic [ADDR_BITS-1:0]                      ingest_read_addr,
-  input  logic                                      ingest_add,
+  input  logic                                      ingest_load,  // take the powers at the next edge
   input  logic                                      ingest_first,
   input  logic [BEAMS_PER_BEAT-1:0][POWER_BITS-1:0] ingest_power,
+  input  logic                                      ingest_add,
   input  logic                                      ingest_write,
   input  logic [ADDR_BITS-1:0]                      ingest_write_addr,
 
@@ -29,9 +30,14 @@ module bpa_bank
   logic [WORD_BITS-1:0] write_word;
   logic                 read_pending;
   logic [WORD_BITS-1:0] read_word;
-  logic [WORD_BITS-1:0] sum_word;
   logic                 read_clk;
+  logic                 power_clk;
   logic                 write_clk;
+
+  logic                                          add_first;
+  logic [BEAMS_PER_BEAT-1:0][POWER_BITS-1:0]     add_power;
+  logic [BEAMS_PER_BEAT-1:0][SUM_BITS:0]         add_sum;
+  logic [BEAMS_PER_BEAT-1:0][SUM_BITS:0]         write_sum;  // sum and carry of each beam
 
   // PIN MUX
 
@@ -83,20 +89,32 @@ module bpa_bank
 
   assign asm_rd_data = read_word;
 
+  // POWER COPY
+
+  bpa_clock_gate power_gate (
+    .clk(clk),
+    .enable(ingest_load),
+    .scan_en(scan_en),
+    .gated_clk(power_clk)
+  );
+
+  always_ff @(posedge power_clk) begin
+    add_first <= ingest_first;
+    add_power <= ingest_power;
+  end
+
   // SATURATING ADD
 
+  // A first block takes the powers alone, since its word was never read. The carry is
+  // registered with the sum and saturates the word on its way to the pins, which keeps the
+  // wide select out of the adder cycle.
   always_comb begin
     for (int j = 0; j < BEAMS_PER_BEAT; j++) begin
-      logic [SUM_BITS:0] total;
-      total = {1'b0, read_word[SUM_BITS*j +: SUM_BITS]} + {8'd0, ingest_power[j]};
-      if (ingest_first) begin
-        sum_word[SUM_BITS*j +: SUM_BITS] = {7'd0, ingest_power[j]};
-      end
-      else if (total[SUM_BITS]) begin
-        sum_word[SUM_BITS*j +: SUM_BITS] = '1;
+      if (add_first) begin
+        add_sum[j] = {8'd0, add_power[j]};
       end
       else begin
-        sum_word[SUM_BITS*j +: SUM_BITS] = total[SUM_BITS-1:0];
+        add_sum[j] = {1'b0, read_word[SUM_BITS*j +: SUM_BITS]} + {8'd0, add_power[j]};
       end
     end
   end
@@ -109,18 +127,37 @@ module bpa_bank
   );
 
   always_ff @(posedge write_clk) begin
-    write_word <= sum_word;
+    write_sum <= add_sum;
+  end
+
+  always_comb begin
+    for (int j = 0; j < BEAMS_PER_BEAT; j++) begin
+      write_word[SUM_BITS*j +: SUM_BITS] = write_sum[j][SUM_BITS] ? '1 : write_sum[j][SUM_BITS-1:0];
+    end
   end
 
   // CHECKS
 
-  a_no_collision: assert property (@(posedge clk) disable iff (!rst_n)
+  // Every register is unknown until the core reset has acted once, so the checks wait for it.
+  logic reset_done;
+
+  initial begin
+    reset_done = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  a_no_collision: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     !(ingest_busy && asm_rd_en));
 
-  a_ingest_owns_pins: assert property (@(posedge clk) disable iff (!rst_n)
+  a_ingest_owns_pins: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     !(ingest_read || ingest_write) || ingest_busy);
 
-  a_one_ingest_access: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_ingest_access: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     !(ingest_read && ingest_write));
 
 endmodule

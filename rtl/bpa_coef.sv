@@ -6,75 +6,118 @@ module bpa_coef
   input  logic                                   rst_n,
   input  logic                                   scan_en,
 
-  input  logic                                   start,   // snapshot cycle, inputs valid from the next
+  // snapshot, valid in the start cycle only, with the counts given as two rows known early in
+  // the cycle and a late pick between them
+  input  logic                                   start,
   input  logic [SUBBANDS-1:0][COUNT_BITS-1:0]    count,
+  input  logic [SUBBANDS-1:0][COUNT_BITS-1:0]    count_other,
+  input  logic                                   pick_other,
   input  logic [SUBBANDS-1:0][AGE_BITS-1:0]      age,
   input  logic [7:0][WEIGHT_BITS-1:0]            weight,
 
-  output logic [SUBBANDS-1:0][COEF_BITS-1:0]     coef,
-  output logic                                   coef_write,       // coef_next is written at the next edge
-  output logic [1:0]                             coef_write_index,
-  output logic [COEF_BITS-1:0]                   coef_next
+  output logic [SUBBANDS-1:0][COEF_BITS-1:0]     coef   // subband k from the start cycle + 3 + k
 );
 
-  // floor((2w + n) / (2n)) is taken as ((2w + n) * ceil(2^27 / n)) >> 28, which is exact for every
-  // dividend below 2^18 and every n up to 511 (Granlund and Montgomery, PLDI 1994).
+  // floor((2w + n) / (2n)) is ((2w + n) * m) >> 28 with m = ceil(2^27 / n), exact for every
+  // dividend below 2^18 and every n up to 511 (Granlund and Montgomery, PLDI 1994). Since
+  // n * m = 2^27 + e with 0 <= e < n, the same quotient is (w * m + 2^26 + floor(e / 2)) >> 27,
+  // which leaves a 16-bit by 28-bit product and a small addend from the table.
   localparam int RECIP_BITS = 28;
-  localparam int SHIFT = 28;
-  localparam int DIVIDEND_BITS = WEIGHT_BITS + 2;
-  localparam int SLICES = 4;
-  localparam int SLICE_BITS = RECIP_BITS / SLICES;
-  localparam int PARTIAL_BITS = DIVIDEND_BITS + SLICE_BITS;
+  localparam int SHIFT = 27;
+  localparam int ERROR_BITS = 8;
+  localparam int TOTAL_BITS = SHIFT + COEF_BITS + 1;
 
+  // The two tables are kept apart so that each stays below the flow's limit for a constant ROM.
   typedef logic [(1 << COUNT_BITS)-1:0][RECIP_BITS-1:0] recip_table_t;
+  typedef logic [(1 << COUNT_BITS)-1:0][ERROR_BITS-1:0] error_table_t;
 
   function automatic recip_table_t reciprocal_table();
     recip_table_t table_value;
     table_value[0] = '0;
     for (int n = 1; n < (1 << COUNT_BITS); n++) begin
-      table_value[n] = RECIP_BITS'(((64'd1 << (SHIFT - 1)) + 64'(n) - 64'd1) / 64'(n));
+      table_value[n] = RECIP_BITS'(((64'd1 << SHIFT) + 64'(n) - 64'd1) / 64'(n));
+    end
+    return table_value;
+  endfunction
+
+  function automatic error_table_t half_error_table();
+    error_table_t table_value;
+    longint       recip;
+    table_value[0] = '0;
+    for (int n = 1; n < (1 << COUNT_BITS); n++) begin
+      recip = ((64'd1 << SHIFT) + 64'(n) - 64'd1) / 64'(n);
+      table_value[n] = ERROR_BITS'((recip * 64'(n) - (64'd1 << SHIFT)) >> 1);
     end
     return table_value;
   endfunction
 
   localparam recip_table_t RECIPROCAL = reciprocal_table();
+  localparam error_table_t HALF_ERROR = half_error_table();   // floor(e / 2)
 
   // SUBBAND SEQUENCE
 
-  logic       select_valid;
-  logic [1:0] select_index;
+  // Subband 0 is taken straight from the snapshot cycle, the others from the captured copy.
+  // Subband 0 looks up both rows, so that the late pick comes after the tables.
+  logic                                  run;
+  logic [1:0]                            run_index;
+  logic [SUBBANDS-1:0][COUNT_BITS-1:0]   held_count;
+  logic [SUBBANDS-1:0][AGE_BITS-1:0]     held_age;
+  logic [7:0][WEIGHT_BITS-1:0]           held_weight;
+  logic                                  held_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      select_valid <= 1'b0;
-      select_index <= '0;
+      run <= 1'b0;
+      run_index <= '0;
     end
     else if (start) begin
-      select_valid <= 1'b1;
-      select_index <= '0;
+      run <= 1'b1;
+      run_index <= 2'd1;
     end
-    else if (select_valid) begin
-      select_valid <= (select_index != 2'(SUBBANDS - 1));
-      select_index <= select_index + 2'd1;
+    else if (run) begin
+      run <= run_index != 2'(SUBBANDS - 1);
+      run_index <= run_index + 2'd1;
     end
+  end
+
+  bpa_clock_gate held_gate (
+    .clk(clk),
+    .enable(start),
+    .scan_en(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_count <= pick_other ? count_other : count;
+    held_age <= age;
+    held_weight <= weight;
   end
 
   // OPERANDS
 
+  logic                     select_valid;
+  logic [1:0]               select_index;
   logic [COUNT_BITS-1:0]    select_count;
   logic [WEIGHT_BITS-1:0]   select_weight;
-  logic [DIVIDEND_BITS-1:0] dividend_next;
 
   always_comb begin
-    select_count = count[select_index];
-    select_weight = weight[age[select_index]];
-    dividend_next = {1'b0, select_weight, 1'b0} + DIVIDEND_BITS'(select_count);
+    select_valid = start || run;
+    select_index = start ? 2'd0 : run_index;
+    if (start) begin
+      select_count = count[0];
+      select_weight = weight[age[0]];
+    end
+    else begin
+      select_count = held_count[run_index];
+      select_weight = held_weight[held_age[run_index]];
+    end
   end
 
   logic                     operand_valid;
   logic [1:0]               operand_index;
-  logic [DIVIDEND_BITS-1:0] dividend;
-  logic [RECIP_BITS-1:0]    recip;
+  logic [WEIGHT_BITS-1:0]   operand_weight;
+  logic [RECIP_BITS-1:0]    operand_recip;
+  logic [ERROR_BITS-1:0]    operand_error;
   logic                     operand_clk;
 
   always_ff @(posedge clk) begin
@@ -95,16 +138,35 @@ module bpa_coef
 
   always_ff @(posedge operand_clk) begin
     operand_index <= select_index;
-    dividend <= dividend_next;
-    recip <= RECIPROCAL[select_count];
+    operand_weight <= select_weight;
+    if (start && pick_other) begin
+      operand_recip <= RECIPROCAL[count_other[0]];
+      operand_error <= HALF_ERROR[count_other[0]];
+    end
+    else begin
+      operand_recip <= RECIPROCAL[select_count];
+      operand_error <= HALF_ERROR[select_count];
+    end
   end
 
-  // PARTIAL PRODUCTS
+  // PRODUCT IN CARRY-SAVE FORM
 
-  logic                                 partial_valid;
-  logic [1:0]                           partial_index;
-  logic [SLICES-1:0][PARTIAL_BITS-1:0]  partial;
-  logic                                 partial_clk;
+  csa_rows_t                     rows;
+  logic [1:0][CSA_WIDTH-1:0]     reduced;
+
+  always_comb begin
+    rows = '0;
+    for (int i = 0; i < WEIGHT_BITS; i++) begin
+      rows[i] = operand_weight[i] ? (CSA_WIDTH'(operand_recip) << i) : '0;
+    end
+    rows[WEIGHT_BITS] = (CSA_WIDTH'(1) << (SHIFT - 1)) | CSA_WIDTH'(operand_error);
+    reduced = carry_save(rows, WEIGHT_BITS + 1);
+  end
+
+  logic                          partial_valid;
+  logic [1:0]                    partial_index;
+  logic [1:0][TOTAL_BITS-1:0]    partial;
+  logic                          partial_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,29 +186,15 @@ module bpa_coef
 
   always_ff @(posedge partial_clk) begin
     partial_index <= operand_index;
-    for (int i = 0; i < SLICES; i++) begin
-      partial[i] <= dividend * recip[SLICE_BITS*i +: SLICE_BITS];
-    end
+    partial[0] <= reduced[0][TOTAL_BITS-1:0];
+    partial[1] <= reduced[1][TOTAL_BITS-1:0];
   end
 
   // QUOTIENT
 
-  localparam int PRODUCT_WIDTH = SHIFT + COEF_BITS;
+  logic [COEF_BITS-1:0] quotient;
 
-  logic [PRODUCT_WIDTH-1:0] product;
-  logic [COEF_BITS-1:0]     quotient;
-
-  always_comb begin
-    product = '0;
-    for (int i = 0; i < SLICES; i++) begin
-      product += PRODUCT_WIDTH'(partial[i]) << (SLICE_BITS * i);
-    end
-  end
-
-  assign quotient = product[SHIFT +: COEF_BITS];
-  assign coef_write = partial_valid;
-  assign coef_write_index = partial_index;
-  assign coef_next = quotient;
+  assign quotient = COEF_BITS'((partial[0] + partial[1]) >> SHIFT);
 
   for (genvar k = 0; k < SUBBANDS; k++) begin : g_coef
     logic                 coef_clk;

@@ -17,6 +17,7 @@ module bpa_ingest
   // commits
   output logic                                commit_valid,
   output logic [USER_BITS-1:0]                commit_user,
+  output user_entry_t [SUBBANDS-1:0]          commit_row,  // row of commit_user after the commit
 
   // user-table read ports
   input  logic [USER_BITS-1:0]                tbl_a_user,
@@ -203,6 +204,7 @@ module bpa_ingest
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .next_start(is_start),
     .beat_start(s1_start),
     .beat_dropped(s1_dropped),
     .beat_truncates(s1_truncates),
@@ -213,6 +215,7 @@ module bpa_ingest
     .block_record(block_record),
     .commit_valid(commit_valid),
     .commit_user(commit_user),
+    .commit_row(commit_row),
     .tbl_a_user(tbl_a_user),
     .tbl_a_entry(tbl_a_entry),
     .tbl_b_user(tbl_b_user),
@@ -246,7 +249,6 @@ module bpa_ingest
   logic                 s5_store;
   logic                 s6_store;
   logic                 s4_first;
-  logic                 s5_first;
   logic [ADDR_BITS-1:0] s3_addr;
   logic [ADDR_BITS-1:0] s4_addr;
   logic [ADDR_BITS-1:0] s5_addr;
@@ -254,7 +256,6 @@ module bpa_ingest
 
   logic [BEAMS_PER_BEAT-1:0][POWER_BITS-1:0] power_s3;
   logic [BEAMS_PER_BEAT-1:0][POWER_BITS-1:0] power_s4;
-  logic [BEAMS_PER_BEAT-1:0][POWER_BITS-1:0] power_s5;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -288,7 +289,6 @@ module bpa_ingest
     s5_bank <= s4_bank;
     s6_bank <= s5_bank;
     s4_first <= block_first;
-    s5_first <= s4_first;
     s4_addr <= s3_addr;
     s5_addr <= s4_addr;
     s6_addr <= s5_addr;
@@ -296,7 +296,6 @@ module bpa_ingest
 
   logic power_s3_clk;
   logic power_s4_clk;
-  logic power_s5_clk;
 
   bpa_clock_gate power_s3_gate (
     .clk(clk),
@@ -312,13 +311,6 @@ module bpa_ingest
     .gated_clk(power_s4_clk)
   );
 
-  bpa_clock_gate power_s5_gate (
-    .clk(clk),
-    .enable(s4_store),
-    .scan_en(scan_en),
-    .gated_clk(power_s5_clk)
-  );
-
   always_ff @(posedge power_s3_clk) begin
     power_s3 <= power_s2;
   end
@@ -327,41 +319,46 @@ module bpa_ingest
     power_s4 <= power_s3;
   end
 
-  always_ff @(posedge power_s5_clk) begin
-    power_s5 <= power_s4;
-  end
-
   // BANK BUSY
 
+  // The banks that stages s2 and s5 drive in the next cycle are known a cycle earlier from
+  // s1 and s4, so the forecast leaves from a register.
+  logic [BANKS-1:0] busy_forecast;
   logic [BANKS-1:0] ingest_busy;
 
   always_comb begin
-    ingest_busy_next = '0;
-    if (s2_live) begin
-      ingest_busy_next[s2_group[2:0]] = 1'b1;
+    busy_forecast = '0;
+    if (s1_live) begin
+      busy_forecast[s1_group[2:0]] = 1'b1;
     end
-    if (s5_live) begin
-      ingest_busy_next[s5_bank] = 1'b1;
+    if (s4_live) begin
+      busy_forecast[s4_bank] = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ingest_busy_next <= '0;
       ingest_busy <= '0;
     end
     else begin
+      ingest_busy_next <= busy_forecast;
       ingest_busy <= ingest_busy_next;
     end
   end
 
   // BANKS
 
+  // Each bank keeps its own copy of the powers, loaded from s4, so the adders see them from
+  // a register next to the bank.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic read;
+    logic load;
     logic add;
     logic write;
 
     assign read = s3_live && block_store && !block_first && (s3_group[2:0] == b);
+    assign load = s4_store && (s4_bank == b);
     assign add = s5_store && (s5_bank == b);
     assign write = s6_store && (s6_bank == b);
 
@@ -372,9 +369,10 @@ module bpa_ingest
       .ingest_busy(ingest_busy[b]),
       .ingest_read(read),
       .ingest_read_addr(s3_addr),
+      .ingest_load(load),
+      .ingest_first(s4_first),
+      .ingest_power(power_s4),
       .ingest_add(add),
-      .ingest_first(s5_first),
-      .ingest_power(power_s5),
       .ingest_write(write),
       .ingest_write_addr(s6_addr),
       .asm_rd_en(asm_rd_en[b]),
@@ -385,10 +383,26 @@ module bpa_ingest
 
   // CHECKS
 
-  a_no_self_collision: assert property (@(posedge clk) disable iff (!rst_n)
+  // Every register is unknown until the core reset has acted once, so the checks wait for it.
+  logic reset_done;
+
+  initial begin
+    reset_done = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  a_no_self_collision: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     !(s3_live && s6_live && (s3_group[2:0] == s6_bank)));
 
-  a_stray_not_live: assert property (@(posedge clk) disable iff (!rst_n)
+  a_stray_not_live: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     !(is_stray && is_live));
+
+  a_busy_forecast: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
+    ingest_busy_next == ((s2_live ? BANKS'(1) << s2_group[2:0] : '0) | (s5_live ? BANKS'(1) << s5_bank : '0)));
 
 endmodule

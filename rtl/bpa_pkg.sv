@@ -124,6 +124,48 @@ package bpa_pkg;
     return (borrow ? next_high : same_high) && (low_distance <= window);
   endfunction
 
+  // Carry-save reduction of up to CSA_ROWS rows, three rows into two per level. The two rows
+  // returned add up to the sum of the inputs modulo 2^CSA_WIDTH.
+  localparam int CSA_WIDTH = 64;
+  localparam int CSA_ROWS = 20;
+  localparam int CSA_LEVELS = 8;
+  typedef logic [CSA_ROWS-1:0][CSA_WIDTH-1:0] csa_rows_t;
+
+  function automatic logic [1:0][CSA_WIDTH-1:0] carry_save(
+    input csa_rows_t rows,
+    input int        count
+  );
+    csa_rows_t current;
+    csa_rows_t next;
+    int        remaining;
+    int        produced;
+    current = rows;
+    remaining = count;
+    for (int level = 0; level < CSA_LEVELS; level++) begin
+      if (remaining > 2) begin
+        next = '0;
+        produced = 0;
+        for (int i = 0; i + 2 < CSA_ROWS; i += 3) begin
+          if (i + 2 < remaining) begin
+            next[produced] = current[i] ^ current[i+1] ^ current[i+2];
+            next[produced+1] = ((current[i] & current[i+1]) | (current[i] & current[i+2])
+                                | (current[i+1] & current[i+2])) << 1;
+            produced += 2;
+          end
+        end
+        for (int i = 0; i < CSA_ROWS; i++) begin
+          if ((i >= remaining - remaining % 3) && (i < remaining)) begin
+            next[produced] = current[i];
+            produced++;
+          end
+        end
+        current = next;
+        remaining = produced;
+      end
+    end
+    return {current[1], current[0]};
+  endfunction
+
   // counter order, also the register order from address 0x10
   localparam int COUNT_REPORTS = 0;
   localparam int COUNT_COMMITTED = 1;

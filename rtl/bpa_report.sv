@@ -45,19 +45,35 @@ module bpa_report
 
   // SELECTOR
 
+  // The selector takes its own copy of each power beat, so that its compares do not hang on the
+  // port registers at the die edge.
   logic                                     power_held;   // the port holds a power beat
   logic                                     power_first;
   logic [3:0]                               power_group;
+  logic [BEAMS_PER_BEAT-1:0][SUM_BITS-1:0]  top_power;
+  logic                                     top_clk;
   logic [TOP_COUNT-1:0][INDEX_BITS-1:0]     top_index;
   logic [WORD_BITS-1:0]                     select_word;
 
+  bpa_clock_gate top_gate (
+    .clk(clk),
+    .enable(beat_load),
+    .scan_en(scan_en),
+    .gated_clk(top_clk)
+  );
+
+  always_ff @(posedge top_clk) begin
+    top_power <= beat_power;
+  end
+
   bpa_top8 top8 (
     .clk(clk),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .insert(power_held),
     .first(power_first),
     .group(power_group),
-    .power(rpt_tdata),
+    .power(top_power),
     .index(top_index)
   );
 

@@ -7,6 +7,7 @@ module bpa_tracker
   input  logic                        scan_en,
 
   // framed beat events, one cycle after the input register
+  input  logic                        next_start,      // a block start enters in the next cycle
   input  logic                        beat_start,
   input  logic                        beat_dropped,    // start of a block dropped by framing
   input  logic                        beat_truncates,  // start that truncates a block framing kept
@@ -21,6 +22,7 @@ module bpa_tracker
   // commits
   output logic                        commit_valid,
   output logic [USER_BITS-1:0]        commit_user,
+  output user_entry_t [SUBBANDS-1:0]  commit_row,  // row of commit_user after the commit
 
   // user-table read ports
   input  logic [USER_BITS-1:0]        tbl_a_user,
@@ -100,11 +102,22 @@ module bpa_tracker
     return {group, group_low[group]};
   endfunction
 
+  // The prefix ORs double their span at every level. Written as a chain, they map to one
+  // gate per entry in series.
+  function automatic record_mask_t lowest_record_bit(input record_mask_t bits);
+    record_mask_t below;
+    below = bits << 1;
+    for (int span = 1; span < RECORDS; span *= 2) begin
+      below = below | (below << span);
+    end
+    return bits & ~below;
+  endfunction
+
   function automatic flight_mask_t lowest_bit(input flight_mask_t bits);
     flight_mask_t below;
-    below[0] = 1'b0;
-    for (int i = 1; i < FLIGHT_ENTRIES; i++) begin
-      below[i] = below[i-1] | bits[i-1];
+    below = bits << 1;
+    for (int span = 1; span < FLIGHT_ENTRIES; span *= 2) begin
+      below = below | (below << span);
     end
     return bits & ~below;
   endfunction
@@ -162,39 +175,45 @@ module bpa_tracker
 
   record_mask_t                                free_record;
 
-  // newest stamp and sweep
+  // newest stamp and sweep pointer, for the decision and one decision ahead for the lookup
   logic                                        newest_valid;
   logic [STAMP_BITS-1:0]                       newest;
   logic [6:0]                                  sweep_index;
-  logic [6:0]                                  sweep_following;
+  logic                                        ahead_valid;
+  logic [STAMP_BITS-1:0]                       ahead_newest;
+  logic [6:0]                                  sweep_ahead;
 
   // current block
   logic                                        block_last;
-  logic [3:0]                                  block_age;  // age of the block's hop, fixed during the block
-  logic [FLIGHT_BITS-1:0]                      block_entry;
+  logic [3:0]                                  block_age;     // age of the block's hop, fixed during the block
+  flight_mask_t                                block_select;  // the block's in-flight entry, one-hot
   logic [USER_BITS-1:0]                        block_user;
   logic [SUBBAND_BITS-1:0]                     block_subband;
   logic [STAMP_BITS-1:0]                       block_slot;
+  logic [STAMP_BITS-1:0]                       block_slot_negated;  // for the commit compare
   logic [COUNT_BITS-1:0]                       block_count;
   logic [6:0]                                  block_index;
 
   assign block_index = {block_user, block_subband};
 
-  // lease of the report being assembled
+  // Lease of the report being assembled. A lease slot covers the table entry of the leased
+  // user and its subband, which holds the leased record until its first release. That
+  // release is held, and the record is kept in the slot until the lease ends.
+  logic [USER_BITS-1:0]                        lease_user;
   logic [LEASE_SLOTS-1:0]                      lease_valid;
-  logic [LEASE_SLOTS-1:0]                      lease_held;  // released while leased, freed at the end
+  logic [LEASE_SLOTS-1:0]                      lease_held;
   logic [LEASE_SLOTS-1:0][RECORD_BITS-1:0]     lease_record;
 
   // LOOKUP
 
   // The lookup runs one cycle ahead of the decision, so it corrects for the decision in flight.
-  // That decision can move N and the sweep pointer, and a commit can rewrite the swept entry.
-  // Entries it allocates are never looked up by the next beat, because that beat can only be
-  // a block start that truncates the block just admitted.
+  // N and the sweep pointer as that decision leaves them are kept in their own registers.
+  // A commit in flight can rewrite the swept entry. Entries the decision in flight allocates
+  // are never looked up by the next beat, because that beat can only be a block start that
+  // truncates the block just admitted. The table is read in the cycle before (see TABLE READ).
   logic                    d_start;
   logic                    d_admit;
   logic                    d_last;
-  logic [STAMP_BITS-1:0]   d_newest;
   logic [STAMP_BITS-1:0]   d_advance;
   logic                    d_found_valid;
   logic [STAMP_BITS-1:0]   d_found_slot;
@@ -202,8 +221,7 @@ module bpa_tracker
   logic [STAMP_BITS-1:0]   commit_distance;  // its stamp minus the block's stamp
 
   logic                    admissible;
-  logic                    base_valid;
-  logic [STAMP_BITS-1:0]   base_newest;
+  logic                    admit;
   logic [STAMP_BITS-1:0]   beat_ahead;
   logic                    beat_newer;
   logic [STAMP_BITS-1:0]   lookup_newest;
@@ -213,11 +231,11 @@ module bpa_tracker
   logic [3:0]              lookup_self_age;
   logic [STAMP_BITS-1:0]   advance_newer;
   logic [STAMP_BITS-1:0]   advance_kept;
+  flight_mask_t            stale_newer;
+  flight_mask_t            stale_kept;
   flight_mask_t            lookup_stale;
   flight_mask_t            lookup_match;
   flight_mask_t            lookup_match_count;
-  logic [6:0]              sweep_now;
-  logic [6:0]              read_index;
   logic                    found_valid;
   logic [RECORD_BITS-1:0]  found_record;
   logic [STAMP_BITS-1:0]   found_slot;
@@ -228,15 +246,14 @@ module bpa_tracker
 
   always_comb begin
     admissible = (beat_sideband.user < 5'(USERS)) && (beat_sideband.count != '0);
+    admit = beat_start && !beat_dropped && admissible;
 
-    // N as the decision in flight leaves it, then as this block leaves it
-    base_valid = d_admit || newest_valid;
-    base_newest = d_admit ? d_newest : newest;
-    beat_ahead = stamp_distance(beat_sideband.slot, base_newest);
-    beat_newer = !base_valid || ((beat_ahead != '0) && !beat_ahead[STAMP_BITS-1]);
-    lookup_newest = beat_newer ? beat_sideband.slot : base_newest;
+    // N as this block leaves it
+    beat_ahead = stamp_distance(beat_sideband.slot, ahead_newest);
+    beat_newer = !ahead_valid || ((beat_ahead != '0) && !beat_ahead[STAMP_BITS-1]);
+    lookup_newest = beat_newer ? beat_sideband.slot : ahead_newest;
     lookup_advance = beat_newer ? beat_ahead : '0;
-    beat_behind = stamp_distance(base_newest, beat_sideband.slot);
+    beat_behind = stamp_distance(ahead_newest, beat_sideband.slot);
     lookup_self_stale = !beat_newer && (beat_behind >= STAMP_BITS'(STALE_DISTANCE));
     lookup_self_age = beat_newer ? '0 : beat_behind[3:0];
 
@@ -245,35 +262,21 @@ module bpa_tracker
     advance_kept = d_admit ? d_advance : '0;
 
     for (int i = 0; i < FLIGHT_ENTRIES; i++) begin
-      lookup_stale[i] = ages_out(flight_age[i], beat_newer ? advance_newer : advance_kept);
+      stale_newer[i] = ages_out(flight_age[i], advance_newer);
+      stale_kept[i] = ages_out(flight_age[i], advance_kept);
       lookup_match[i] = (flight_user[i] == beat_sideband.user)
                      && (flight_subband[i] == beat_sideband.subband)
                      && (flight_slot[i] == beat_sideband.slot);
       lookup_match_count[i] = lookup_match[i] && (flight_count[i] == beat_sideband.count);
     end
-
-    // The one table read returns the swept entry at a block start and the current block's
-    // entry otherwise. That entry and the block's stamp hold still from beat 1 to the commit,
-    // so the commit compare is taken from the reads of the cycles before beat 15.
-    sweep_now = d_admit ? sweep_following : sweep_index;
-    read_index = beat_start ? sweep_now : block_index;
-    found_valid = 1'b0;
-    found_record = '0;
-    found_slot = '0;
-    for (int i = 0; i < USER_ENTRIES; i++) begin
-      if (read_index == 7'(i)) begin
-        found_valid |= table_valid[i];
-        found_record |= table_record[i];
-        found_slot |= table_slot[i];
-      end
-    end
+    lookup_stale = beat_newer ? stale_newer : stale_kept;
 
     lookup_swept = beat_newer ? is_swept(beat_sideband.slot, found_slot)
-                              : is_swept(base_newest, found_slot);
+                              : is_swept(ahead_newest, found_slot);
     // The swept entry may be the hop that committed in the cycle before, whose stamp is its
     // block's age behind N. Only this block's stamp can move N far enough to sweep it.
     lookup_bypass_swept = beat_newer && ({1'b0, advance_newer} + 15'(block_age) > 15'(SWEEP_DISTANCE));
-    lookup_bypass = d_last && (block_index == sweep_now);
+    lookup_bypass = d_last && (block_index == sweep_ahead);
 
     lookup_discard = commit_found && (commit_distance <= STAMP_BITS'(DISCARD_DISTANCE));
   end
@@ -284,6 +287,7 @@ module bpa_tracker
   logic                    d_bad;
   logic                    d_truncates;
   sideband_t               d_sideband;
+  logic [STAMP_BITS-1:0]   d_newest;
   logic                    d_self_stale;
   logic [3:0]              d_self_age;
   flight_mask_t            d_stale;
@@ -304,7 +308,7 @@ module bpa_tracker
     end
     else begin
       d_start <= beat_start;
-      d_admit <= beat_start && !beat_dropped && admissible;
+      d_admit <= admit;
       d_bad <= beat_start && !beat_dropped && !admissible;
       d_last <= beat_last;
     end
@@ -329,32 +333,39 @@ module bpa_tracker
     d_found_slot <= found_slot;
     d_discard <= lookup_discard;
     commit_found <= d_found_valid;
-    commit_distance <= stamp_distance(d_found_slot, block_slot);
+    commit_distance <= d_found_slot + block_slot_negated;
   end
 
-  // LEASE MATCH
+  // LEASE RELEASE
 
   logic                    lease_ending;
+  logic [LEASE_SLOTS-1:0]  lease_releasing;
+  record_mask_t            lease_mask;
   record_mask_t            lease_free;
   logic                    lease_free_any;
   logic [RECORD_BITS-1:0]  lease_free_record;
+  record_mask_t            lease_first_mask;
 
   always_comb begin
     lease_ending = lease_end || lease_drop;
-    lease_free = '0;
-    lease_free_any = 1'b0;
+    lease_releasing = lease_valid & lease_held;
+    lease_mask = '0;
     lease_free_record = '0;
     for (int k = LEASE_SLOTS - 1; k >= 0; k--) begin
-      if (lease_ending && lease_valid[k] && lease_held[k]) begin
-        lease_free[lease_record[k]] = 1'b1;
-        lease_free_any = 1'b1;
+      if (lease_releasing[k]) begin
+        lease_mask |= record_bit(lease_record[k]);
         lease_free_record = lease_record[k];
       end
     end
+    lease_first_mask = record_bit(lease_free_record);
+    lease_free = lease_ending ? lease_mask : '0;
+    lease_free_any = lease_ending && (|lease_releasing);
   end
 
   // DECISION
 
+  // The lease inputs come late in the cycle, so everything else is settled first and they
+  // only steer the final selects of the releases, the opening and the free list.
   logic                    truncate_any;
   flight_mask_t            truncate_abort;
   flight_mask_t            stale_abort;
@@ -373,14 +384,15 @@ module bpa_tracker
   flight_mask_t            abort;
   logic                    abort_any;
 
+  logic [USER_BITS-1:0]    sweep_user;
+  logic [SUBBAND_BITS-1:0] sweep_subband;
   logic                    sweep_from_commit;
   logic                    sweep_valid;
   logic [RECORD_BITS-1:0]  sweep_record;
   logic                    sweep_clear;
   logic [LEASE_SLOTS-1:0]  sweep_in_lease;
-  logic [LEASE_SLOTS-1:0]  sweep_in_snapshot;
-  logic [LEASE_SLOTS-1:0]  sweep_hold_lease;
-  logic [LEASE_SLOTS-1:0]  sweep_hold_snapshot;
+  logic                    sweep_lease_hit;
+  logic                    sweep_snapshot_hit;
   logic                    sweep_free;
 
   logic                    commit_event;
@@ -388,49 +400,53 @@ module bpa_tracker
   logic                    do_discard;
   logic                    commit_release;
   logic [LEASE_SLOTS-1:0]  commit_in_lease;
-  logic [LEASE_SLOTS-1:0]  commit_in_snapshot;
-  logic [LEASE_SLOTS-1:0]  commit_hold_lease;
-  logic [LEASE_SLOTS-1:0]  commit_hold_snapshot;
+  logic                    commit_lease_hit;
+  logic                    commit_snapshot_hit;
   logic                    commit_free;
+
+  logic [LEASE_SLOTS-1:0]  hold_lease;
+  logic [LEASE_SLOTS-1:0]  hold_snapshot;
+  logic [RECORD_BITS-1:0]  hold_record;
 
   flight_mask_t            idle;
   flight_mask_t            empty;
   logic                    idle_any;
   logic                    empty_any;
   logic                    pool_any;
+  logic                    pool_ready;
+  logic                    pool_taken;  // an opening would take the free list's record
   flight_mask_t            idle_first;
   flight_mask_t            empty_first;
   logic [RECORD_BITS-1:0]  pool_record;
+  record_mask_t            pool_mask;
   flight_mask_t            abort_first;
-  flight_mask_t            alloc_select;
+  logic                    want_open;
+  logic                    open_early;
+  logic                    open_late;
+  flight_mask_t            select_early;
+  logic [RECORD_BITS-1:0]  record_early;
   logic                    release_any;
   logic [RECORD_BITS-1:0]  release_record;
-  logic                    use_idle;
-  logic                    use_pool;
-  logic                    use_abort;
-  logic                    use_release;
-  logic [FLIGHT_BITS-1:0]  alloc_entry;
+  flight_mask_t            alloc_select;
   logic [RECORD_BITS-1:0]  alloc_record;
-  logic                    want_open;
+  flight_mask_t            load;
   logic                    do_open;
   logic                    take_pool;
   logic                    take_release;
   logic                    refused;
   logic                    dropped;
 
-  logic [FLIGHT_BITS-1:0]  match_entry;
   logic [RECORD_BITS-1:0]  match_record;
   logic                    match_last;
 
+  record_mask_t            sweep_mask;
+  record_mask_t            commit_mask;
   record_mask_t            freed;
 
   always_comb begin
     // blocks truncated after admission, then stale hops
     truncate_any = d_start && d_truncates && block_store;
-    truncate_abort = '0;
-    if (truncate_any) begin
-      truncate_abort[block_entry] = 1'b1;
-    end
+    truncate_abort = truncate_any ? block_select : '0;
     stale_abort = d_admit ? (d_stale & flight_valid) : '0;
     stale_any = |stale_abort;
     gone = truncate_abort | stale_abort;
@@ -449,52 +465,54 @@ module bpa_tracker
     abort = gone | ((restart || mismatch) ? match : '0);
     abort_any = truncate_any || stale_any || restart || mismatch;
 
-    match_entry = '0;
     match_record = '0;
     match_last = 1'b0;
     for (int i = 0; i < FLIGHT_ENTRIES; i++) begin
       if (match[i]) begin
-        match_entry |= FLIGHT_BITS'(i);
         match_record |= flight_record[i];
         match_last |= (flight_left[i] == COUNT_BITS'(1));
       end
     end
 
     // sweep of one committed entry
+    sweep_user = sweep_index[6:2];
+    sweep_subband = sweep_index[1:0];
     sweep_from_commit = d_bypass && commit_valid;
     sweep_valid = sweep_from_commit || d_found_valid;
     sweep_record = sweep_from_commit ? block_record : d_found_record;
     sweep_clear = d_admit && sweep_valid && (sweep_from_commit ? d_bypass_swept : d_swept);
-
-    // A release is held when it hits the lease in force, or in the snapshot cycle when it
-    // releases a subband of the chosen user that the new lease is about to capture.
-    // A record committed in the cycle before cannot be in a lease captured by then, so a
-    // swept entry taken from that commit needs no lease compare.
-    for (int k = 0; k < LEASE_SLOTS; k++) begin
-      commit_in_lease[k] = !lease_ending && lease_valid[k] && (lease_record[k] == d_found_record);
-      sweep_in_lease[k] = !sweep_from_commit && commit_in_lease[k];
-    end
-    sweep_in_snapshot = '0;
-    if (snap_valid && (sweep_index[6:2] == snap_user) && ({1'b0, sweep_index[1:0]} < snap_hops)) begin
-      sweep_in_snapshot[sweep_index[1:0]] = 1'b1;
-    end
-    commit_in_snapshot = '0;
-    if (snap_valid && (block_user == snap_user) && ({1'b0, block_subband} < snap_hops)) begin
-      commit_in_snapshot[block_subband] = 1'b1;
-    end
-
-    sweep_hold_lease = sweep_clear ? sweep_in_lease : '0;
-    sweep_hold_snapshot = sweep_clear ? sweep_in_snapshot : '0;
-    sweep_free = sweep_clear && !(|sweep_hold_lease) && !(|sweep_hold_snapshot);
 
     // commit or discard at beat 15 of a last block
     commit_event = d_last && block_store && block_last;
     do_commit = commit_event && !d_discard;
     do_discard = commit_event && d_discard;
     commit_release = do_commit && d_found_valid;
-    commit_hold_lease = commit_release ? commit_in_lease : '0;
-    commit_hold_snapshot = commit_release ? commit_in_snapshot : '0;
-    commit_free = commit_release && !(|commit_hold_lease) && !(|commit_hold_snapshot);
+
+    // A release is held when it comes from an entry of the lease in force that still holds
+    // its leased record, or in the snapshot cycle when it comes from an entry of the chosen
+    // user that the new lease is about to capture.
+    for (int k = 0; k < LEASE_SLOTS; k++) begin
+      sweep_in_lease[k] = lease_valid[k] && !lease_held[k]
+                       && (sweep_user == lease_user) && (sweep_subband == SUBBAND_BITS'(k));
+      commit_in_lease[k] = lease_valid[k] && !lease_held[k]
+                        && (block_user == lease_user) && (block_subband == SUBBAND_BITS'(k));
+    end
+    sweep_lease_hit = |sweep_in_lease;
+    commit_lease_hit = |commit_in_lease;
+    sweep_snapshot_hit = snap_valid && (sweep_user == snap_user) && ({1'b0, sweep_subband} < snap_hops);
+    commit_snapshot_hit = snap_valid && (block_user == snap_user) && ({1'b0, block_subband} < snap_hops);
+
+    sweep_free = sweep_clear && (!sweep_lease_hit || lease_ending) && !sweep_snapshot_hit;
+    commit_free = commit_release && (!commit_lease_hit || lease_ending) && !commit_snapshot_hit;
+
+    // slots that take a held record at the next edge, at most one release in a cycle
+    for (int k = 0; k < LEASE_SLOTS; k++) begin
+      hold_lease[k] = !lease_ending && ((sweep_clear && sweep_in_lease[k])
+                                     || (commit_release && commit_in_lease[k]));
+      hold_snapshot[k] = (sweep_clear && sweep_snapshot_hit && (sweep_subband == SUBBAND_BITS'(k)))
+                      || (commit_release && commit_snapshot_hit && (block_subband == SUBBAND_BITS'(k)));
+    end
+    hold_record = commit_release ? d_found_record : sweep_record;
 
     // An aborted or discarded hop leaves its record with its entry (an idle entry), and an
     // opening block takes such an entry together with its record. The candidates are tried
@@ -506,11 +524,11 @@ module bpa_tracker
     idle_any = |idle;
     empty_any = |empty;
     pool_any = |free_record;
+    pool_ready = empty_any && pool_any;
     idle_first = lowest_bit(idle);
     empty_first = lowest_bit(empty);
     pool_record = lowest_record(free_record);
-    release_any = sweep_free || lease_free_any;
-    release_record = sweep_free ? sweep_record : lease_free_record;
+    pool_mask = lowest_record_bit(free_record);
 
     // An aborted entry is taken with its record. The truncated entry comes first, since its
     // record is the current block's, then the lowest stale one, then the restarted hop.
@@ -528,48 +546,47 @@ module bpa_tracker
       abort_record = match_record;
     end
 
-    use_idle = idle_any;
-    use_pool = !idle_any && empty_any && pool_any;
-    use_abort = !idle_any && !(empty_any && pool_any) && abort_any;
-    use_release = !idle_any && !(empty_any && pool_any) && !abort_any && empty_any && release_any;
-
-    if (use_idle) begin
-      alloc_select = idle_first;
-      alloc_record = entry_record(idle_first, flight_record);
+    // the first three candidates
+    want_open = own_steps && first;
+    open_early = want_open && (idle_any || pool_ready || abort_any);
+    open_late = want_open && !idle_any && !pool_ready && !abort_any && empty_any;
+    if (idle_any) begin
+      select_early = idle_first;
+      record_early = entry_record(idle_first, flight_record);
     end
-    else if (use_pool) begin
-      alloc_select = empty_first;
-      alloc_record = pool_record;
-    end
-    else if (use_abort) begin
-      alloc_select = abort_first;
-      alloc_record = abort_record;
+    else if (pool_ready) begin
+      select_early = empty_first;
+      record_early = pool_record;
     end
     else begin
-      alloc_select = empty_first;
-      alloc_record = release_record;
+      select_early = abort_first;
+      record_early = abort_record;
     end
-    alloc_entry = entry_index(alloc_select);
+    pool_taken = !idle_any && pool_ready;
+    take_pool = want_open && pool_taken;
 
-    want_open = own_steps && first;
-    do_open = want_open && (idle_any || abort_any || (empty_any && (pool_any || release_any)));
-    take_pool = do_open && use_pool;
-    take_release = do_open && use_release;
+    // the last candidate, a record released in this cycle
+    release_any = sweep_free || lease_free_any;
+    release_record = sweep_free ? sweep_record : lease_free_record;
+    take_release = open_late && release_any;
+    do_open = open_early || take_release;
+    alloc_select = open_early ? select_early : empty_first;
+    alloc_record = open_early ? record_early : release_record;
+    for (int i = 0; i < FLIGHT_ENTRIES; i++) begin
+      load[i] = (open_early && select_early[i]) || (take_release && empty_first[i]);
+    end
+
     refused = want_open && !do_open;
     dropped = d_start && (d_dropped || d_bad || (d_admit && d_self_stale)
                           || (own_steps && !first && !do_continue));
 
-    // records returned to the free list, less one taken from this cycle's releases
-    freed = lease_free;
-    if (sweep_free) begin
-      freed[sweep_record] = 1'b1;
-    end
-    if (commit_free) begin
-      freed[d_found_record] = 1'b1;
-    end
-    if (take_release) begin
-      freed[release_record] = 1'b0;
-    end
+    // Records returned to the free list. A taken release is the sweep's when there is one,
+    // else the lowest record of the lease.
+    sweep_mask = record_bit(sweep_record);
+    commit_mask = record_bit(d_found_record);
+    freed = (commit_free ? commit_mask : '0)
+          | ((sweep_free && !open_late) ? sweep_mask : '0)
+          | (lease_free & ~((open_late && !sweep_free) ? lease_first_mask : '0));
   end
 
   // IN-FLIGHT TABLE
@@ -581,11 +598,11 @@ module bpa_tracker
     end
     else begin
       for (int i = 0; i < FLIGHT_ENTRIES; i++) begin
-        if (do_open && alloc_select[i]) begin
+        if (load[i]) begin
           flight_valid[i] <= 1'b1;
           flight_holds[i] <= 1'b1;
         end
-        else if (abort[i] || (commit_event && (block_entry == FLIGHT_BITS'(i)))) begin
+        else if (abort[i] || (commit_event && block_select[i])) begin
           flight_valid[i] <= 1'b0;
           flight_holds[i] <= !do_commit;
         end
@@ -595,14 +612,11 @@ module bpa_tracker
 
   // Entry data load only when the entry is taken, so each entry has its own clock gate.
   for (genvar i = 0; i < FLIGHT_ENTRIES; i++) begin : g_flight
-    logic load;
     logic entry_clk;
-
-    assign load = do_open && alloc_select[i];
 
     bpa_clock_gate gate (
       .clk(clk),
-      .enable(load),
+      .enable(load[i]),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
@@ -620,10 +634,12 @@ module bpa_tracker
       count <= d_sideband.count;
     end
 
-    // An entry taken again keeps its own record.
+    // An entry taken again keeps its own record. An empty entry holds none, so its record
+    // follows the record an opening would give it, which keeps the late releases off the
+    // enable.
     always_ff @(posedge clk) begin
-      if (load && (take_pool || take_release)) begin
-        record <= take_pool ? pool_record : release_record;
+      if (!flight_holds[i]) begin
+        record <= pool_taken ? pool_record : release_record;
       end
     end
 
@@ -634,7 +650,7 @@ module bpa_tracker
     assign flight_record[i] = record;
 
     always_ff @(posedge clk) begin
-      if (load) begin
+      if (load[i]) begin
         flight_left[i] <= d_sideband.count - COUNT_BITS'(1);
       end
       else if (do_continue && match[i]) begin
@@ -646,7 +662,7 @@ module bpa_tracker
   // Ages follow every move of N. Hops that age past 8 are aborted in the same cycle.
   always_ff @(posedge clk) begin
     for (int i = 0; i < FLIGHT_ENTRIES; i++) begin
-      if (do_open && alloc_select[i]) begin
+      if (load[i]) begin
         flight_age[i] <= d_self_age;
       end
       else if (d_admit) begin
@@ -716,6 +732,44 @@ module bpa_tracker
     end
   end
 
+  // TABLE READ
+
+  // The one table read returns the entry the sweep examines next when a block start follows,
+  // and the current block's entry otherwise. It is taken a cycle ahead of the lookup, so the
+  // updates of this cycle's decision are bypassed into it. The current block's entry and
+  // stamp hold still from beat 1 to the commit, so the commit compare is taken from the
+  // reads of the cycles before beat 15.
+  logic [6:0]             sweep_next;
+  logic [6:0]             read_index;
+  logic                   read_commit;
+  logic                   read_cleared;
+  logic                   table_found_valid;
+  logic [RECORD_BITS-1:0] table_found_record;
+  logic [STAMP_BITS-1:0]  table_found_slot;
+
+  always_comb begin
+    sweep_next = admit ? ((sweep_ahead == 7'(USER_ENTRIES - 1)) ? '0 : sweep_ahead + 7'd1) : sweep_ahead;
+    read_index = next_start ? sweep_next : block_index;
+    table_found_valid = 1'b0;
+    table_found_record = '0;
+    table_found_slot = '0;
+    for (int i = 0; i < USER_ENTRIES; i++) begin
+      if (read_index == 7'(i)) begin
+        table_found_valid |= table_valid[i];
+        table_found_record |= table_record[i];
+        table_found_slot |= table_slot[i];
+      end
+    end
+    read_commit = do_commit && (block_index == read_index);
+    read_cleared = sweep_clear && (sweep_index == read_index);
+  end
+
+  always_ff @(posedge clk) begin
+    found_valid <= read_commit || (table_found_valid && !read_cleared);
+    found_record <= read_commit ? block_record : table_found_record;
+    found_slot <= read_commit ? block_slot : table_found_slot;
+  end
+
   // FREE LIST
 
   always_ff @(posedge clk) begin
@@ -723,7 +777,7 @@ module bpa_tracker
       free_record <= '1;
     end
     else begin
-      free_record <= (free_record | freed) & ~(take_pool ? record_bit(pool_record) : '0);
+      free_record <= (free_record | freed) & ~(take_pool ? pool_mask : '0);
     end
   end
 
@@ -733,18 +787,37 @@ module bpa_tracker
     if (!rst_n) begin
       newest_valid <= 1'b0;
       sweep_index <= '0;
-      sweep_following <= 7'd1;
     end
-    else if (d_admit) begin
-      newest_valid <= 1'b1;
-      sweep_index <= sweep_following;
-      sweep_following <= (sweep_following == 7'(USER_ENTRIES - 1)) ? '0 : sweep_following + 7'd1;
+    else begin
+      if (d_admit) begin
+        newest_valid <= 1'b1;
+      end
+      sweep_index <= sweep_ahead;
     end
   end
 
   always_ff @(posedge clk) begin
     if (d_admit) begin
       newest <= d_newest;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_valid <= 1'b0;
+      sweep_ahead <= '0;
+    end
+    else begin
+      if (admit) begin
+        ahead_valid <= 1'b1;
+      end
+      sweep_ahead <= sweep_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (admit) begin
+      ahead_newest <= lookup_newest;
     end
   end
 
@@ -764,16 +837,29 @@ module bpa_tracker
       block_first <= do_open;
       block_last <= do_open ? (d_sideband.count == COUNT_BITS'(1)) : match_last;
       block_age <= d_self_age;
-      block_entry <= do_open ? alloc_entry : match_entry;
+      block_select <= do_open ? alloc_select : match;
       block_record <= do_open ? alloc_record : match_record;
       block_user <= d_sideband.user;
       block_subband <= d_sideband.subband;
       block_slot <= d_sideband.slot;
+      block_slot_negated <= STAMP_BITS'(0) - d_sideband.slot;
       block_count <= d_sideband.count;
     end
   end
 
   // LEASES
+
+  // valid entries of the chosen user in the snapshot cycle, before its own updates
+  logic [LEASE_SLOTS-1:0] snap_entry_valid;
+
+  always_comb begin
+    for (int k = 0; k < LEASE_SLOTS; k++) begin
+      snap_entry_valid[k] = 1'b0;
+      for (int u = 0; u < USERS; u++) begin
+        snap_entry_valid[k] |= (snap_user == 5'(u)) && table_valid[4*u+k];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -782,23 +868,29 @@ module bpa_tracker
     end
     else if (snap_valid) begin
       for (int k = 0; k < LEASE_SLOTS; k++) begin
-        lease_valid[k] <= (k < int'(snap_hops)) && tbl_b_entry[k].valid;
+        lease_valid[k] <= (k < int'(snap_hops)) && snap_entry_valid[k];
       end
-      lease_held <= sweep_hold_snapshot | commit_hold_snapshot;
+      lease_held <= hold_snapshot;
     end
     else if (lease_ending) begin
       lease_valid <= '0;
       lease_held <= '0;
     end
     else begin
-      lease_held <= lease_held | sweep_hold_lease | commit_hold_lease;
+      lease_held <= lease_held | hold_lease;
     end
   end
 
   always_ff @(posedge clk) begin
     if (snap_valid) begin
-      for (int k = 0; k < LEASE_SLOTS; k++) begin
-        lease_record[k] <= tbl_b_entry[k].record;
+      lease_user <= snap_user;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LEASE_SLOTS; k++) begin
+      if (snap_valid ? hold_snapshot[k] : hold_lease[k]) begin
+        lease_record[k] <= hold_record;
       end
     end
   end
@@ -841,81 +933,161 @@ module bpa_tracker
     end
   end
 
+  // adder tree, pairs of partial counts at every level
   function automatic logic [5:0] count_ones(input flight_mask_t bits);
-    logic [5:0] total;
-    total = '0;
-    for (int i = 0; i < FLIGHT_ENTRIES; i++) begin
-      total = total + 6'(bits[i]);
+    logic [15:0][1:0] pairs;
+    logic [7:0][2:0]  quads;
+    logic [3:0][3:0]  octets;
+    logic [1:0][4:0]  halves;
+    for (int i = 0; i < 16; i++) begin
+      pairs[i] = 2'(bits[2*i]) + 2'(bits[2*i+1]);
     end
-    return total;
+    for (int i = 0; i < 8; i++) begin
+      quads[i] = 3'(pairs[2*i]) + 3'(pairs[2*i+1]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      octets[i] = 4'(quads[2*i]) + 4'(quads[2*i+1]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      halves[i] = 5'(octets[2*i]) + 5'(octets[2*i+1]);
+    end
+    return 6'(halves[0]) + 6'(halves[1]);
   endfunction
+
+  // COMMITTED ROW
+
+  // The row of the committing user as the table shows it after the commit. No sweep can
+  // change the table in a commit cycle, so the row is the current one with the new entry.
+  user_entry_t [SUBBANDS-1:0] row_next;
+  logic                       row_clk;
+
+  always_comb begin
+    for (int k = 0; k < SUBBANDS; k++) begin
+      row_next[k] = '0;
+      for (int u = 0; u < USERS; u++) begin
+        row_next[k] |= (block_user == 5'(u)) ? table_by_subband[k][u] : '0;
+      end
+      if (block_subband == SUBBAND_BITS'(k)) begin
+        row_next[k] = '{valid: 1'b1, record: block_record, slot: block_slot, count: block_count};
+      end
+    end
+  end
+
+  bpa_clock_gate row_gate (
+    .clk(clk),
+    .enable(do_commit),
+    .scan_en(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    commit_row <= row_next;
+  end
 
   // CHECKS
 
-  a_alloc_record_free: assert property (@(posedge clk) disable iff (!rst_n)
+  // Every register is unknown until the core reset has acted once, so the checks wait for it.
+  logic reset_done;
+
+  initial begin
+    reset_done = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  logic [FLIGHT_BITS-1:0] block_entry;
+
+  assign block_entry = entry_index(block_select);
+
+  a_alloc_record_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     !take_pool || free_record[alloc_record]);
 
-  a_alloc_release: assert property (@(posedge clk) disable iff (!rst_n)
+  a_alloc_pool_mask: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
+    !pool_any || (pool_mask == record_bit(pool_record)));
+
+  a_alloc_release: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     !take_release || (sweep_free && (alloc_record == sweep_record))
                   || (lease_free[alloc_record] && !free_record[alloc_record]));
 
-  a_alloc_entry_empty: assert property (@(posedge clk) disable iff (!rst_n)
-    !(take_pool || take_release) || !flight_holds[alloc_entry]);
+  a_alloc_entry_empty: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
+    !(take_pool || take_release) || !flight_holds[entry_index(alloc_select)]);
 
-  a_fresh_commit_unleased: assert property (@(posedge clk) disable iff (!rst_n)
-    !(sweep_from_commit && !lease_ending) || ((lease_valid & {lease_record[3] == block_record,
-      lease_record[2] == block_record, lease_record[1] == block_record, lease_record[0] == block_record}) == '0));
+  a_alloc_one_entry: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
+    !do_open || ((load == alloc_select) && (alloc_select != '0) && ((alloc_select & (alloc_select - 1'b1)) == '0)));
 
-  a_block_age: assert property (@(posedge clk) disable iff (!rst_n)
+  a_block_age: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     !(d_last && block_store) || ((flight_age[block_entry] == block_age)
                                  && (stamp_distance(newest, block_slot) == STAMP_BITS'(block_age))));
 
-  a_truncated_open: assert property (@(posedge clk) disable iff (!rst_n)
+  a_block_one_entry: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
+    !block_store || ((block_select != '0) && ((block_select & (block_select - 1'b1)) == '0)));
+
+  a_truncated_open: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     !truncate_any || (flight_valid[block_entry] && (flight_record[block_entry] == block_record)));
 
-  a_alloc_entry_free: assert property (@(posedge clk) disable iff (!rst_n)
-    !do_open || !flight_valid[alloc_entry] || abort[alloc_entry]);
+  a_alloc_entry_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
+    !do_open || ((alloc_select & flight_valid & ~abort) == '0));
 
-  a_no_double_free: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_double_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     (freed & free_record) == '0);
 
-  a_open_holds: assert property (@(posedge clk) disable iff (!rst_n)
+  a_open_holds: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     (flight_valid & ~flight_holds) == '0);
 
-  a_unique_hop: assert property (@(posedge clk) disable iff (!rst_n)
+  a_unique_hop: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     (match & (match - 1'b1)) == '0);
 
-  a_commit_entry_open: assert property (@(posedge clk) disable iff (!rst_n)
-    !commit_event || flight_valid[block_entry]);
+  a_commit_entry_open: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
+    !commit_event || ((block_select & flight_valid) != '0));
 
-  a_lookup_after_alloc: assert property (@(posedge clk) disable iff (!rst_n)
+  a_lookup_after_alloc: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     !(d_start && (do_open || do_continue) && beat_start) || beat_truncates);
 
-  // The commit compare reads the table two cycles ahead of beat 15.
-  logic start_before;
+  a_lookup_ahead: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
+    (sweep_ahead == (d_admit ? ((sweep_index == 7'(USER_ENTRIES - 1)) ? '0 : sweep_index + 7'd1) : sweep_index))
+    && (ahead_valid == (d_admit || newest_valid))
+    && (!ahead_valid || (ahead_newest == (d_admit ? d_newest : newest))));
+
+  a_one_release: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
+    !(commit_release && sweep_clear));
+
+  a_lease_held_record: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
+    ((lease_releasing & {free_record[lease_record[3]], free_record[lease_record[2]],
+                         free_record[lease_record[1]], free_record[lease_record[0]]}) == '0));
+
+  // The commit compare reads the table three cycles ahead of beat 15's lookup, and no
+  // decision may change the table from then on.
+  logic [2:0] events_before;
 
   always_ff @(posedge clk) begin
-    start_before <= d_start;
+    events_before <= {events_before[1:0], d_start || d_last};
   end
 
-  a_commit_lookup_quiet: assert property (@(posedge clk) disable iff (!rst_n)
-    !beat_last || !(d_start || d_last || start_before));
+  a_commit_lookup_quiet: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
+    !beat_last || !(d_start || d_last || (|events_before)));
 
-  a_start_sideband: assert property (@(posedge clk) disable iff (!rst_n)
+  a_start_sideband: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     !d_start || d_sideband.block_start);
 
-  a_snapshot_port: assert property (@(posedge clk) disable iff (!rst_n)
+  a_snapshot_port: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     !snap_valid || (tbl_b_user == snap_user));
 
-  a_one_lease: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_lease: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     !snap_valid || (lease_ending || (lease_valid == '0)));
 
-  a_no_drop_and_end: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_drop_and_end: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     !(lease_end && lease_drop));
+
+  a_commit_row: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
+    !commit_valid || (commit_row == tbl_a_entry) || (tbl_a_user != commit_user));
 
   // Entries that hold records never share one, and never hold a free one.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_done) begin
       for (int i = 0; i < FLIGHT_ENTRIES; i++) begin
         for (int j = i + 1; j < FLIGHT_ENTRIES; j++) begin
           assert (!(flight_holds[i] && flight_holds[j] && (flight_record[i] == flight_record[j])));

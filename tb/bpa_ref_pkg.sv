@@ -188,6 +188,8 @@ package bpa_ref_pkg;
     longint blk_last;
     bit     blk_fdrop;
     int     blk_hop;
+    bit     guard_valid;
+    longint guard_last;
 
     // TABLES
     bit          n_valid;
@@ -286,9 +288,9 @@ package bpa_ref_pkg;
 
     function void log_counters(longint e);
       counter_log_t entry;
+      if (counter_log.size() > 0 && counter_log[$].value == count) return;
       entry.time_ns = edge_ns(e);
       entry.value = count;
-      if (counter_log.size() > 0 && counter_log[$].value == count) return;
       counter_log.push_back(entry);
       while (counter_log.size() > 2 && counter_log[1].time_ns < entry.time_ns - 1000.0)
         void'(counter_log.pop_front());
@@ -341,6 +343,8 @@ package bpa_ref_pkg;
       blk_last = 0;
       blk_fdrop = 1'b0;
       blk_hop = -1;
+      guard_valid = 1'b0;
+      guard_last = 0;
       port_open = e + 63;
       foreach (hops[i]) hops[i].valid = 1'b0;
       foreach (table_entry[i]) table_entry[i].valid = 1'b0;
@@ -391,6 +395,19 @@ package bpa_ref_pkg;
       foreach (rec_state[i])
         if (rec_state[i] == R_FREE) return i;
       return -1;
+    endfunction
+
+    function int free_records(longint e);
+      int n = 0;
+      foreach (rec_state[i])
+        if (rec_state[i] == R_FREE || (rec_state[i] == R_HELD && rec_release[i] <= e)) n++;
+      return n;
+    endfunction
+
+    function int free_entries();
+      int n = 0;
+      foreach (hops[i]) if (!hops[i].valid) n++;
+      return n;
     endfunction
 
     function int free_entry();
@@ -562,11 +579,16 @@ package bpa_ref_pkg;
 
     function void beat(longint e, logic [127:0] data, logic [31:0] side);
       if (side[31]) begin
-        bit drop = 1'b0;
+        bit drop;
+        // The guard runs from the latest truncated block that the guard did not drop itself.
         if (blk_active && blk_beats < 16) begin
           if (blk_hop >= 0) abort_hop(blk_hop);
-          if (!blk_fdrop && e - blk_last < 8) drop = 1'b1;
+          if (!blk_fdrop) begin
+            guard_valid = 1'b1;
+            guard_last = blk_last;
+          end
         end
+        drop = guard_valid && e - guard_last < 8;
         blk_active = 1'b1;
         blk_beats = 1;
         blk_last = e;

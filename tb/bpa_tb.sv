@@ -28,8 +28,7 @@ module bpa_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
-  // Values the bench class chooses at each falling edge. The clock processes
-  // below copy them onto the ports a quarter period later.
+  // Inputs chosen by the bench class, copied onto the ports by the clock processes
   logic         drive_rst_n = 1'b0;
   logic         drive_ring_rst_n = 1'b0;
   logic         drive_est_tvalid = 1'b0;
@@ -98,6 +97,7 @@ module bpa_tb;
     longint      core_now = -1;
     longint      ring_now = -1;
     bit          idle_noise = 1'b0;
+    bit          trace_ring = 1'b0;
     int unsigned rng_state = 32'h2545_F491;
     int          failures = 0;
     int          max_failures = 1;
@@ -114,6 +114,8 @@ module bpa_tb;
     longint        max_interval = 0;
     int            latency = -1;
     report_t       last_of [USERS];
+    longint        recent_start [$];
+    int            recent_user [$];
     bit            coef_seen [512][4];
 
     // RING CHECKER STATE
@@ -399,6 +401,12 @@ module bpa_tb;
       if (cur_beat < 17) return;
       reports_done++;
       last_of[cur.user] = cur;
+      recent_start.push_back(cur.t);
+      recent_user.push_back(cur.user);
+      if (recent_start.size() > 64) begin
+        void'(recent_start.pop_front());
+        void'(recent_user.pop_front());
+      end
       if (cur.saturated && cur.t - cur.previous > max_interval) max_interval = cur.t - cur.previous;
       if (cur.lone) begin
         int measured = int'(cur.t - cur.trigger);
@@ -408,6 +416,11 @@ module bpa_tb;
       end
       if (cur.hops == 2 && cur.age[0] < 4 && cur.count[0] < 512) coef_seen[cur.count[0]][cur.age[0]] = 1'b1;
     endtask
+
+    function bit reported(int user, longint t);
+      foreach (recent_start[i]) if (recent_start[i] == t && recent_user[i] == user) return 1'b1;
+      return 1'b0;
+    endfunction
 
     task check_beat(longint e);
       int g = cur_beat;
@@ -460,17 +473,21 @@ module bpa_tb;
 
     // RING CHECKER
 
-    task check_ring(longint k, bit expected, byte choices [$], int pos, bit taken, byte data);
-      bit settling = model.ring_settling(k);
+    function string ring_byte(int pos, bit taken, byte data);
       string kind = taken ? "taken" : "passing";
-      string what = $sformatf("byte %0d of a %s frame (in %h)", pos, kind, data);
+      return $sformatf("byte %0d of a %s frame (in %h)", pos, kind, data);
+    endfunction
+
+    task check_ring(longint k, bit expected, ref byte choices [$], input int pos, bit taken, byte data);
       if (ring_out_valid === 1'b1) begin
         bit match = 1'b0;
         foreach (choices[i]) if (ring_out_data === choices[i]) match = 1'b1;
         if (!expected) fail("ring_out_valid high with no byte due");
-        else if (!match) fail($sformatf("ring_out_data %h on %s, expected %h", ring_out_data, what, choices[0]));
+        else if (!match)
+          fail($sformatf("ring_out_data %h on %s, expected %h", ring_out_data, ring_byte(pos, taken, data),
+                         choices[0]));
       end else if (ring_out_valid === 1'b0) begin
-        if (expected && !settling) fail({"ring_out_valid low on ", what});
+        if (expected && !model.ring_settling(k)) fail({"ring_out_valid low on ", ring_byte(pos, taken, data)});
       end else fail("ring_out_valid unknown");
     endtask
 
@@ -501,8 +518,6 @@ module bpa_tb;
 
     task ring_step(longint k);
       ring_item_t item = ring_idle();
-      bit expected = exp_ring_valid;
-      byte choices [$] = exp_ring_choices;
       if (ring_q.size() > 0) item = ring_q.pop_front();
       else if (idle_noise) item.data = 8'(rand32());
       drive_ring_rst_n = item.rst_n;
@@ -510,9 +525,10 @@ module bpa_tb;
       drive_ring_in_data = item.data;
       model.ring_edge(k, item.rst_n, item.valid, item.data);
       ring_now = k;
-      if ($test$plusargs("trace_ring"))
-        $display("ring %0d: in %b %b %h  out %b %h  expected %b %p", k, item.rst_n, item.valid, item.data, ring_out_valid, ring_out_data, expected, choices);
-      if (k >= 3) check_ring(k, expected, choices, exp_ring_pos, exp_ring_taken, exp_ring_in);
+      if (trace_ring)
+        $display("ring %0d: in %b %b %h  out %b %h  expected %b %p", k, item.rst_n, item.valid, item.data, ring_out_valid,
+                 ring_out_data, exp_ring_valid, exp_ring_choices);
+      if (k >= 3) check_ring(k, exp_ring_valid, exp_ring_choices, exp_ring_pos, exp_ring_taken, exp_ring_in);
       exp_ring_valid = model.ro_valid;
       exp_ring_choices = model.ro_choices;
       exp_ring_pos = model.rg_prev_pos;
@@ -522,32 +538,13 @@ module bpa_tb;
       ->ring_tick;
     endtask
 
-    task core_loop();
-      for (longint e = 0; ; e++) begin
-        real rise = clk_period + real'(e) * clk_period;
-        #(rise - clk_period / 2.0 - $realtime);
-        core_step(e);
-        #(rise - $realtime);
-      end
-    endtask
-
-    task ring_loop();
-      for (longint k = 0; ; k++) begin
-        real rise = RING_PHASE + real'(k) * RING_PERIOD;
-        if (rise - RING_PERIOD / 2.0 > $realtime) #(rise - RING_PERIOD / 2.0 - $realtime);
-        ring_step(k);
-        #(rise - $realtime);
-      end
-    endtask
-
     // RUN START AND END
 
     // Both resets from time zero, the ring released first so the core copies settled registers.
-    task start_run();
+    function void start_run();
       push_reset(100);
       ring_reset(4);
-      while (core_now < 170) @(core_tick);
-    endtask
+    endfunction
 
     task finish_run();
       quiesce();
@@ -609,6 +606,48 @@ module bpa_tb;
 
     // SLOT ORDER
 
+    // Moves N to the target in steps that the serial order accepts, with blocks that only set N.
+    task advance_newest(int target);
+      drain();
+      while (behind(target, model.newest) != 0) begin
+        int step = behind(target, model.newest);
+        if (step > 8000) step = 8000;
+        push_hop_block(23, 3, model.newest + step, 1, 1'b0, 4);
+        drain();
+      end
+    endtask
+
+    // Subband 1 at every age 0 to 7 ahead of subband 0, where the low three stamp bits wrap and
+    // the carry runs from bit 3 through bit k. At k = 13 the stamp itself wraps.
+    task carry_pass(int window);
+      configure(window, 1);
+      for (int k = 2; k <= 13; k++) begin
+        int base = (1 << (k + 1)) - 8;
+        int users = 0;
+        int age_of [USERS];
+        int newer_of [USERS];
+        longint start;
+        advance_newest(base);
+        start = next_edge();
+        // Newer stamps at base + 8 first and up to base + 14 after, so no block falls 9 behind N
+        for (int variant = 0; variant < 2; variant++)
+          for (int age = 0; age < 8; age++) begin
+            int low = variant == 0 ? 8 - age : 7;
+            if (variant == 0 && age < 2) continue;
+            age_of[users] = age;
+            newer_of[users] = (base + low + age) & STAMP_MASK;
+            push_hop_block(users, 1, base + low + age, 1, 1'b1, 0);
+            push_hop_block(users, 0, base + low, 1, 1'b1, 0);
+            users++;
+          end
+        quiesce();
+        for (int u = 0; u < users; u++)
+          if ((last_of[u].t >= start && last_of[u].stamp == newer_of[u]) != (age_of[u] <= window))
+            fail($sformatf("stimulus: carry through bit %0d, age %0d, window %0d missed its case", k,
+                           age_of[u], window));
+      end
+    endtask
+
     task test_slots();
       int slot0 = 16300;
       int period [USERS];
@@ -617,7 +656,7 @@ module bpa_tb;
       int alias_user = 15;
       int committed;
       longint returned = 0;
-      watchdog_edges = 80000;
+      watchdog_edges = 140000;
       configure(2, 1);
 
       // Periodic users across the 14-bit wrap, with disorder injected around their occasions
@@ -688,6 +727,10 @@ module bpa_tb;
         if (model.count[C_COMMITTED] != committed + 2) fail("stimulus: aliased stamps were not swept");
         if (last_of[alias_user].stamp != ((base - 4) & STAMP_MASK)) fail("stimulus: aliased user not reported");
       end
+
+      // Age window across carries in the stamp, at two windows
+      carry_pass(2);
+      carry_pass(5);
       finish_run();
     endtask
 
@@ -737,13 +780,196 @@ module bpa_tb;
       quiesce();
     endtask
 
+    // LEASE CASES
+    // Each case starts from a core reset, commits all 96 user-table entries and then leaves 31
+    // count-2 hops open on users 0 to 7, so one entry and one record stay free. The report that
+    // holds the lease is that of user 21 (user 9 for the sweep), queued behind user 20 where the
+    // case needs it to wait. Subband 1 of every other user is committed 5 slots behind subband 0,
+    // outside the window of 3, so only users 20 and 21 (or 9) are ever ready.
+
+    task lease_table(int stamp, int old_user = -1, int old_stamp = 0, int old_subbands = 2);
+      core_reset_to(3, 64);
+      if (old_user >= 0) commit_user(old_user, old_stamp, old_subbands);
+      for (int k = 0; k < SUBBANDS; k++)
+        for (int u = 0; u < USERS; u++) begin
+          bit ready = u == 20 || u == 21 || u == old_user;
+          if (u != old_user || k >= old_subbands)
+            push_hop_block(u, k, (k == 1 && !ready) ? stamp - 5 : stamp, 1, 1'b1, 0);
+        end
+      quiesce();
+    endtask
+
+    task lease_fill(int stamp);
+      open_fillers(0, 31, stamp);
+      drain();
+      if (model.free_records(core_now) != 1 || model.free_entries() != 1)
+        fail($sformatf("stimulus: %0d records and %0d entries free after the fill",
+                       model.free_records(core_now), model.free_entries()));
+    endtask
+
+    // First edge of the report of the user that the queued stimulus gives.
+    function longint report_edge(int user);
+      report_t found [$];
+      probe(next_edge() + 400, found);
+      foreach (found[i]) if (found[i].user == user && found[i].t > core_now) return found[i].t;
+      fail($sformatf("stimulus: no report of user %0d ahead", user));
+      return 0;
+    endfunction
+
+    // Opening blocks 16 edges apart from the first edge, and one at the last edge. Every one before
+    // the release must be refused, and the last one taken once the release has come.
+    task open_until(longint first, longint last, longint free_edge, int stamp);
+      int refused = model.count[C_REFUSED];
+      int opened = 0;
+      for (longint e = first; e + 16 <= last; e += 16) begin
+        pad_to(e);
+        push_hop_block(11 + opened, 3, stamp, 2, 1'b1, 0);
+        opened++;
+      end
+      pad_to(last);
+      push_hop_block(11 + opened, 3, stamp, 2, 1'b1, 0);
+      quiesce();
+      if (model.count[C_REFUSED] - refused != opened + (last < free_edge))
+        fail($sformatf("stimulus: %0d of %0d openings up to edge %0d refused, release at edge %0d",
+                       model.count[C_REFUSED] - refused, opened + 1, last, free_edge));
+      read_counters();
+      ring_drain();
+    endtask
+
+    // A commit one edge after the cutoff replaces a record of the report.
+    task lease_replace(int last_offset, ref int stamp);
+      int u = 21;
+      longint t;
+      stamp += 20;
+      lease_table(stamp);
+      lease_fill(stamp + 1);
+      push_hop_block(20, 2, stamp + 1, 1, 1'b1, 0);
+      push_hop_block(u, 2, stamp + 1, 1, 1'b1, 0);
+      t = report_edge(u);
+      pad_to(t - V_EDGES + 1 - 15);
+      push_hop_block(u, 0, stamp + 1, 1, 1'b1, 0);
+      open_until(t - V_EDGES + 2, t + last_offset, t + LEASE, stamp + 2);
+      if (!reported(u, t)) fail($sformatf("stimulus: report of user %0d not at edge %0d", u, t));
+    endtask
+
+    // The block start one edge after the cutoff sweeps a record of the report. The block is the last
+    // of a hop that then replaces the report's other record.
+    task lease_sweep(int last_offset, ref int stamp);
+      int u = 9;
+      int jump;
+      int pad;
+      longint t;
+      stamp += 20;
+      jump = stamp + 1028;
+      lease_table(stamp + 10, u, stamp);
+
+      // Sweep pointer to 4u - 34, so the 35th admission from here examines entry 4u
+      pad = (4 * u - 34 - model.sweep + 2 * TABLE_SIZE) % TABLE_SIZE;
+      repeat (pad) push_hop_block(22, 3, stamp + 10, 1, 1'b0, 4);
+      lease_fill(jump);
+      push_hop_block(20, 2, jump, 1, 1'b1, 0);
+      push_hop_block(u, 2, jump, 1, 1'b1, 0);
+      push_hop_block(u, 1, jump, 2, 1'b1, 0);
+      t = report_edge(u);
+      pad_to(t - V_EDGES + 1);
+      push_hop_block(u, 1, jump, 2, 1'b0, 0);
+      while (core_now < t - V_EDGES + 1) @(core_tick);
+      if (model.sweep != 4 * u + 1 || model.table_entry[4 * u].valid)
+        fail($sformatf("stimulus: sweep at edge %0d reached entry %0d", core_now, model.sweep - 1));
+      open_until(t, t + last_offset, t + LEASE, jump);
+      if (!reported(u, t)) fail($sformatf("stimulus: report of user %0d not at edge %0d", u, t));
+    endtask
+
+    // The block start one edge after the cutoff sweeps subband 0 of user 9, which the report does
+    // not read, so that record is free at once. The block is the last of a hop that then replaces
+    // subband 0 of the report, and that record must still wait for the end of the lease.
+    task lease_sweep_other(int last_offset, ref int stamp);
+      int u = 21;
+      int swept = 9;
+      int jump;
+      int pad;
+      int refused;
+      longint t;
+      stamp += 20;
+      jump = stamp + 1028;
+      lease_table(stamp + 10, swept, stamp, 1);
+
+      // Sweep pointer to 4 * swept - 34, as for the sweep of the report's own record
+      pad = (4 * swept - 34 - model.sweep + 2 * TABLE_SIZE) % TABLE_SIZE;
+      repeat (pad) push_hop_block(22, 3, stamp + 10, 1, 1'b0, 4);
+      open_fillers(0, 30, jump);
+      push_hop_block(20, 2, jump, 1, 1'b1, 0);
+      push_hop_block(u, 2, jump, 1, 1'b1, 0);
+      push_hop_block(u, 0, jump, 2, 1'b1, 0);
+      push_hop_block(u, 1, jump, 2, 1'b1, 0);
+      t = report_edge(u);
+      pad_to(t - V_EDGES + 1);
+      push_hop_block(u, 0, jump, 2, 1'b0, 0);
+      push_hop_block(u, 1, jump, 2, 1'b0, 0);
+      while (core_now < t - V_EDGES + 1) @(core_tick);
+      if (model.sweep != 4 * swept + 1 || model.table_entry[4 * swept].valid || model.free_records(core_now) != 1)
+        fail($sformatf("stimulus: sweep at edge %0d reached entry %0d with %0d records free", core_now,
+                       model.sweep - 1, model.free_records(core_now)));
+      refused = model.count[C_REFUSED];
+      pad_to(t + 16);
+      push_hop_block(10, 3, jump, 2, 1'b1, 0);
+      while (core_now < t + 16) @(core_tick);
+      if (model.count[C_REFUSED] != refused) fail("stimulus: swept record not taken at once");
+      open_until(t + 32, t + last_offset, t + LEASE, jump);
+      if (!reported(u, t)) fail($sformatf("stimulus: report of user %0d not at edge %0d", u, t));
+    endtask
+
+    // The check at the cutoff fails, and the record that a commit one edge later releases is
+    // free for an opening block two edges after the cutoff.
+    task lease_failed_check(ref int stamp);
+      int u = 21;
+      int refused;
+      longint t;
+      stamp += 20;
+      lease_table(stamp);
+      lease_fill(stamp + 1);
+      push_hop_block(20, 2, stamp + 1, 1, 1'b1, 0);
+      push_hop_block(u, 2, stamp + 1, 1, 1'b1, 0);
+      t = report_edge(u);
+      pad_to(t - V_EDGES - 30);
+      push_hop_block(u, 1, stamp + 8, 1, 1'b1, 0);
+      push_hop_block(u, 0, stamp + 8, 1, 1'b1, 0);
+      refused = model.count[C_REFUSED];
+      push_hop_block(10, 3, stamp + 8, 2, 1'b1, 0);
+      push_hop_block(11, 3, stamp + 8, 2, 1'b1, 0);
+      quiesce();
+      if (model.count[C_REFUSED] != refused + 1 || model.find_hop(10, 3, stamp + 8) < 0)
+        fail("stimulus: opening after the failed check did not get the released record");
+      if (reported(u, t)) fail($sformatf("stimulus: user %0d reported at %0d after all", u, t));
+      read_counters();
+      ring_drain();
+    endtask
+
+    // The same user chosen again as its first lease ends, and a commit at that edge.
+    task lease_again(int last_offset, ref int stamp);
+      int u = 21;
+      longint t;
+      stamp += 20;
+      lease_table(stamp);
+      lease_fill(stamp + 1);
+      push_hop_block(u, 2, stamp + 1, 1, 1'b1, 0);
+      t = report_edge(u);
+      pad_to(t + LEASE - 34);
+      push_hop_block(u, 3, stamp + 1, 1, 1'b1, 0);
+      pad_to(t + LEASE - 15);
+      push_hop_block(u, 0, stamp + 2, 1, 1'b1, 0);
+      open_until(t + LEASE + 1, t + INTERVAL + last_offset, t + INTERVAL + LEASE, stamp + 2);
+      if (!reported(u, t) || !reported(u, t + INTERVAL))
+        fail($sformatf("stimulus: user %0d not reported at %0d and %0d", u, t, t + INTERVAL));
+    endtask
+
     task test_limits();
       int stamp = 100;
       int refused;
       int aborted;
       int committed;
       block_t data;
-      watchdog_edges = 60000;
+      watchdog_edges = 100000;
       configure(1, 3);
 
       // Full user table
@@ -822,6 +1048,18 @@ module bpa_tb;
       for (int k = 0; k < 4; k++) push_block(sideband(4, k, stamp, 1, 1'b1), data);
       commit_user(5, stamp, 4, 3);
       quiesce();
+
+      // Leases against a free list that holds nothing else
+      configure(3, 1);
+      lease_replace(LEASE - 1, stamp);
+      lease_replace(LEASE, stamp);
+      lease_sweep(LEASE - 1, stamp);
+      lease_sweep(LEASE, stamp);
+      lease_sweep_other(LEASE - 1, stamp);
+      lease_sweep_other(LEASE, stamp);
+      lease_failed_check(stamp);
+      lease_again(LEASE - 1, stamp);
+      lease_again(LEASE, stamp);
       finish_run();
     endtask
 
@@ -837,6 +1075,48 @@ module bpa_tb;
       push_block(sideband(lead_user, 0, stamp, 1, 1'b1), make_block(0), lead_beats, 0, 1'b1);
       push_idle(distance - 1);
       push_block(sideband(below(USERS), 0, stamp, 1, 1'b1), make_block(0), 16, 10, 1'b1);
+    endtask
+
+    // Hop X loses its first block to a block start one edge later, which the guard drops. The next
+    // block start for X comes at the given distance from X's beat 0, inside the guard below 8.
+    task guard_case(int distance, bit first, ref int stamp);
+      int x_user = 12;
+      int committed = model.count[C_COMMITTED];
+      int dropped = model.count[C_DROPPED];
+      int aborted = model.count[C_ABORTED];
+      bit opens = distance >= 8 && first;
+      stamp++;
+      push_idle(8);
+      push_block(sideband(x_user, 0, stamp, 2, 1'b1), make_block(0), 1);
+      push_block(sideband(13, 0, stamp, 1, 1'b1), make_block(0), 1);
+      push_idle(distance - 2);
+      push_block(sideband(x_user, 0, stamp, 2, first), make_block(0), 16, 0, 1'b1);
+      push_hop_block(x_user, 0, stamp, 2, 1'b0, 0);
+      quiesce();
+      expect_count(C_ABORTED, aborted + 1, "hop truncated under the guard");
+      expect_count(C_DROPPED, dropped + (opens ? 1 : 3), "blocks inside the guard");
+      expect_count(C_COMMITTED, committed + opens, "hop opened after the guard");
+      read_counters();
+    endtask
+
+    // The committing beat of X and a block start for X on the next edge.
+    task recommit_case(bit first, ref int stamp);
+      int x_user = 14;
+      int committed = model.count[C_COMMITTED];
+      int discarded = model.count[C_DISCARDED];
+      int dropped = model.count[C_DROPPED];
+      int aborted = model.count[C_ABORTED];
+      stamp++;
+      push_hop_block(x_user, 0, stamp, 2, 1'b1, 0);
+      push_block(sideband(x_user, 0, stamp, 2, 1'b0), make_block(0), 16, 0, 1'b1);
+      push_block(sideband(x_user, 0, stamp, 2, first), make_block(0), 16, 0, 1'b1);
+      if (first) push_hop_block(x_user, 0, stamp, 2, 1'b0, 0);
+      quiesce();
+      expect_count(C_COMMITTED, committed + 1, "hop committed before the next block");
+      expect_count(C_DISCARDED, discarded + first, "hop reopened after its commit");
+      expect_count(C_DROPPED, dropped + !first, "continuation after the commit");
+      expect_count(C_ABORTED, aborted, "no restart after the commit");
+      read_counters();
     endtask
 
     task test_framing();
@@ -906,6 +1186,15 @@ module bpa_tb;
       push_hop_block(9, 0, stamp, 1, 1'b1, 0);
       drain();
       expect_count(C_STRAY, 3, "stray beats after the core reset");
+
+      // Blocks of one hop next to a truncation and next to its commit
+      quiesce();
+      guard_case(2, 1'b0, stamp);
+      guard_case(2, 1'b1, stamp);
+      guard_case(7, 1'b1, stamp);
+      guard_case(8, 1'b1, stamp);
+      recommit_case(1'b0, stamp);
+      recommit_case(1'b1, stamp);
       finish_run();
     endtask
 
@@ -973,9 +1262,11 @@ module bpa_tb;
           coef_phase[u] = coef_count[u] > 511 ? 5 : 0;
           coef_waiting[u] = 1'b0;
         end
+        // A timed wait rather than the edge event keeps Verilator from evaluating an event
+        // trigger in every time step of this long loop. The queue holds 40 beats, so 8 edges is safe.
         do begin
           coefficient_fill();
-          @(core_tick);
+          #(8.0 * clk_period);
         end while (!coefficient_advance());
       end
       quiesce();
@@ -1220,6 +1511,33 @@ module bpa_tb;
 
     // HOP COUNTS
 
+    // Count-1 hops at H = 4 give coefficients equal to the weights, and the reports together hold
+    // every age in every subband. A weight pattern and its complement show every weight bit both ways.
+    task weight_ages(ref int stamp);
+      int ages [4][4] = '{'{0, 1, 2, 3}, '{4, 5, 6, 0}, '{7, 0, 3, 5}, '{6, 7, 0, 4}};
+      int pattern [8] = '{16'hA5C3, 16'h5A3C, 16'hC3A5, 16'h3C5A, 16'h96E1, 16'h691E, 16'hE196, 16'h1E69};
+      block_t data [4];
+
+      // Full-scale I on the subband's own 16 beams, so each sum is 2^15 and P equals the coefficient
+      for (int k = 0; k < 4; k++)
+        foreach (data[k][g]) data[k][g] = (g / 4 == k) ? {4{32'h0000_0800}} : '0;
+
+      for (int set = 0; set < 2; set++) begin
+        longint start;
+        for (int a = 0; a < 8; a++) ring_write(a, set ? ~pattern[a] & 16'hFFFF : pattern[a]);
+        configure(7, 3);
+        start = next_edge();
+        for (int r = 0; r < 4; r++) begin
+          stamp += 16;
+          for (int k = 0; k < 4; k++) push_block(sideband(r, k, stamp - ages[r][k], 1, 1'b1), data[k]);
+        end
+        quiesce();
+        for (int r = 0; r < 4; r++)
+          if (last_of[r].t < start || last_of[r].age != ages[r])
+            fail($sformatf("stimulus: report %0d of the weight set %0d missed its ages", r, set));
+      end
+    endtask
+
     task test_hops();
       int stamp = 12000;
       longint interval_max = 0;
@@ -1237,23 +1555,25 @@ module bpa_tb;
         if (max_interval > interval_max) interval_max = max_interval;
       end
       $display("FIGURE report_interval_cycles %0d", interval_max);
+      weight_ages(stamp);
       finish_run();
     endtask
 
     // MAIN
 
-    task main();
+    function void prepare();
       if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.9412;
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
       void'($value$plusargs("max_failures=%d", max_failures));
+      trace_ring = $test$plusargs("trace_ring");
       model = new(LANES, clk_period, clk_period, RING_PERIOD, RING_PHASE);
       foreach (last_of[u]) last_of[u].t = -1;
       foreach (coef_seen[n, a]) coef_seen[n][a] = 1'b0;
-      fork
-        core_loop();
-        ring_loop();
-      join_none
       start_run();
+    endfunction
+
+    task main();
+      while (core_now < 170) @(core_tick);
       case (test_name)
         "workload":    test_workload();
         "slots":       test_slots();
@@ -1273,20 +1593,22 @@ module bpa_tb;
   bpa_bench bench;
 
   // CLOCKS AND PORT DRIVE
-  // Clocks and inputs are driven from module processes. Verilator does not
-  // wake logic that depends on a variable written from a class task: a gated
-  // clock never rises, and a gate-level netlist keeps a stale input.
+  // At each falling edge the clock process calls the bench class, which checks the
+  // outputs and chooses the next inputs, and then copies those onto the ports itself.
+  // Inputs are driven from module processes because Verilator does not wake logic
+  // that depends on a variable written from a class task: a gated clock never rises,
+  // and a gate-level netlist keeps a stale input. Driving the ports in the same time
+  // step as the falling edge also saves a time step per cycle.
   real gen_period;
   real gen_rise;
   real gen_ring_rise;
 
-  initial begin : core_clock
-    if (!$value$plusargs("period_ns=%f", gen_period)) gen_period = 0.9412;
+  task core_clock();
     for (longint e = 0; ; e++) begin
       gen_rise = gen_period + real'(e) * gen_period;
       #(gen_rise - gen_period / 2.0 - $realtime);
+      bench.core_step(e);
       clk = 1'b0;
-      #(gen_period / 4.0);
       rst_n = drive_rst_n;
       est_tvalid = drive_est_tvalid;
       est_tdata = drive_est_tdata;
@@ -1294,24 +1616,33 @@ module bpa_tb;
       #(gen_rise - $realtime);
       clk = 1'b1;
     end
-  end
+  endtask
 
-  initial begin : ring_clock
+  // The ring clock falls on the half-period grid of clk, so that no extra time steps are made.
+  task ring_clock();
+    real fall;
     for (longint k = 0; ; k++) begin
       gen_ring_rise = RING_PHASE + real'(k) * RING_PERIOD;
-      if (gen_ring_rise - RING_PERIOD / 2.0 > $realtime) #(gen_ring_rise - RING_PERIOD / 2.0 - $realtime);
+      fall = $floor((gen_ring_rise - RING_PERIOD / 2.0) / (gen_period / 2.0)) * (gen_period / 2.0);
+      if (fall > $realtime) #(fall - $realtime);
+      bench.ring_step(k);
       ring_clk = 1'b0;
-      #(RING_PERIOD / 4.0);
       ring_rst_n = drive_ring_rst_n;
       ring_in_valid = drive_ring_in_valid;
       ring_in_data = drive_ring_in_data;
       #(gen_ring_rise - $realtime);
       ring_clk = 1'b1;
     end
-  end
+  endtask
 
   initial begin : main
     bench = new;
+    bench.prepare();
+    gen_period = bench.clk_period;
+    fork
+      core_clock();
+      ring_clock();
+    join_none
     bench.main();
   end
 

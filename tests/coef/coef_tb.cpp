@@ -11,7 +11,7 @@ constexpr uint32_t kWeights = 65536;
 constexpr uint32_t kCounts = 511;
 constexpr uint64_t kCases = uint64_t{kWeights} * kCounts;
 constexpr int kSubbands = 4;
-constexpr int kLatency = 4;  // start cycle to the first coefficient
+constexpr int kLatency = 3;  // start cycle to the first coefficient
 
 uint32_t case_count(uint64_t index) { return 1 + static_cast<uint32_t>(index / kWeights); }
 uint32_t case_weight(uint64_t index) { return static_cast<uint32_t>(index % kWeights); }
@@ -41,30 +41,53 @@ int main(int argc, char** argv) {
   tick(*dut);
   dut->rst_n = 1;
 
-  // Batch b starts in cycle 4b and holds its four cases on the inputs in cycles 4b+1 to 4b+4.
-  // Subband k of batch b is in its coefficient register from cycle 4b+4+k.
+  // Batch b starts in cycle 4b with its four cases on the inputs in that cycle only; the other
+  // cycles carry unrelated values. Subband k of batch b is in its coefficient register from cycle
+  // 4b+3+k. The ages move with the batch so that every weight register is used, and every third
+  // batch gives its counts on the other row and picks it, the unused row carrying noise.
   const uint64_t batches = (kCases + kSubbands - 1) / kSubbands;
   const uint64_t cycles = batches * kSubbands + kLatency + kSubbands;
   uint64_t checked = 0;
   uint64_t failed = 0;
+  uint32_t noise = 0x12345678u;
 
   for (uint64_t cycle = 0; cycle < cycles; cycle++) {
-    dut->start = (cycle % kSubbands == 0) && (cycle / kSubbands < batches);
+    const bool starting = (cycle % kSubbands == 0) && (cycle / kSubbands < batches);
+    dut->start = starting;
 
-    if (cycle >= 1) {
-      const uint64_t batch = (cycle - 1) / kSubbands;
-      uint64_t count_bits = 0;
+    noise = noise * 1664525u + 1013904223u;
+    uint64_t count_bits = noise & ((uint64_t{1} << 36) - 1);
+    uint64_t other_bits = (uint64_t{noise} * 0x9E3779B97F4A7C15ull) >> 28;
+    bool pick_other = (noise & 1u) != 0;
+    uint32_t age_bits = noise >> 20;
+    uint32_t weights[8];
+    for (int a = 0; a < 8; a++) weights[a] = (noise >> a) & 0xFFFFu;
+
+    if (starting) {
+      const uint64_t batch = cycle / kSubbands;
+      uint64_t case_bits = 0;
+      age_bits = 0;
       for (int k = 0; k < kSubbands; k++) {
         const uint64_t index = batch * kSubbands + k;
         const uint32_t count = index < kCases ? case_count(index) : 1;
         const uint32_t weight = index < kCases ? case_weight(index) : 0;
-        count_bits |= uint64_t{count} << (9 * k);
-        dut->weight[k / 2] = (k % 2 == 0) ? ((dut->weight[k / 2] & 0xFFFF0000u) | weight)
-                                          : ((dut->weight[k / 2] & 0x0000FFFFu) | (weight << 16));
+        const uint32_t age = static_cast<uint32_t>(2 * k + batch) % 8;
+        case_bits |= uint64_t{count} << (9 * k);
+        age_bits |= age << (3 * k);
+        weights[age] = weight;
       }
-      dut->count = count_bits;
-      dut->age = 0x688;  // age of subband k is k
+      pick_other = batch % 3 == 1;
+      if (pick_other) {
+        other_bits = case_bits;
+      } else {
+        count_bits = case_bits;
+      }
     }
+    dut->count = count_bits;
+    dut->count_other = other_bits & ((uint64_t{1} << 36) - 1);
+    dut->pick_other = pick_other;
+    dut->age = age_bits & 0xFFFu;
+    for (int i = 0; i < 4; i++) dut->weight[i] = weights[2 * i] | (weights[2 * i + 1] << 16);
 
     dut->clk = 0;
     dut->eval();
