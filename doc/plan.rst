@@ -232,28 +232,27 @@ Size and outline
 ----------------
 
 The first synthesis of the whole design at ``LANES = 4`` gave 79,498 cells
-with the kit's default delay script and 96,556 cells (11,605 um2 of standard
-cells) with the delay script the flow now uses. ``LANES = 8`` gave 97,333 cells
-with the first script, nearly all of the growth in the lanes. We keep
-``LANES = 4``, the nearer of the two to the planned 50,000 placed instances.
-The plan's estimate was low by about a factor of two: the tracker alone is
-about 32,000 generic cells (5,100 flops in its tables), the four lanes 20,000,
-the top-8 selector 11,000 and the eight banks 10,000. The placed design holds
-121,974 instances, of which about 5,000 are taps and 12,000 the tie cells that
-hold the scan inputs until the chains are stitched.
+with the kit's default delay script; ``LANES = 8`` gave 97,333, nearly all of
+the growth in the lanes. We keep ``LANES = 4``, the nearer of the two to the
+planned 50,000 placed instances. The plan's estimate was low by about a factor
+of two: the tracker alone is about 32,000 generic cells (5,100 flops in its
+tables), the four lanes 20,000, the top-8 selector 11,000 and the eight banks
+10,000. With the delay script the flow now uses and the RTL as timed in run
+``place-3``, synthesis gives 102,060 cells (12,616 um2 of standard cells,
+13,438 flops), and the placed design holds 108,828 instances, taps included.
 
-The outline is derived from the synthesized netlist. Standard cells (11,605
+The outline is derived from the synthesized netlist. Standard cells (12,616
 um2) plus the eight SRAMs (8 x 16.72 x 84 um = 11,236 um2) over a core at 54%
-utilization give 42,300 um2. Twice as wide as tall, on the row and site grid,
-that is a core of 294.84 x 145.26 um (53.9%) inside a die of 299.16 x 149.58
-um (44,748 um2). These numbers follow the synthesis until RTL freeze.
+utilization give 44,170 um2. Twice as wide as tall, on the row and site grid,
+that is a core of 299.70 x 147.69 um (44,263 um2) inside a die of 304.02 x
+152.01 um (46,214 um2). These numbers follow the synthesis until RTL freeze.
 
-The SRAM row is 84 um tall and stands on the south core edge, so 61 um of rows
-remain above it for the tracker tables, the ingest broadcast and the read
-return. The row spans 8 x 16.72 um of macros and three 20 um channels between
-the back-to-back pairs, about 194 um, which leaves west and east columns of
-about 50 um for the ingest and power stage and for the lanes, selector and
-report.
+The SRAM row is 84 um tall and stands on the south core edge, so about 64 um
+of rows remain above it for the tracker tables, the ingest broadcast and the
+read return. The row spans 8 x 16.72 um of macros and three 20 um channels
+between the back-to-back pairs, about 194 um, which leaves west and east
+columns of about 50 um for the ingest and power stage and for the lanes,
+selector and report.
 
 Protocol models
 ---------------

@@ -3,9 +3,10 @@ Runs
 
 Every run below used ``LANES = 4``, the SS corner (0.63 V, 100 C) for setup,
 941.18 ps with 30 ps setup uncertainty and 5% derates, and the scan flops
-swapped in before placement. Area is standard cells without the SRAMs (11,236
-um2). Cells are the placed instances, taps and the temporary scan tie cells
-included. No run has gone past detailed placement, so hold, overflow after
+swapped in before placement (and, from ``place-3``, stitched after global
+placement). Area is standard cells without the SRAMs (11,236 um2). Cells are
+the placed instances, taps included (and, before ``place-3``, the temporary
+scan tie cells). No run has gone past detailed placement, so hold, overflow after
 routing and DRC are not measured yet.
 
 .. list-table::
@@ -44,7 +45,18 @@ routing and DRC are not measured yet.
      - 11,605 (synthesis)
      - 121,974
      - 81.7 / 18.3 / 0 %
+   * - ``place-3``
+     - dcebcf1
+     - detailed placement
+     - -39.1
+     - -1.2
+     - not run
+     - not run
+     - not run
+     - 12,616 (synthesis)
+     - 108,828
+     - 84.8 / 15.2 / 0 %
 
-Records: ``place-1.rst``, ``place-2.rst``. The placed picture of ``place-2`` is
-``place-2.png`` (made by ``scripts/layout_dump.tcl`` and
+Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``. The placed pictures
+are ``place-2.png`` and ``place-3.png`` (made by ``scripts/layout_dump.tcl`` and
 ``scripts/layout_picture.py``).
