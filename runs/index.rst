@@ -6,8 +6,8 @@ Every run below used ``LANES = 4``, the SS corner (0.63 V, 100 C) for setup,
 swapped in before placement (and, from ``place-3``, stitched after global
 placement). Area is standard cells without the SRAMs (11,236 um2). Cells are
 the placed instances, taps included (and, before ``place-3``, the temporary
-scan tie cells). No run has gone past detailed placement, so hold, overflow after
-routing and DRC are not measured yet.
+scan tie cells). Only the flow trial ``route-trial-1`` has gone past detailed placement, on an
+older RTL; DRC is not measured yet.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +56,18 @@ routing and DRC are not measured yet.
      - 12,616 (synthesis)
      - 108,828
      - 84.8 / 15.2 / 0 %
+   * - ``route-trial-1``
+     - RTL of 564bff1, flow of 62e55de
+     - global route
+     - -283.3 after the tree
+     - -274.3
+     - 9.8 ps at FF
+     - 0
+     - not run
+     - 11,605 (synthesis)
+     - 131,125
+     - not counted
 
-Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``. The placed pictures
+Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``route-trial-1.rst``. The placed pictures
 are ``place-2.png`` and ``place-3.png`` (made by ``scripts/layout_dump.tcl`` and
 ``scripts/layout_picture.py``).
