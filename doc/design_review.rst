@@ -80,8 +80,11 @@ second.
        records are released at a fixed offset from the report, stated as
        ``L``.
      - ``limits``: full tables with a commit and an opening block in adjacent
-       beats, opening blocks at every edge around ``t + L``. Both protocol
-       models.
+       beats, opening blocks at every edge around ``t + L``, and the protocol
+       models' lease cases (a commit or sweep at ``t - 16`` with the free list
+       otherwise empty, a failed check releasing at ``t - 15``, the same user
+       chosen again at the end of its lease). ``framing``: a block start for a
+       hop on the edge after its committing beat. Both protocol models.
    * - DR8
      - Count 3 and weight 0x4000 give 5461 with one rounding and 5462 with a
        rounded reciprocal. About a quarter of count and weight pairs differ by

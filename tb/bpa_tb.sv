@@ -656,7 +656,7 @@ module bpa_tb;
       int alias_user = 15;
       int committed;
       longint returned = 0;
-      watchdog_edges = 140000;
+      watchdog_edges = 100000;
       configure(2, 1);
 
       // Periodic users across the 14-bit wrap, with disorder injected around their occasions
@@ -787,13 +787,14 @@ module bpa_tb;
     // case needs it to wait. Subband 1 of every other user is committed 5 slots behind subband 0,
     // outside the window of 3, so only users 20 and 21 (or 9) are ever ready.
 
-    task lease_table(int stamp, int old_user = -1, int old_stamp = 0, int old_subbands = 2);
+    task lease_table(int stamp, int old_user = -1, int old_stamp = 0, bit [3:0] old_subbands = 4'b0011);
       core_reset_to(3, 64);
-      if (old_user >= 0) commit_user(old_user, old_stamp, old_subbands);
+      for (int k = 0; k < SUBBANDS; k++)
+        if (old_user >= 0 && old_subbands[k]) push_hop_block(old_user, k, old_stamp, 1, 1'b1, 0);
       for (int k = 0; k < SUBBANDS; k++)
         for (int u = 0; u < USERS; u++) begin
-          bit ready = u == 20 || u == 21 || u == old_user;
-          if (u != old_user || k >= old_subbands)
+          bit ready = u == 20 || u == 21 || (u == old_user && old_subbands[1:0] == 2'b11);
+          if (u != old_user || !old_subbands[k])
             push_hop_block(u, k, (k == 1 && !ready) ? stamp - 5 : stamp, 1, 1'b1, 0);
         end
       quiesce();
@@ -823,11 +824,11 @@ module bpa_tb;
       int opened = 0;
       for (longint e = first; e + 16 <= last; e += 16) begin
         pad_to(e);
-        push_hop_block(11 + opened, 3, stamp, 2, 1'b1, 0);
+        push_hop_block(10 + opened, 3, stamp, 2, 1'b1, 0);
         opened++;
       end
       pad_to(last);
-      push_hop_block(11 + opened, 3, stamp, 2, 1'b1, 0);
+      push_hop_block(10 + opened, 3, stamp, 2, 1'b1, 0);
       quiesce();
       if (model.count[C_REFUSED] - refused != opened + (last < free_edge))
         fail($sformatf("stimulus: %0d of %0d openings up to edge %0d refused, release at edge %0d",
@@ -880,43 +881,39 @@ module bpa_tb;
       if (!reported(u, t)) fail($sformatf("stimulus: report of user %0d not at edge %0d", u, t));
     endtask
 
-    // The block start one edge after the cutoff sweeps subband 0 of user 9, which the report does
-    // not read, so that record is free at once. The block is the last of a hop that then replaces
-    // subband 0 of the report, and that record must still wait for the end of the lease.
-    task lease_sweep_other(int last_offset, ref int stamp);
+    // At H = 4, the block start one edge after the cutoff sweeps subband k of user 9, which the
+    // report does not read, so that record is free at once and must not come free again when the
+    // lease ends. The block opens a hop that refills the entry. The next report, of user 20, then
+    // holds one record while an entry is free, so any record freed twice shows as a taken opening.
+    task lease_sweep_other(int subband, ref int stamp);
       int u = 21;
+      int v = 20;
       int swept = 9;
       int jump;
       int pad;
-      int refused;
       longint t;
+      longint t_next;
       stamp += 20;
       jump = stamp + 1028;
-      lease_table(stamp + 10, swept, stamp, 1);
+      lease_table(stamp + 10, swept, stamp, 4'(1 << subband));
 
-      // Sweep pointer to 4 * swept - 34, as for the sweep of the report's own record
-      pad = (4 * swept - 34 - model.sweep + 2 * TABLE_SIZE) % TABLE_SIZE;
+      // Sweep pointer to 4 * swept + subband - 35, so the 36th admission from here examines it
+      pad = (4 * swept + subband - 35 - model.sweep + 2 * TABLE_SIZE) % TABLE_SIZE;
       repeat (pad) push_hop_block(22, 3, stamp + 10, 1, 1'b0, 4);
-      open_fillers(0, 30, jump);
-      push_hop_block(20, 2, jump, 1, 1'b1, 0);
-      push_hop_block(u, 2, jump, 1, 1'b1, 0);
-      push_hop_block(u, 0, jump, 2, 1'b1, 0);
-      push_hop_block(u, 1, jump, 2, 1'b1, 0);
+      lease_fill(jump);
+      commit_user(u, jump, SUBBANDS);
       t = report_edge(u);
       pad_to(t - V_EDGES + 1);
-      push_hop_block(u, 0, jump, 2, 1'b0, 0);
-      push_hop_block(u, 1, jump, 2, 1'b0, 0);
+      push_hop_block(swept, subband, jump, 1, 1'b1, 0);
       while (core_now < t - V_EDGES + 1) @(core_tick);
-      if (model.sweep != 4 * swept + 1 || model.table_entry[4 * swept].valid || model.free_records(core_now) != 1)
-        fail($sformatf("stimulus: sweep at edge %0d reached entry %0d with %0d records free", core_now,
-                       model.sweep - 1, model.free_records(core_now)));
-      refused = model.count[C_REFUSED];
-      pad_to(t + 16);
-      push_hop_block(10, 3, jump, 2, 1'b1, 0);
-      while (core_now < t + 16) @(core_tick);
-      if (model.count[C_REFUSED] != refused) fail("stimulus: swept record not taken at once");
-      open_until(t + 32, t + last_offset, t + LEASE, jump);
-      if (!reported(u, t)) fail($sformatf("stimulus: report of user %0d not at edge %0d", u, t));
+      if (model.sweep != 4 * swept + subband + 1 || model.table_entry[4 * swept + subband].valid)
+        fail($sformatf("stimulus: sweep at edge %0d reached entry %0d", core_now, model.sweep - 1));
+      commit_user(v, jump, SUBBANDS);
+      t_next = report_edge(v);
+      push_hop_block(v, 0, jump + 1, 1, 1'b1, 0);
+      open_until(next_edge(), t_next + LEASE - 1, t_next + LEASE, jump + 1);
+      if (!reported(u, t) || !reported(v, t_next))
+        fail($sformatf("stimulus: users %0d and %0d not reported at %0d and %0d", u, v, t, t_next));
     endtask
 
     // The check at the cutoff fails, and the record that a commit one edge later releases is
@@ -1055,11 +1052,13 @@ module bpa_tb;
       lease_replace(LEASE, stamp);
       lease_sweep(LEASE - 1, stamp);
       lease_sweep(LEASE, stamp);
-      lease_sweep_other(LEASE - 1, stamp);
-      lease_sweep_other(LEASE, stamp);
       lease_failed_check(stamp);
       lease_again(LEASE - 1, stamp);
       lease_again(LEASE, stamp);
+
+      // Sweeps of another user's record while a lease is taken
+      configure(3, 3);
+      for (int k = 0; k < SUBBANDS; k++) lease_sweep_other(k, stamp);
       finish_run();
     endtask
 
