@@ -20,7 +20,8 @@ The RTL, bench, protocol models, constraints and the flow through placement are
 in place, and placed setup is within 5% of the period. The block is **not signed
 off**: no run of this RTL has gone past detailed placement, so clock trees,
 routing, hold, the power grid's drop, DRC and LVS are not measured. Figures
-below come from commit dcebcf1 unless a row names another.
+below come from commit dcebcf1 unless a row names another. The open items are
+listed in `signoff/pending`, and every run is recorded in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
