@@ -109,7 +109,8 @@ module bpa
   logic [HOPS_BITS-1:0]                     core_hops;
   logic [SUBBANDS-1:0][COUNT_BITS-1:0]      fetched_count;
   logic                                     commit_hit;
-  logic [SUBBANDS-1:0][AGE_BITS-1:0]        snap_age;
+  logic [SUBBANDS-1:0][AGE_BITS-1:0]        fetched_age;
+  logic [SUBBANDS-1:0][AGE_BITS-1:0]        commit_age;
   logic [STREAMS-1:0][BANKS-1:0]            lane_bank_select;
   logic [STREAMS-1:0]                       lane_transport_en;
   logic [STREAMS-1:0][1:0]                  lane_coef_select;
@@ -150,8 +151,9 @@ module bpa
     .asm_rd_en(asm_rd_en),
     .asm_addr(asm_addr),
     .fetched_count(fetched_count),
+    .fetched_age(fetched_age),
+    .commit_age(commit_age),
     .commit_hit(commit_hit),
-    .snap_age(snap_age),
     .lane_bank_select(lane_bank_select),
     .lane_transport_en(lane_transport_en),
     .lane_coef_select(lane_coef_select),
@@ -187,9 +189,10 @@ module bpa
     .scan_en(scan_en),
     .start(snap_valid),
     .count(fetched_count),
+    .age(fetched_age),
     .count_other(commit_count),
+    .age_other(commit_age),
     .pick_other(commit_hit),
-    .age(snap_age),
     .weight(core_config.weight),
     .coef(coef)
   );

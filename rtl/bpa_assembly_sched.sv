@@ -32,10 +32,11 @@ module bpa_assembly_sched
   output logic [BANKS-1:0]                            asm_rd_en,
   output logic [BANKS-1:0][ADDR_BITS-1:0]             asm_addr,
 
-  // coefficient unit, in the snapshot cycle
+  // coefficient unit, in the snapshot cycle: the fetched row, the committed row and the pick
   output logic [SUBBANDS-1:0][COUNT_BITS-1:0]         fetched_count,
-  output logic                                        commit_hit,   // the snapshot takes commit_row
-  output logic [SUBBANDS-1:0][AGE_BITS-1:0]           snap_age,
+  output logic [SUBBANDS-1:0][AGE_BITS-1:0]           fetched_age,
+  output logic [SUBBANDS-1:0][AGE_BITS-1:0]           commit_age,
+  output logic                                        commit_hit,
 
   // lane control, one set per stream
   output logic [STREAMS-1:0][BANKS-1:0]               lane_bank_select,
@@ -132,6 +133,14 @@ module bpa_assembly_sched
     return result;
   endfunction
 
+  function automatic logic [USERS-1:0] lowest_select(input logic [USERS-1:0] bits);
+    logic [USERS-1:0] select;
+    for (int u = 0; u < USERS; u++) begin
+      select[u] = bits[u] && ((bits & ((USERS'(1) << u) - USERS'(1))) == '0);
+    end
+    return select;
+  endfunction
+
   function automatic logic [USER_BITS-1:0] lowest_user(input logic [USERS-1:0] bits);
     logic [USER_BITS-1:0] user;
     user = '0;
@@ -204,20 +213,25 @@ module bpa_assembly_sched
   readiness_t             commit_check;
   logic                   commit_ready;
   logic [SUBBANDS-1:0]    commit_present;
+  logic [USERS-1:0]       commit_select;    // commit_user, one-hot
   logic [USERS-1:0]       pending;
   logic                   late_set;
   logic [USER_BITS-1:0]   late_user;
+  logic [USERS-1:0]       late_select;      // late_user, one-hot
   logic                   late_first;
   logic [USERS-1:0]       pending_now;      // including the late set
-  logic [USERS-1:0]       pending_clear;
   logic [USERS-1:0]       above_last;
   logic [USERS-1:0]       upper;
   logic                   commit_above_last;
   logic [USERS-1:0]       ahead_of_commit;  // users served before the committing one
   logic [USER_BITS-1:0]   last_user;
   logic [USER_BITS-1:0]   lookup_user;      // round-robin choice over the registered pending set
+  logic [USERS-1:0]       lookup_select;    // lookup_user, one-hot
   logic [USER_BITS-1:0]   next_choice;
+  logic [USERS-1:0]       next_select;
+  logic                   take_late;
   logic [USER_BITS-1:0]   choice;
+  logic [USERS-1:0]       choice_select;
   logic                   arbitrate;
   logic                   engine_busy;
   logic [COUNT_WIDTH-1:0] engine_count;
@@ -233,19 +247,20 @@ module bpa_assembly_sched
   always_comb begin
     commit_above_last = commit_user > last_user;
     for (int u = 0; u < USERS; u++) begin
-      pending_now[u] = pending[u] || (late_set && (late_user == USER_BITS'(u)));
+      commit_select[u] = commit_user == USER_BITS'(u);
       above_last[u] = USER_BITS'(u) > last_user;
       ahead_of_commit[u] = (above_last[u] && !commit_above_last)
                         || ((above_last[u] == commit_above_last) && (USER_BITS'(u) < commit_user));
     end
+    pending_now = pending | (late_set ? late_select : '0);
     upper = pending_now & above_last;
     next_choice = (|upper) ? lowest_user(upper) : lowest_user(pending_now);
-    choice = (late_set && late_first) ? late_user : lookup_user;
+    next_select = (|upper) ? lowest_select(upper) : lowest_select(pending_now);
+    take_late = late_set && late_first;
+    choice = take_late ? late_user : lookup_user;
+    choice_select = take_late ? late_select : lookup_select;
     arbitrate = (|pending_now) && !snap_valid
              && (!engine_busy || lease_drop || (engine_count == COUNT_WIDTH'(I - 1)));
-    for (int u = 0; u < USERS; u++) begin
-      pending_clear[u] = arbitrate && (choice == USER_BITS'(u));
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -255,7 +270,7 @@ module bpa_assembly_sched
       last_user <= USER_BITS'(USERS - 1);
     end
     else begin
-      pending <= pending_now & ~pending_clear;
+      pending <= pending_now & ~(arbitrate ? choice_select : '0);
       late_set <= commit_valid && commit_ready;
       if (arbitrate) begin
         last_user <= choice;
@@ -266,8 +281,10 @@ module bpa_assembly_sched
   // In the snapshot cycle lookup_user holds the chosen user, as port B needs.
   always_ff @(posedge clk) begin
     late_user <= commit_user;
+    late_select <= commit_select;
     late_first <= (pending_now & ahead_of_commit) == '0;
     lookup_user <= arbitrate ? choice : next_choice;
+    lookup_select <= arbitrate ? choice_select : next_select;
   end
 
   // ENGINE
@@ -276,10 +293,8 @@ module bpa_assembly_sched
   // known. When the check fails, lease_drop in the next cycle cancels that read's tag, stops the
   // reads and frees the engine.
   user_entry_t [SUBBANDS-1:0] fetched_row;
-  user_entry_t [SUBBANDS-1:0] snap_row;
   logic                       fetch_clk;
   logic [SUBBANDS-1:0]        snap_present;
-  readiness_t                 snap_check;
   logic                       snap_ready;
   logic                       reading_phase;
 
@@ -297,7 +312,17 @@ module bpa_assembly_sched
   );
 
   always_ff @(posedge fetch_clk) begin
-    fetched_row <= (late_set && late_first) ? tbl_a_entry : tbl_b_entry;
+    fetched_row <= take_late ? tbl_a_entry : tbl_b_entry;
+  end
+
+  // The one-hot copy of the snapshot user keeps the commit compare off the widely loaded snap_user.
+  logic [USERS-1:0] snap_select;
+
+  always_ff @(posedge clk) begin
+    if (arbitrate) begin
+      snap_user <= choice;
+      snap_select <= choice_select;
+    end
   end
 
   // The row fetched in the arbitration cycle misses only a commit or a sweep that lands in the
@@ -306,22 +331,15 @@ module bpa_assembly_sched
   readiness_t fetched_check;
 
   always_comb begin
-    commit_hit = commit_valid && (commit_user == snap_user);
+    commit_hit = commit_valid && ((snap_select & commit_select) != '0);
     fetched_check = check_stamps(fetched_row, core_hop_count, core_window);
-    snap_check = commit_hit ? commit_check : fetched_check;
-    snap_row = commit_hit ? commit_row : fetched_row;
     for (int k = 0; k < SUBBANDS; k++) begin
       snap_present[k] = tbl_b_entry[k].valid || !used_subbands(core_hop_count)[k];
       fetched_count[k] = fetched_row[k].count;
     end
-    snap_ready = snap_check.ready && (&snap_present);
-    snap_age = snap_check.age;
-  end
-
-  always_ff @(posedge clk) begin
-    if (arbitrate) begin
-      snap_user <= choice;
-    end
+    snap_ready = (commit_hit ? commit_check.ready : fetched_check.ready) && (&snap_present);
+    fetched_age = fetched_check.age;
+    commit_age = commit_check.age;
   end
 
   always_ff @(posedge clk) begin
@@ -360,7 +378,14 @@ module bpa_assembly_sched
 
   // SNAPSHOT
 
+  // Only the first read and the coefficient of subband 0 take commit_hit in the snapshot cycle.
+  // Everything used later keeps both rows and picks with a captured copy, which keeps the load on
+  // commit_hit small. The fetched row stays put until the next arbitration, after the last read.
   logic [SUBBANDS-1:0][RECORD_BITS-1:0] snap_record;
+  logic [SUBBANDS-1:0][RECORD_BITS-1:0] commit_record;
+  logic                                 snap_hit;
+  logic [STAMP_BITS-1:0]                fetched_newest;
+  logic [STAMP_BITS-1:0]                commit_newest;
   logic [1:0]                           report_hop_count;
   logic                                 snapshot_clk;
 
@@ -373,11 +398,20 @@ module bpa_assembly_sched
 
   always_ff @(posedge snapshot_clk) begin
     for (int k = 0; k < SUBBANDS; k++) begin
-      snap_record[k] <= snap_row[k].record;
+      commit_record[k] <= commit_row[k].record;
     end
+    snap_hit <= commit_hit;
+    fetched_newest <= fetched_check.newest;
+    commit_newest <= commit_check.newest;
     report_hop_count <= core_hop_count;
-    report_stamp <= snap_check.newest;
     report_user <= snap_user;
+  end
+
+  always_comb begin
+    for (int k = 0; k < SUBBANDS; k++) begin
+      snap_record[k] = snap_hit ? commit_record[k] : fetched_row[k].record;
+    end
+    report_stamp = snap_hit ? commit_newest : fetched_newest;
   end
 
   // OUTPUT PACING
@@ -391,6 +425,7 @@ module bpa_assembly_sched
   logic                     out_more;       // a power beat is left
   logic                     out_due;        // the next power beat's time has come
   logic [3:0]               select_delay;   // beat 15 to the selector, through the top-8 stages
+  localparam logic [COUNT_WIDTH-1:0] BEAT_TIME = COUNT_WIDTH'(BEAT_SPACING);
   logic                     out_start;
   logic [STREAMS-1:0]       head_ready;
   logic [STREAMS-1:0]       pop;
@@ -403,7 +438,8 @@ module bpa_assembly_sched
     beat_first = out_start;
     beat_group = out_start ? 4'd0 : out_beat[3:0];
     beat_stream = out_start ? '0 : out_stream;
-    beat_load = out_start || (out_active && !snap_valid && out_more && out_due && head_ready[out_stream]);
+    beat_load = out_start
+             || (out_active && !snap_valid && out_more && out_due && head_ready[out_stream]);
     for (int s = 0; s < STREAMS; s++) begin
       pop[s] = beat_load && (beat_stream == STREAM_BITS'(s));
     end
@@ -433,10 +469,10 @@ module bpa_assembly_sched
         if (beat_load) begin
           out_beat <= out_beat + 5'd1;
           out_more <= out_beat + 5'd1 < 5'(GROUPS);
-          out_due <= out_time + COUNT_WIDTH'(1) >= COUNT_WIDTH'(BEAT_SPACING) * COUNT_WIDTH'(out_beat + 5'd1);
+          out_due <= out_time + COUNT_WIDTH'(1) >= BEAT_TIME * COUNT_WIDTH'(out_beat + 5'd1);
         end
         else begin
-          out_due <= out_time + COUNT_WIDTH'(1) >= COUNT_WIDTH'(BEAT_SPACING) * COUNT_WIDTH'(out_beat);
+          out_due <= out_time + COUNT_WIDTH'(1) >= BEAT_TIME * COUNT_WIDTH'(out_beat);
         end
         if (select_load) begin
           out_active <= 1'b0;
@@ -564,7 +600,10 @@ module bpa_assembly_sched
       end
     end
 
-    // running reads, the oldest slot with a read left and a free bank first
+    // Running reads, the oldest slot with a read left and a free bank first. Only the bank test
+    // waits for ingest_busy_next: a slot is picked unless an older eligible slot has a free bank.
+    logic [SLOTS-1:0]                   eligible;
+    logic [SLOTS-1:0]                   blocked;
     logic [SLOTS-1:0]                   candidate;
     logic [SLOTS-1:0]                   pick;
     logic                               run_any;
@@ -572,13 +611,16 @@ module bpa_assembly_sched
     logic [2:0]                         run_subband;
     logic [BANKS-1:0]                   run_bank;
     logic [SLOTS-1:0][ADDR_BITS-1:0]    slot_addr;      // word of the slot's next read
+    logic [SLOTS-1:0]                   slot_last;      // the slot's next read is its last
     logic [ADDR_BITS-1:0]               run_addr;
 
     always_comb begin
       for (int j = 0; j < SLOTS; j++) begin
-        candidate[j] = reading_phase && !lease_drop && slot_busy[j] && slot_reading[j]
-                    && ((slot_bank[j] & ingest_busy_next) == '0);
+        eligible[j] = reading_phase && !lease_drop && slot_busy[j] && slot_reading[j];
+        blocked[j] = (slot_bank[j] & ingest_busy_next) != '0;
+        candidate[j] = eligible[j] && !blocked[j];
         slot_addr[j] = {snap_record[slot_next[j][1:0]], slot_group[j][3]};
+        slot_last[j] = slot_next[j][1:0] == report_hop_count;
       end
       run_slot = '0;
       run_subband = '0;
@@ -587,8 +629,8 @@ module bpa_assembly_sched
       for (int j = 0; j < SLOTS; j++) begin
         pick[j] = candidate[j];
         for (int i = 0; i < SLOTS; i++) begin
-          if (candidate[i] && older[i][j]) begin
-            pick[j] = 1'b0;
+          if (eligible[i] && older[i][j]) begin
+            pick[j] &= blocked[i];
           end
         end
         if (pick[j]) begin
@@ -605,6 +647,7 @@ module bpa_assembly_sched
     logic                               tag_next_valid;
     read_tag_t                          tag_next;
     logic [SLOTS-1:0]                   issued;
+    logic [SLOTS-1:0]                   issued_last;    // per slot, to keep the tag off the window state
 
     always_comb begin
       if (snap_valid) begin
@@ -614,8 +657,9 @@ module bpa_assembly_sched
         tag_next.subband = '0;
         tag_next.first = 1'b1;
         tag_next.last = core_hop_count == 2'd0;
-        issue_addr[s] = {snap_row[0].record, 1'b0};
+        issue_addr[s] = {commit_hit ? commit_row[0].record : fetched_row[0].record, 1'b0};
         issued = start_issued;
+        issued_last = {SLOTS{core_hop_count == 2'd0}};
       end
       else begin
         tag_next_valid = run_any;
@@ -623,9 +667,10 @@ module bpa_assembly_sched
         tag_next.slot = run_slot;
         tag_next.subband = run_subband[1:0];
         tag_next.first = run_subband == 3'd0;
-        tag_next.last = run_subband[1:0] == report_hop_count;
+        tag_next.last = (pick & slot_last) != '0;
         issue_addr[s] = run_addr;
         issued = pick;
+        issued_last = slot_last;
       end
     end
 
@@ -658,7 +703,7 @@ module bpa_assembly_sched
           reading_next[j] = 1'b0;
         end
         if (issued[j]) begin
-          reading_next[j] = !tag_next.last;
+          reading_next[j] = !issued_last[j];
         end
         if (tag_valid[5] && tag[5].last && (tag[5].slot == SLOT_BITS'(j))) begin
           done_next[j] = 1'b1;
@@ -716,10 +761,14 @@ module bpa_assembly_sched
           slot_bank[j] <= BANKS'(1) << next_group[2:0];
         end
 
-        if (issued[j]) begin
-          slot_next[j] <= (snap_valid ? 3'd0 : slot_next[j]) + 3'd1;
+        // The snapshot cycle sets every slot, since a leftover slot reads no more until refilled.
+        if (snap_valid) begin
+          slot_next[j] <= {2'b00, start_issued[j]};
         end
-        else if (check_alloc[j] || pop_alloc[j]) begin
+        else if (pick[j]) begin
+          slot_next[j] <= slot_next[j] + 3'd1;
+        end
+        else if (pop_alloc[j]) begin
           slot_next[j] <= '0;
         end
       end

@@ -6,13 +6,14 @@ module bpa_coef
   input  logic                                   rst_n,
   input  logic                                   scan_en,
 
-  // snapshot, valid in the start cycle only, with the counts given as two rows known early in
-  // the cycle and a late pick between them
+  // snapshot, valid in the start cycle only, given as two rows known early in the cycle and a
+  // late pick between them
   input  logic                                   start,
   input  logic [SUBBANDS-1:0][COUNT_BITS-1:0]    count,
-  input  logic [SUBBANDS-1:0][COUNT_BITS-1:0]    count_other,
-  input  logic                                   pick_other,
   input  logic [SUBBANDS-1:0][AGE_BITS-1:0]      age,
+  input  logic [SUBBANDS-1:0][COUNT_BITS-1:0]    count_other,
+  input  logic [SUBBANDS-1:0][AGE_BITS-1:0]      age_other,
+  input  logic                                   pick_other,
   input  logic [7:0][WEIGHT_BITS-1:0]            weight,
 
   output logic [SUBBANDS-1:0][COEF_BITS-1:0]     coef   // subband k from the start cycle + 3 + k
@@ -56,14 +57,26 @@ module bpa_coef
 
   // SUBBAND SEQUENCE
 
-  // Subband 0 is taken straight from the snapshot cycle, the others from the captured copy.
-  // Subband 0 looks up both rows, so that the late pick comes after the tables.
-  logic                                  run;
-  logic [1:0]                            run_index;
-  logic [SUBBANDS-1:0][COUNT_BITS-1:0]   held_count;
-  logic [SUBBANDS-1:0][AGE_BITS-1:0]     held_age;
-  logic [7:0][WEIGHT_BITS-1:0]           held_weight;
-  logic                                  held_clk;
+  // Both rows go through the sequence, each with its own table lookup, and the pick comes after
+  // the tables and the weights: pick_other in the start cycle, a captured copy later. Subband 0
+  // is taken straight from the start cycle, the others from captured copies of the rows.
+  typedef struct packed {
+    logic [COUNT_BITS-1:0]  count;
+    logic [WEIGHT_BITS-1:0] weight;
+  } operand_t;
+
+  logic [1:0][SUBBANDS-1:0][COUNT_BITS-1:0]  row_count;   // row 1 is the other row
+  logic [1:0][SUBBANDS-1:0][AGE_BITS-1:0]    row_age;
+  logic                                      run;
+  logic [1:0]                                run_index;
+  logic [1:0][SUBBANDS-1:0][COUNT_BITS-1:0]  held_count;
+  logic [1:0][SUBBANDS-1:0][AGE_BITS-1:0]    held_age;
+  logic [7:0][WEIGHT_BITS-1:0]               held_weight;
+  logic                                      held_pick;
+  logic                                      held_clk;
+
+  assign row_count = {count_other, count};
+  assign row_age = {age_other, age};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -88,28 +101,41 @@ module bpa_coef
   );
 
   always_ff @(posedge held_clk) begin
-    held_count <= pick_other ? count_other : count;
-    held_age <= age;
+    held_count <= row_count;
+    held_age <= row_age;
     held_weight <= weight;
+    held_pick <= pick_other;
   end
 
   // OPERANDS
 
+  // The count and weight of the next subband are set up a cycle ahead, which keeps the subband
+  // select off the table lookup.
   logic                     select_valid;
   logic [1:0]               select_index;
-  logic [COUNT_BITS-1:0]    select_count;
-  logic [WEIGHT_BITS-1:0]   select_weight;
+  logic                     select_pick;
+  logic [1:0]               ahead_index;
+  operand_t [1:0]           select_row;
+  operand_t [1:0]           ahead_next;
+  operand_t [1:0]           ahead;
 
   always_comb begin
     select_valid = start || run;
     select_index = start ? 2'd0 : run_index;
-    if (start) begin
-      select_count = count[0];
-      select_weight = weight[age[0]];
-    end
-    else begin
-      select_count = held_count[run_index];
-      select_weight = held_weight[held_age[run_index]];
+    select_pick = start ? pick_other : held_pick;
+    ahead_index = run_index + 2'd1;
+    for (int row = 0; row < 2; row++) begin
+      if (start) begin
+        select_row[row].count = row_count[row][0];
+        select_row[row].weight = weight[row_age[row][0]];
+        ahead_next[row].count = row_count[row][1];
+        ahead_next[row].weight = weight[row_age[row][1]];
+      end
+      else begin
+        select_row[row] = ahead[row];
+        ahead_next[row].count = held_count[row][ahead_index];
+        ahead_next[row].weight = held_weight[held_age[row][ahead_index]];
+      end
     end
   end
 
@@ -137,15 +163,17 @@ module bpa_coef
   );
 
   always_ff @(posedge operand_clk) begin
+    ahead <= ahead_next;
     operand_index <= select_index;
-    operand_weight <= select_weight;
-    if (start && pick_other) begin
-      operand_recip <= RECIPROCAL[count_other[0]];
-      operand_error <= HALF_ERROR[count_other[0]];
+    if (select_pick) begin
+      operand_weight <= select_row[1].weight;
+      operand_recip <= RECIPROCAL[select_row[1].count];
+      operand_error <= HALF_ERROR[select_row[1].count];
     end
     else begin
-      operand_recip <= RECIPROCAL[select_count];
-      operand_error <= HALF_ERROR[select_count];
+      operand_weight <= select_row[0].weight;
+      operand_recip <= RECIPROCAL[select_row[0].count];
+      operand_error <= HALF_ERROR[select_row[0].count];
     end
   end
 

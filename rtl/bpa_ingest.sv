@@ -49,19 +49,20 @@ module bpa_ingest
   // PORT OPENING
 
   // The count reaches 63 in the cycle of edge r + 64, whose beat is the first accepted.
+  // The open flag is registered beside it, to keep the compare off the framing paths.
   logic [5:0] open_count;
   logic       port_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_count <= '0;
+      port_open <= 1'b0;
     end
     else if (!port_open) begin
       open_count <= open_count + 6'd1;
+      port_open <= (open_count == 6'd62);
     end
   end
-
-  assign port_open = &open_count;
 
   // INPUT REGISTER
 
@@ -157,6 +158,7 @@ module bpa_ingest
   logic       s1_dropped;
   logic       s1_truncates;
   logic       s1_last;
+  logic       s1_admissible;
   sideband_t  s1_sideband;
 
   always_ff @(posedge clk) begin
@@ -178,6 +180,7 @@ module bpa_ingest
     s1_group <= is_start ? 4'd0 : beat_count;
     s1_dropped <= start_dropped;
     s1_truncates <= truncates;
+    s1_admissible <= (in_sideband.user < 5'(USERS)) && (in_sideband.count != '0);
     s1_sideband <= in_sideband;
   end
 
@@ -207,6 +210,7 @@ module bpa_ingest
     .next_start(is_start),
     .beat_start(s1_start),
     .beat_dropped(s1_dropped),
+    .beat_admissible(s1_admissible),
     .beat_truncates(s1_truncates),
     .beat_last(s1_last),
     .beat_sideband(s1_sideband),
@@ -401,6 +405,9 @@ module bpa_ingest
 
   a_stray_not_live: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     !(is_stray && is_live));
+
+  a_port_open: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
+    port_open == (&open_count));
 
   a_busy_forecast: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     ingest_busy_next == ((s2_live ? BANKS'(1) << s2_group[2:0] : '0) | (s5_live ? BANKS'(1) << s5_bank : '0)));

@@ -10,6 +10,7 @@ module bpa_tracker
   input  logic                        next_start,      // a block start enters in the next cycle
   input  logic                        beat_start,
   input  logic                        beat_dropped,    // start of a block dropped by framing
+  input  logic                        beat_admissible, // user below 24 and count above 0
   input  logic                        beat_truncates,  // start that truncates a block framing kept
   input  logic                        beat_last,       // beat 15 of a block framing kept
   input  sideband_t                   beat_sideband,
@@ -147,6 +148,14 @@ module bpa_tracker
     return record;
   endfunction
 
+  function automatic logic [USER_ENTRIES-1:0] table_bit(input logic [6:0] index);
+    logic [USER_ENTRIES-1:0] mask;
+    for (int i = 0; i < USER_ENTRIES; i++) begin
+      mask[i] = (index == 7'(i));
+    end
+    return mask;
+  endfunction
+
   function automatic record_mask_t record_bit(input logic [RECORD_BITS-1:0] record);
     record_mask_t mask;
     mask = '0;
@@ -182,6 +191,7 @@ module bpa_tracker
   logic                                        ahead_valid;
   logic [STAMP_BITS-1:0]                       ahead_newest;
   logic [6:0]                                  sweep_ahead;
+  logic [USER_ENTRIES-1:0]                     sweep_ahead_select;  // sweep_ahead, one-hot
 
   // current block
   logic                                        block_last;
@@ -193,6 +203,7 @@ module bpa_tracker
   logic [STAMP_BITS-1:0]                       block_slot_negated;  // for the commit compare
   logic [COUNT_BITS-1:0]                       block_count;
   logic [6:0]                                  block_index;
+  logic [USER_ENTRIES-1:0]                     block_index_select;  // block_index, one-hot
 
   assign block_index = {block_user, block_subband};
 
@@ -220,7 +231,6 @@ module bpa_tracker
   logic                    commit_found;     // committed entry of the current block exists
   logic [STAMP_BITS-1:0]   commit_distance;  // its stamp minus the block's stamp
 
-  logic                    admissible;
   logic                    admit;
   logic [STAMP_BITS-1:0]   beat_ahead;
   logic                    beat_newer;
@@ -245,8 +255,7 @@ module bpa_tracker
   logic                    lookup_discard;
 
   always_comb begin
-    admissible = (beat_sideband.user < 5'(USERS)) && (beat_sideband.count != '0);
-    admit = beat_start && !beat_dropped && admissible;
+    admit = beat_start && !beat_dropped && beat_admissible;
 
     // N as this block leaves it
     beat_ahead = stamp_distance(beat_sideband.slot, ahead_newest);
@@ -309,7 +318,7 @@ module bpa_tracker
     else begin
       d_start <= beat_start;
       d_admit <= admit;
-      d_bad <= beat_start && !beat_dropped && !admissible;
+      d_bad <= beat_start && !beat_dropped && !beat_admissible;
       d_last <= beat_last;
     end
   end
@@ -738,23 +747,29 @@ module bpa_tracker
   // and the current block's entry otherwise. It is taken a cycle ahead of the lookup, so the
   // updates of this cycle's decision are bypassed into it. The current block's entry and
   // stamp hold still from beat 1 to the commit, so the commit compare is taken from the
-  // reads of the cycles before beat 15.
-  logic [6:0]             sweep_next;
-  logic [6:0]             read_index;
-  logic                   read_commit;
-  logic                   read_cleared;
-  logic                   table_found_valid;
-  logic [RECORD_BITS-1:0] table_found_record;
-  logic [STAMP_BITS-1:0]  table_found_slot;
+  // reads of the cycles before beat 15. Both entries are also kept one-hot, which leaves
+  // only a select and the and-or on the read path.
+  logic [6:0]              sweep_next;
+  logic [6:0]              read_index;
+  logic [USER_ENTRIES-1:0] sweep_next_select;
+  logic [USER_ENTRIES-1:0] read_select;
+  logic                    read_commit;
+  logic                    read_cleared;
+  logic                    table_found_valid;
+  logic [RECORD_BITS-1:0]  table_found_record;
+  logic [STAMP_BITS-1:0]   table_found_slot;
 
   always_comb begin
     sweep_next = admit ? ((sweep_ahead == 7'(USER_ENTRIES - 1)) ? '0 : sweep_ahead + 7'd1) : sweep_ahead;
     read_index = next_start ? sweep_next : block_index;
+    sweep_next_select = admit ? {sweep_ahead_select[USER_ENTRIES-2:0], sweep_ahead_select[USER_ENTRIES-1]}
+                              : sweep_ahead_select;
+    read_select = next_start ? sweep_next_select : block_index_select;
     table_found_valid = 1'b0;
     table_found_record = '0;
     table_found_slot = '0;
     for (int i = 0; i < USER_ENTRIES; i++) begin
-      if (read_index == 7'(i)) begin
+      if (read_select[i]) begin
         table_found_valid |= table_valid[i];
         table_found_record |= table_record[i];
         table_found_slot |= table_slot[i];
@@ -806,12 +821,14 @@ module bpa_tracker
     if (!rst_n) begin
       ahead_valid <= 1'b0;
       sweep_ahead <= '0;
+      sweep_ahead_select <= USER_ENTRIES'(1);
     end
     else begin
       if (admit) begin
         ahead_valid <= 1'b1;
       end
       sweep_ahead <= sweep_next;
+      sweep_ahead_select <= sweep_next_select;
     end
   end
 
@@ -843,6 +860,7 @@ module bpa_tracker
       block_subband <= d_sideband.subband;
       block_slot <= d_sideband.slot;
       block_slot_negated <= STAMP_BITS'(0) - d_sideband.slot;
+      block_index_select <= table_bit({d_sideband.user, d_sideband.subband});
       block_count <= d_sideband.count;
     end
   end
@@ -956,9 +974,13 @@ module bpa_tracker
 
   // COMMITTED ROW
 
-  // The row of the committing user as the table shows it after the commit. No sweep can
-  // change the table in a commit cycle, so the row is the current one with the new entry.
+  // The row of the block's user as a commit at beat 15 leaves it: the current row with the
+  // block's entry put in. It is read in beat 15's lookup, since no decision changes the row
+  // from then until the commit, and it moves to the output at the commit. The output comes
+  // straight from a register, which leaves the scheduler a whole cycle for its own logic.
   user_entry_t [SUBBANDS-1:0] row_next;
+  user_entry_t [SUBBANDS-1:0] row_ahead;
+  logic                       row_ahead_clk;
   logic                       row_clk;
 
   always_comb begin
@@ -973,6 +995,17 @@ module bpa_tracker
     end
   end
 
+  bpa_clock_gate row_ahead_gate (
+    .clk(clk),
+    .enable(beat_last),
+    .scan_en(scan_en),
+    .gated_clk(row_ahead_clk)
+  );
+
+  always_ff @(posedge row_ahead_clk) begin
+    row_ahead <= row_next;
+  end
+
   bpa_clock_gate row_gate (
     .clk(clk),
     .enable(do_commit),
@@ -981,7 +1014,7 @@ module bpa_tracker
   );
 
   always_ff @(posedge row_clk) begin
-    commit_row <= row_next;
+    commit_row <= row_ahead;
   end
 
   // CHECKS
@@ -1051,6 +1084,10 @@ module bpa_tracker
     (sweep_ahead == (d_admit ? ((sweep_index == 7'(USER_ENTRIES - 1)) ? '0 : sweep_index + 7'd1) : sweep_index))
     && (ahead_valid == (d_admit || newest_valid))
     && (!ahead_valid || (ahead_newest == (d_admit ? d_newest : newest))));
+
+  a_read_selects: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
+    (sweep_ahead_select == table_bit(sweep_ahead))
+    && (!block_store || (block_index_select == table_bit(block_index))));
 
   a_one_release: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     !(commit_release && sweep_clear));

@@ -44,7 +44,7 @@ int main(int argc, char** argv) {
   // Batch b starts in cycle 4b with its four cases on the inputs in that cycle only; the other
   // cycles carry unrelated values. Subband k of batch b is in its coefficient register from cycle
   // 4b+3+k. The ages move with the batch so that every weight register is used, and every third
-  // batch gives its counts on the other row and picks it, the unused row carrying noise.
+  // batch gives its counts and ages on the other row and picks it, the unused row carrying noise.
   const uint64_t batches = (kCases + kSubbands - 1) / kSubbands;
   const uint64_t cycles = batches * kSubbands + kLatency + kSubbands;
   uint64_t checked = 0;
@@ -60,33 +60,37 @@ int main(int argc, char** argv) {
     uint64_t other_bits = (uint64_t{noise} * 0x9E3779B97F4A7C15ull) >> 28;
     bool pick_other = (noise & 1u) != 0;
     uint32_t age_bits = noise >> 20;
+    uint32_t other_age_bits = noise >> 7;
     uint32_t weights[8];
     for (int a = 0; a < 8; a++) weights[a] = (noise >> a) & 0xFFFFu;
 
     if (starting) {
       const uint64_t batch = cycle / kSubbands;
       uint64_t case_bits = 0;
-      age_bits = 0;
+      uint32_t case_ages = 0;
       for (int k = 0; k < kSubbands; k++) {
         const uint64_t index = batch * kSubbands + k;
         const uint32_t count = index < kCases ? case_count(index) : 1;
         const uint32_t weight = index < kCases ? case_weight(index) : 0;
         const uint32_t age = static_cast<uint32_t>(2 * k + batch) % 8;
         case_bits |= uint64_t{count} << (9 * k);
-        age_bits |= age << (3 * k);
+        case_ages |= age << (3 * k);
         weights[age] = weight;
       }
       pick_other = batch % 3 == 1;
       if (pick_other) {
         other_bits = case_bits;
+        other_age_bits = case_ages;
       } else {
         count_bits = case_bits;
+        age_bits = case_ages;
       }
     }
     dut->count = count_bits;
     dut->count_other = other_bits & ((uint64_t{1} << 36) - 1);
     dut->pick_other = pick_other;
     dut->age = age_bits & 0xFFFu;
+    dut->age_other = other_age_bits & 0xFFFu;
     for (int i = 0; i < 4; i++) dut->weight[i] = weights[2 * i] | (weights[2 * i + 1] << 16);
 
     dut->clk = 0;
