@@ -237,15 +237,34 @@ the growth in the lanes. We keep ``LANES = 4``, the nearer of the two to the
 planned 50,000 placed instances. The plan's estimate was low by about a factor
 of two: the tracker alone is about 32,000 generic cells (5,100 flops in its
 tables), the four lanes 20,000, the top-8 selector 11,000 and the eight banks
-10,000. With the delay script the flow now uses and the RTL as timed in run
-``place-3``, synthesis gives 102,060 cells (12,616 um2 of standard cells,
-13,438 flops), and the placed design holds 108,828 instances, taps included.
+10,000.
 
-The outline is derived from the synthesized netlist. Standard cells (12,616
-um2) plus the eight SRAMs (8 x 16.72 x 84 um = 11,236 um2) over a core at 54%
-utilization give 44,170 um2. Twice as wide as tall, on the row and site grid,
-that is a core of 299.70 x 147.69 um (44,263 um2) inside a die of 304.02 x
-152.01 um (46,214 um2). These numbers follow the synthesis until RTL freeze.
+The RTL is frozen at commit 4163978, and the outline is derived from its
+synthesis. Synthesis gives 102,572 standard cells (12,694.6 um2, 13,906 flops),
+and the eight SRAMs take 8 x 16.72 x 84 um = 11,235.8 um2. At 54% starting
+utilization the core needs (12,694.6 + 11,235.8) / 0.54 = 44,315 um2. With the
+die twice as wide as tall, a 2.16 um margin on every side (eight rows) and the
+core on whole rows and sites, we get:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core
+     - 300.240
+     - 147.960 (548 rows)
+     - 44,423.5
+   * - die
+     - 304.560
+     - 152.280
+     - 46,378.4
+
+The core is 0.24% larger than the target because of the rounding to rows and
+sites, so the starting utilization is 53.87%. ``flow/floorplan_setup.tcl``
+makes the same derivation in the floorplan step and prints these figures.
 
 The SRAM row is 84 um tall and stands on the south core edge, so about 64 um
 of rows remain above it for the tracker tables, the ingest broadcast and the

@@ -15,6 +15,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # shift paths get hold repair together with the functional ones.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # In the flow, scan_en gets a shift period to settle, as in the shift mode.
+  # Its core budget would otherwise hold the enable tree to 400 ps at 941 ps,
+  # and after the tree its ring_clk flops fail by the core insertion delay.
+  set_max_delay 5000 -from [get_ports scan_en]
 }
 
 # PORT DRIVE AND LOAD
