@@ -56,6 +56,28 @@ older RTL; DRC is not measured yet.
      - 12,616 (synthesis)
      - 108,828
      - 84.8 / 15.2 / 0 %
+   * - ``place-4``
+     - 4163978
+     - detailed placement
+     - -10.0 (scan enable only; functional +2.4)
+     - -0.2
+     - not run
+     - not run
+     - not run
+     - 12,695 (synthesis)
+     - 108,850
+     - 87.6 / 12.4 / 0 %
+   * - ``cts-1``
+     - 4163978
+     - clock tree and repair
+     - -347.0 (scan enable only; functional -36.5)
+     - -244.8
+     - 20.0 ps at SS, 7.8 ps at FF
+     - not run
+     - not run
+     - 12,695 (synthesis)
+     - not counted
+     - not counted
    * - ``route-trial-1``
      - RTL of 564bff1, flow of 62e55de
      - global route
@@ -68,6 +90,7 @@ older RTL; DRC is not measured yet.
      - 131,125
      - not counted
 
-Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``route-trial-1.rst``. The placed pictures
+Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``place-4.rst``,
+``cts-1.rst``, ``route-trial-1.rst``. The placed pictures
 are ``place-2.png`` and ``place-3.png`` (made by ``scripts/layout_dump.tcl`` and
 ``scripts/layout_picture.py``).
