@@ -9,6 +9,7 @@ include tb/bench.mk
 include model/model.mk
 include tests/coef/coef.mk
 include flow/flow.mk
+include flow/checks.mk
 
 .PHONY: help ci lint signoff-ci signoff-early
 
@@ -17,11 +18,12 @@ help:
 	@echo "make coef-test    exhaustive check of the coefficient unit"
 	@echo "make model        protocol models (rumur, outside CI)"
 	@echo "make synth | floorplan | place    implementation flow stages"
+	@echo "make signoff      whole rebuild, sign-off run and every own check"
 	@echo "make ci           what CI runs on every landing"
 
 # SIGN-OFF GROUPS RUN IN CI
 signoff-ci:
-	signoff run signoff/bpa.toml --only lock,design,bench,mutants
+	signoff run signoff/bpa.toml --only lock,design,bench,mutants,coverage -j 6
 
 signoff-early: ci-place
 	signoff run signoff/bpa.toml --early $(PLACED_ODB)

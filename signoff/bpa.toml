@@ -23,3 +23,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after global placement"
+
+# The saturation stays in as a guard, but no legal input reaches it: a subband
+# adds less than 2^40 to the accumulator, so the power stays below 2^27.
+[[coverage.exclude]]
+module = "bpa_lane"
+text = ["if (|scaled[ACC_BITS-16:SUM_BITS])"]
+reason = "unreachable: a subband's record sum is at most n * 2^24 and its coefficient at most (2w + n)/(2n), so each subband adds under 2^40 and the rounded power stays below 2^27, far under the 2^32 - 1 saturation"

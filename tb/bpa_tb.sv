@@ -653,7 +653,6 @@ module bpa_tb;
       int period [USERS];
       int offset [USERS];
       int pause_user = 14;
-      int alias_user = 15;
       int committed;
       longint returned = 0;
       watchdog_edges = 100000;
@@ -712,20 +711,29 @@ module bpa_tb;
       quiesce();
       if (last_of[pause_user].t < returned) fail("stimulus: no report for the returning user");
 
-      // A pause of one full stamp cycle, so the old records alias the new stamps unless swept
+      // A pause of one full stamp cycle, so the old records alias the new stamps unless swept.
+      // Every user but the one that moves N commits all four subbands first, so the sweep must
+      // clear the table at every position except the mover's four.
       begin
-        int base = model.newest;
-        commit_user(alias_user, base, 2);
+        int mover = 16;
+        int base = (model.newest + 1) & STAMP_MASK;
+        for (int u = 0; u < USERS; u++)
+          if (u != mover) commit_user(u, base, SUBBANDS);
         for (int step = 1; step <= 4; step++) begin
-          for (int i = 0; i < (step == 2 ? 110 : 4); i++) push_hop_block(16, 0, base + 4000 * step, 1, 1'b1, 4);
+          for (int i = 0; i < (step == 2 ? 110 : 4); i++) push_hop_block(mover, 0, base + 4000 * step, 1, 1'b1, 4);
         end
-        push_hop_block(16, 0, base + 16380, 1, 1'b1, 4);
+        push_hop_block(mover, 0, base + 16380, 1, 1'b1, 4);
         quiesce();
         committed = model.count[C_COMMITTED];
-        commit_user(alias_user, base - 4, 2);
+        returned = next_edge();
+        for (int u = 0; u < USERS; u++)
+          if (u != mover) commit_user(u, base - 4, SUBBANDS);
         quiesce();
-        if (model.count[C_COMMITTED] != committed + 2) fail("stimulus: aliased stamps were not swept");
-        if (last_of[alias_user].stamp != ((base - 4) & STAMP_MASK)) fail("stimulus: aliased user not reported");
+        if (model.count[C_COMMITTED] != committed + SUBBANDS * (USERS - 1))
+          fail("stimulus: aliased stamps were not swept");
+        for (int u = 0; u < USERS; u++)
+          if (u != mover && (last_of[u].t < returned || last_of[u].stamp != ((base - 4) & STAMP_MASK)))
+            fail($sformatf("stimulus: aliased user %0d not reported", u));
       end
 
       // Age window across carries in the stamp, at two windows
@@ -808,6 +816,17 @@ module bpa_tb;
                        model.free_records(core_now), model.free_entries()));
     endtask
 
+    // Last blocks of the 31 fillers. An opening that also took a filler's entry leaves that filler
+    // without its hop, and its last block is then dropped instead of committed.
+    task close_fillers(int stamp);
+      int committed = model.count[C_COMMITTED];
+      for (int i = 0; i < 31; i++) push_hop_block(i / 4, i % 4, stamp, 2, 1'b0, 0);
+      quiesce();
+      expect_count(C_COMMITTED, committed + 31, "fillers closed");
+      read_counters();
+      ring_drain();
+    endtask
+
     // First edge of the report of the user that the queued stimulus gives.
     function longint report_edge(int user);
       report_t found [$];
@@ -851,6 +870,7 @@ module bpa_tb;
       push_hop_block(u, 0, stamp + 1, 1, 1'b1, 0);
       open_until(t - V_EDGES + 2, t + last_offset, t + LEASE, stamp + 2);
       if (!reported(u, t)) fail($sformatf("stimulus: report of user %0d not at edge %0d", u, t));
+      close_fillers(stamp + 1);
     endtask
 
     // The block start one edge after the cutoff sweeps a record of the report. The block is the last
@@ -879,6 +899,7 @@ module bpa_tb;
         fail($sformatf("stimulus: sweep at edge %0d reached entry %0d", core_now, model.sweep - 1));
       open_until(t, t + last_offset, t + LEASE, jump);
       if (!reported(u, t)) fail($sformatf("stimulus: report of user %0d not at edge %0d", u, t));
+      close_fillers(jump);
     endtask
 
     // At H = 4, the block start one edge after the cutoff sweeps subband k of user 9, which the
@@ -914,6 +935,7 @@ module bpa_tb;
       open_until(next_edge(), t_next + LEASE - 1, t_next + LEASE, jump + 1);
       if (!reported(u, t) || !reported(v, t_next))
         fail($sformatf("stimulus: users %0d and %0d not reported at %0d and %0d", u, v, t, t_next));
+      close_fillers(jump);
     endtask
 
     // The check at the cutoff fails, and the record that a commit one edge later releases is
@@ -938,8 +960,7 @@ module bpa_tb;
       if (model.count[C_REFUSED] != refused + 1 || model.find_hop(10, 3, stamp + 8) < 0)
         fail("stimulus: opening after the failed check did not get the released record");
       if (reported(u, t)) fail($sformatf("stimulus: user %0d reported at %0d after all", u, t));
-      read_counters();
-      ring_drain();
+      close_fillers(stamp + 1);
     endtask
 
     // The same user chosen again as its first lease ends, and a commit at that edge.
@@ -958,6 +979,7 @@ module bpa_tb;
       open_until(t + LEASE + 1, t + INTERVAL + last_offset, t + INTERVAL + LEASE, stamp + 2);
       if (!reported(u, t) || !reported(u, t + INTERVAL))
         fail($sformatf("stimulus: user %0d not reported at %0d and %0d", u, t, t + INTERVAL));
+      close_fillers(stamp + 1);
     endtask
 
     task test_limits();
@@ -1122,7 +1144,7 @@ module bpa_tb;
       int stamp = 5000;
       int dropped;
       int stray;
-      watchdog_edges = 40000;
+      watchdog_edges = 100000;
       idle_noise = 1'b1;
       configure(0, 0);
 
@@ -1194,6 +1216,16 @@ module bpa_tb;
       guard_case(8, 1'b1, stamp);
       recommit_case(1'b0, stamp);
       recommit_case(1'b1, stamp);
+
+      // STRAY_BEATS up to saturation and four beats past it
+      drain();
+      stray = 65535 + 4 - model.count[C_STRAY];
+      for (int i = 0; i < stray; i++) begin
+        push_beat({4{32'(i)}}, 32'(i) & 32'h7FFF_FFFF);
+        if (i % 64 == 63) throttle(64);
+      end
+      drain();
+      expect_count(C_STRAY, 65535, "stray beats past saturation");
       finish_run();
     endtask
 
