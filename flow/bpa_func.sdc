@@ -48,9 +48,9 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_out scan_out\[$chain\]
 }
 
-set core_inputs [get_ports [concat est_* rst_n scan_en $core_scan_in]]
+set core_inputs [get_ports [concat est_* scan_en $core_scan_in]]
 set core_outputs [get_ports [concat rpt_* $core_scan_out]]
-set ring_inputs [get_ports {ring_in_* ring_rst_n}]
+set ring_inputs [get_ports {ring_in_*}]
 set ring_outputs [get_ports {ring_out_*}]
 
 set_input_delay {*}$core_clock -max 400 $core_inputs
@@ -69,6 +69,13 @@ set_output_delay {*}$ring_clock -max 470 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
+# The resets' budgets count from the ideal edge. Against a register's arrival,
+# as the other inputs have it, the bound below would also carry the tree's
+# insertion delay (cts-2 read -39.9 ps on a wire of one stage).
+set_input_delay -clock clk -max 400 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 4000 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 0 [get_ports ring_rst_n]
 # rst_n is asynchronous and only enters its two-flop synchronizer, so it is
 # bounded by one core period from the pin instead of a clocked check.
 set_max_delay 941.18 -ignore_clock_latency -from [get_ports rst_n]
