@@ -28,4 +28,7 @@ signoff-ci:
 signoff-early: ci-place
 	signoff run signoff/bpa.toml --early $(PLACED_ODB)
 
-ci: coef-test signoff-ci ci-place signoff-early floorplan-check floorplan-check-test scan-sim
+# The own checks read the placed database in CI.
+ci: CHECKED_ODB = $(PLACED_ODB)
+ci: coef-test signoff-ci ci-place signoff-early floorplan-check floorplan-check-test scan-sim \
+	xprop xprop-test utilization-check utilization-check-test vt-mix-test

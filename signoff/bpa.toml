@@ -30,3 +30,10 @@ reason = "scan flops are swapped and stitched after global placement"
 module = "bpa_lane"
 text = ["if (|scaled[ACC_BITS-16:SUM_BITS])"]
 reason = "unreachable: a subband's record sum is at most n * 2^24 and its coefficient at most (2w + n)/(2n), so each subband adds under 2^40 and the rounded power stays below 2^27, far under the 2^32 - 1 saturation"
+
+# The latency from commit to the first report beat is fixed, so it must not
+# move between runs.
+[[goal]]
+figure = "report_latency_spread_cycles"
+value = "bench_max_report_latency_cycles - bench_min_report_latency_cycles"
+max = 0

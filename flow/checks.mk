@@ -1,0 +1,115 @@
+# OWN CHECKS OF THE FINISHED DESIGN
+CHECK_DIR ?= $(BUILD)/checks
+CHECKED_ODB ?= $(ROUTED_ODB)
+
+.PHONY: xprop xprop-test utilization-check utilization-check-test vt-mix-final vt-mix-test \
+	clock-check-final signoff signoff-run
+
+# FOUR-STATE SIMULATION
+# Icarus cannot read the RTL's packed structure patterns, so the testbench runs
+# on the RTL as yosys writes it out, flattened and without assertions. Initial
+# values are dropped because no cell of the kit has one.
+XPROP_DIR = $(CHECK_DIR)/xprop
+XPROP_NETLIST = $(XPROP_DIR)/bpa_rtl.v
+XPROP_BENCH = tests/xprop/bpa_xprop_tb.sv
+
+XPROP_YOSYS = read_slang --compat=vcs --ignore-assertions --top bpa $(BENCH_RTL) $(BENCH_MODELS); \
+	setattr -unset init; hierarchy -top bpa; proc; flatten; bwmuxmap; opt_clean
+
+$(XPROP_NETLIST): design.json $(BENCH_RTL) $(BENCH_MODELS)
+	mkdir -p $(XPROP_DIR)
+	yosys -q -l $(XPROP_DIR)/yosys.log -p '$(XPROP_YOSYS); write_verilog -noattr $@'
+
+xprop: $(XPROP_NETLIST)
+	iverilog -g2012 -s bpa_xprop_tb -o $(XPROP_DIR)/xprop.vvp $(XPROP_NETLIST) $(XPROP_BENCH)
+	set -o pipefail; vvp -n $(XPROP_DIR)/xprop.vvp | tee $(XPROP_DIR)/xprop.log
+	grep -q '^xprop: PASS' $(XPROP_DIR)/xprop.log
+
+# With rst_n never asserted, rpt_tvalid must be unknown from the first checked
+# cycle, while both resets are still counting.
+xprop-test: $(XPROP_NETLIST)
+	iverilog -g2012 -s xprop_no_core_reset -o $(XPROP_DIR)/no_core_reset.vvp \
+		$(XPROP_NETLIST) $(XPROP_BENCH) tests/cases/xprop_no_core_reset.sv
+	set -o pipefail; ! vvp -n $(XPROP_DIR)/no_core_reset.vvp | tee $(XPROP_DIR)/no_core_reset.log
+	grep -q '^xprop: FAIL rpt_tvalid unknown on [0-9]* cycles, first at [0-9.]* ns (reset)$$' \
+		$(XPROP_DIR)/no_core_reset.log
+
+# UTILIZATION AGAINST THE OUTLINE
+utilization-check:
+	CHECK_ODB=$(CHECKED_ODB) $(OPENROAD) scripts/utilization_check.tcl
+
+# A copy with the die cut back on the east side must fail on the die alone.
+utilization-check-test:
+	mkdir -p $(CHECK_DIR)
+	CHECK_ODB=$(CHECKED_ODB) CASE_ODB=$(CHECK_DIR)/utilization_shrunk_die.odb \
+		$(OPENROAD) tests/cases/utilization_shrunk_die.tcl
+	set -o pipefail; ! CHECK_ODB=$(CHECK_DIR)/utilization_shrunk_die.odb \
+		$(OPENROAD) scripts/utilization_check.tcl 2>&1 | tee $(CHECK_DIR)/utilization_shrunk_die.log
+	grep -q '^FAIL: die 302.400 x 152.280 um, plan 304.560 x 152.280 um$$' $(CHECK_DIR)/utilization_shrunk_die.log
+	grep -q '^Utilization check: FAIL (1)$$' $(CHECK_DIR)/utilization_shrunk_die.log
+
+# VT MIX
+vt-mix-final:
+	CHECK_ODB="$(CTS_ODB) $(ROUTED_ODB) $(FLOW_RESULTS)/6_final.odb" $(OPENROAD) scripts/vt_mix.tcl
+
+# A copy with four in ten cells swapped to SLVT must fail the Vt mix.
+vt-mix-test:
+	mkdir -p $(CHECK_DIR)
+	CHECK_ODB=$(CHECKED_ODB) CASE_ODB=$(CHECK_DIR)/vt_mix_slvt_swap.odb \
+		$(OPENROAD) tests/cases/vt_mix_slvt_swap.tcl
+	set -o pipefail; ! CHECK_ODB=$(CHECK_DIR)/vt_mix_slvt_swap.odb \
+		$(OPENROAD) scripts/vt_mix.tcl 2>&1 | tee $(CHECK_DIR)/vt_mix_slvt_swap.log
+	grep -q '^vt_mix_slvt_swap .* FAIL: SLVT above 35.0%$$' $(CHECK_DIR)/vt_mix_slvt_swap.log
+	grep -q '^Vt mix: FAIL$$' $(CHECK_DIR)/vt_mix_slvt_swap.log
+
+# CLOCK TREE OF THE FINISHED LAYOUT
+# With the SPEF that the hand-off views extract.
+clock-check-final:
+	$(call CLOCK_CHECK,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/bpa,final)
+
+# SIGN-OFF
+# The flow is rebuilt from an empty folder, so every result that a step reads
+# comes from this run. A stage result that is missing when a later step starts
+# is passed to make with -o, so the stage that failed to build it is not tried
+# again. Every step runs whatever failed before it, and the target fails at the
+# end if any step failed or left no result line.
+SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_LOGS = $(CHECK_DIR)/signoff_steps
+SIGNOFF_STEPS = place cts grt route final views route-picture signoff-run \
+	scan-sim scan-sim-test clock-check-final clock-check-test xprop xprop-test \
+	utilization-check utilization-check-test vt-mix-final vt-mix-test
+
+FLOW_BUILT = $(FLOW_RESULTS)/3_place.odb $(CTS_ODB) $(GRT_ODB) $(ROUTED_ODB) $(FINAL_GDS)
+SIGNOFF_BUILDS_place = $(FLOW_RESULTS)/3_place.odb
+SIGNOFF_BUILDS_cts = $(CTS_ODB)
+SIGNOFF_BUILDS_grt = $(GRT_ODB)
+SIGNOFF_BUILDS_route = $(ROUTED_ODB)
+SIGNOFF_BUILDS_final = $(FINAL_GDS)
+SIGNOFF_ARGS_scan-sim = SCAN_SIM_ODB=$(ROUTED_ODB)
+
+SIGNOFF_STEP = echo "=== $(1)"; \
+	held=""; \
+	for file in $(filter-out $(SIGNOFF_BUILDS_$(1)),$(FLOW_BUILT)); do \
+		[ -e $$file ] || held="$$held -o $$file"; \
+	done; \
+	if $(MAKE) --no-print-directory $$held $(1) $(SIGNOFF_ARGS_$(1)) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; \
+	then result=PASS; else result=FAIL; fi; \
+	printf '%-24s %s  %s\n' $(1) $$result $(SIGNOFF_LOGS)/$(1).log >> $(SIGNOFF_LOGS)/summary.txt;
+
+SIGNOFF_RUN = signoff run signoff/bpa.toml --out $(SIGNOFF_OUT)
+
+signoff-run:
+	mkdir -p $(CHECK_DIR)
+	set -o pipefail; $(SIGNOFF_RUN) 2>&1 | tee $(CHECK_DIR)/signoff.log
+	tail -n 1 $(CHECK_DIR)/signoff.log | grep -q '^SIGNOFF PASS'
+
+signoff:
+	rm -rf $(FLOW_DIR) $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	@set -o pipefail; $(foreach step,$(SIGNOFF_STEPS),$(call SIGNOFF_STEP,$(step)))
+	@echo; cat $(SIGNOFF_LOGS)/summary.txt; \
+	passed=$$(grep -c ' PASS ' $(SIGNOFF_LOGS)/summary.txt); \
+	if [ "$$passed" -ne $(words $(SIGNOFF_STEPS)) ]; then \
+		echo "make signoff: FAIL, $$passed of $(words $(SIGNOFF_STEPS)) steps passed"; exit 1; \
+	fi; \
+	echo "make signoff: PASS, all $(words $(SIGNOFF_STEPS)) steps"

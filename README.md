@@ -43,7 +43,8 @@ listed in `signoff/pending`, and every run is recorded in `runs/`.
 The project needs the installed `signoff` command, which is its sign-off: only
 its verdict SIGNOFF PASS counts as signed off. It also uses OpenROAD-flow-scripts
 with the ASAP7 platform, Yosys with read_slang, OpenROAD, OpenSTA, Verilator and,
-outside CI, rumur for the protocol models.
+outside CI, Icarus Verilog for the four-state check and rumur for the protocol
+models.
 
 ## Use
 
@@ -52,7 +53,9 @@ outside CI, rumur for the protocol models.
     make model        # the protocol models (rumur, about 5 minutes)
     make place        # synthesis, floorplan, power grid, scan swap, placement
     make scan-sim     # scan shift simulation of the placed netlist
+    make xprop        # four-state simulation of the top's outputs (Icarus)
     make cts route final views   # later stages, not yet run on this RTL
+    make signoff      # rebuild from an empty build/bpa, sign-off run, every own check
     make ci           # what CI runs
 
 Make `build/` a link to a folder outside the checkout before a long run.
