@@ -78,6 +78,39 @@ older RTL; DRC is not measured yet.
      - 12,695 (synthesis)
      - not counted
      - not counted
+   * - ``place-5``
+     - RTL of 4163978, flow of 2e096cd
+     - detailed placement
+     - -37.0
+     - -0.2
+     - not run
+     - not run
+     - not run
+     - 12,695 (synthesis)
+     - 102,888 without taps
+     - 87.9 / 12.1 / 0 %
+   * - ``cts-2``
+     - RTL of 4163978, flow of 2e096cd
+     - clock tree and repair
+     - -39.9 (rst_n only; functional +0.2)
+     - -0.04
+     - 16.0 ps at SS, 9.4 ps at FF
+     - not run
+     - not run
+     - 12,695 (synthesis)
+     - not counted
+     - not counted
+   * - ``cts-trial-sram-lead``
+     - flow of d89b7be with SRAM leaf buffers (not kept)
+     - clock tree and repair
+     - +0.1
+     - 0.0
+     - 16.0 ps at SS, 7.6 ps at FF
+     - not run
+     - not run
+     - 12,695 (synthesis)
+     - not counted
+     - not counted
    * - ``route-trial-1``
      - RTL of 564bff1, flow of 62e55de
      - global route
@@ -91,6 +124,8 @@ older RTL; DRC is not measured yet.
      - not counted
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``place-4.rst``,
-``cts-1.rst``, ``route-trial-1.rst``. The placed pictures
+``place-5.rst``,
+``cts-1.rst``, ``cts-2.rst``, ``cts-trial-sram-lead.rst``,
+``route-trial-1.rst``. The placed pictures
 are ``place-2.png`` and ``place-3.png`` (made by ``scripts/layout_dump.tcl`` and
 ``scripts/layout_picture.py``).
