@@ -6,8 +6,8 @@ Every run below used ``LANES = 4``, the SS corner (0.63 V, 100 C) for setup,
 swapped in before placement (and, from ``place-3``, stitched after global
 placement). Area is standard cells without the SRAMs (11,236 um2). Cells are
 the placed instances, taps included (and, before ``place-3``, the temporary
-scan tie cells). Only the flow trial ``route-trial-1`` has gone past detailed placement, on an
-older RTL; DRC is not measured yet.
+scan tie cells). No run has reached a routed database yet (``route-1`` was still in detailed
+routing), so DRC, LVS and extracted timing are not measured.
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +111,17 @@ older RTL; DRC is not measured yet.
      - 12,695 (synthesis)
      - not counted
      - not counted
+   * - ``route-1``
+     - RTL of 4163978, flow of 2e096cd
+     - detailed route, not finished
+     - -57.1 at global route (rst_n only; functional +0.1)
+     - -0.06
+     - 17.8 ps at SS, 8.8 ps at FF (global route)
+     - 0
+     - 275 routing violations after iteration 4
+     - 12,695 (synthesis)
+     - not counted
+     - not counted
    * - ``route-trial-1``
      - RTL of 564bff1, flow of 62e55de
      - global route
@@ -125,7 +136,7 @@ older RTL; DRC is not measured yet.
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``place-4.rst``,
 ``place-5.rst``,
-``cts-1.rst``, ``cts-2.rst``, ``cts-trial-sram-lead.rst``,
+``cts-1.rst``, ``cts-2.rst``, ``cts-trial-sram-lead.rst``, ``route-1.rst``,
 ``route-trial-1.rst``. The placed pictures
 are ``place-2.png`` and ``place-3.png`` (made by ``scripts/layout_dump.tcl`` and
 ``scripts/layout_picture.py``).

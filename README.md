@@ -16,27 +16,65 @@ tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The RTL, bench, protocol models, constraints and the flow through placement are
-in place, and placed setup is within 5% of the period. The block is **not signed
-off**: no run of this RTL has gone past detailed placement, so clock trees,
-routing, hold, the power grid's drop, DRC and LVS are not measured. Figures
-below come from commit dcebcf1 unless a row names another. The open items are
-listed in `signoff/pending`, and every run is recorded in `runs/`.
+The RTL is frozen at commit 4163978. After the freeze, an RTL change needs a
+reason from a report, a review finding or a failing test. doc/plan.rst derives
+the outline from that synthesis.
+
+The frozen RTL has been placed (run `place-5`), given its clock trees
+(`cts-2`) and routed globally with no overflow (`route-1`). Functional
+setup and hold are met at both corners after the tree and at global route.
+Detailed routing was still converging (275 violations after iteration 4) when these figures were taken, so there is no routed database, GDS
+or whole sign-off run yet. The block is **not signed off**. The open items are
+in `signoff/pending`, and every run is recorded in `runs/`. Figures come from
+the flow of commit 2e096cd on the RTL of 4163978 unless a row names another.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 941.18 ps, setup met | placed WNS -39.1 ps, TNS -1.2 ns, before repair | run place-3 |
-| hold at SS and FF | met | not measured | no clock tree yet |
+| core clock at SS 0.63 V 100 C | 941.18 ps, setup met | functional +0.1 ps at global route, one reset endpoint -57.1 ps | run route-1 |
+| reset budget | met | +0.1 ps worst after the tree with the reset budget of d89b7be | run cts-trial-sram-lead |
+| hold at SS and FF | met | 17.8 ps at SS, 8.8 ps at FF (global route) | run route-1 |
+| ports within 30 ps of the mean clock | every port register | 513 of 515; scan_out[12] +52.9 ps, scan_out[14] +50.0 ps | run cts-2 |
+| clock skew, clk | sign-off's clocks check | 138.9 ps (ring_clk 12.0 ps) | run cts-2 |
 | ingest rate | 1 beat per cycle | 1.0 | bench `workload` |
 | report interval | 256/LANES + 8 = 72 cycles | 72 | bench `workload` |
-| latency, commit to first report beat | fixed, at most 20 | 19, the same in every run | bench, all runs |
+| latency, commit to first report beat | fixed, at most 20 | 19 in every run | bench, all runs |
 | lanes | 4 or 8 | 4 | bpa_pkg |
-| outline | 2:1 at 54% starting utilization | 299.70 x 147.69 um core, 54% | run place-3 |
-| placed instances | about 50,000 (estimate) | 108,828 with taps | run place-3 |
-| SLVT share | at most 35% of cells | 0% | run place-3 |
-| RVT share after recovery | at least 30% of cells | recovery ECO not run (84.8% RVT at placement) | run place-3 |
+| outline | 2:1 at 54% starting utilization | core 300.240 x 147.960 um, die 304.560 x 152.280 um (46,378 um2), 53.9% | doc/plan.rst, run place-5 |
+| placed instances | about 50,000 (estimate) | 102,888 without taps at placement, 14,461 hold buffers more at global route | runs place-5, route-1 |
+| SLVT share | at most 35% of cells | 0% at placement, 0.7% after the tree | runs place-5, cts-2 |
+| RVT share after recovery | at least 30% of cells | recovery ECO not run (87.9% RVT at placement) | run place-5 |
 | static IR drop | at most 3% per rail | not measured | no routed design yet |
-| signal layers | M1 to M7, M8 and M9 for power | as configured | flow/config.mk, scripts/floorplan_check.tcl |
+| DRC, LVS, antennas | clean | not measured; 275 routing violations after iteration 4 | run route-1 |
+| signal layers | M1 to M7, M8 and M9 for power | M2 to M7 used | run route-1 |
+| coverage | 90% of lines and branches | lines 99.85%, branches 99.74%, one guard excluded with its bound | sign-off coverage check, commit 776dd79 |
+| mutants | 26 of 30 drawn, 14 of 20 control | 29 of 30, 20 of 20 | sign-off mutants check, commit 776dd79 |
+
+The block is one flat level, so there is no flat timing across a hierarchy to
+check.
+
+Known weaknesses, beside the pending list:
+
+- One drawn mutant survives (rtl/bpa_lane.sv:62, Booth digit 111 of lane 3
+  marked negative). It adds 2^64 across two carry-save rows, which vanishes in
+  their 64-bit width, so it changes no output. A version with the mutation in
+  all four lanes passed all nine bench runs, and 200,000 random operand pairs
+  in a model of the rows showed no difference. Sign-off's proof did not settle
+  it within its minute.
+- The lane's power saturation cannot be reached from legal inputs and is
+  excluded from coverage with that bound (signoff/bpa.toml).
+- The nine bench runs take 42 s together, over the 40 s that sign-off asks
+  for. The coefficient run alone takes 41 s.
+- The four-state check runs on the RTL as yosys writes it out, because Icarus
+  cannot read the RTL's packed structure patterns. The ring's configuration
+  and counter handshakes have no reset, so the check sets their ten flops to 0
+  at time 0. A `?:` with an unknown select is stricter there than an `if` in
+  the RTL.
+- The utilization bound of 50% to 70% for a placed or routed database is set
+  from the runs so far, not derived.
+- The tree and routing stages of `route-1` kept the reset budget of 2e096cd,
+  so their reports still show rst_n failing.
+- The third port-register pass of flow/cts_post.tcl made the worst port
+  register worse than the second did (42.5 ps against 32.4 ps).
 
 ## Tools
 
@@ -54,7 +92,8 @@ models.
     make place        # synthesis, floorplan, power grid, scan swap, placement
     make scan-sim     # scan shift simulation of the placed netlist
     make xprop        # four-state simulation of the top's outputs (Icarus)
-    make cts route final views   # later stages, not yet run on this RTL
+    make cts grt route final views route-picture   # later stages; route not yet finished on this RTL
+    make clock-check  # clock tree skew, insertion and port registers
     make signoff      # rebuild from an empty build/bpa, sign-off run, every own check
     make ci           # what CI runs
 
@@ -64,7 +103,7 @@ Make `build/` a link to a folder outside the checkout before a long run.
 
 CI runs `.ci/run`, which installs what it uses and calls `make ci`:
 
-- `signoff run signoff/bpa.toml --only lock,design,bench,mutants`;
+- `signoff run signoff/bpa.toml --only lock,design,bench,mutants,coverage`;
 - the exhaustive coefficient test;
 - the flow through global placement, which fails on an unconstrained endpoint,
   a constraint that matches nothing, an illegal macro or an unconnected supply;
@@ -73,13 +112,32 @@ CI runs `.ci/run`, which installs what it uses and calls `make ci`:
   (utilization, keep-outs, pin sides, macro orientation, routing layers, scan
   chains), and the same check on a case that must fail;
 - the scan shift simulation (`make scan-sim`), which flushes a pattern through
-  all 16 chains of the placed netlist.
+  all 16 chains of the placed netlist;
+- the four-state simulation (`make xprop`), the utilization against the
+  outline and the Vt mix of the placed database, each with a case that must
+  fail.
 
-A clean checkout ran `.ci/run` in 34 minutes, most of it synthesis and
-placement.
+A clean checkout ran `.ci/run` in 30 minutes (commit 592b50e), most of it
+synthesis and placement.
 
-The block is one flat level, so there is no flat timing across a hierarchy to
-check.
+## Own checks
+
+`signoff` is the sign-off. These scripts cover what it does not measure, and
+each has a make target `NAME-test` on a case that must fail:
+
+| target | checks |
+|---|---|
+| scan-sim | a pattern flushed through all 16 chains of the netlist |
+| xprop | no control output unknown after reset (Icarus, four-state) |
+| utilization-check | die and core against doc/plan.rst, cells and SRAMs over the core |
+| vt-mix | SLVT at most 35% of cells at every stage |
+| clock-check | skew and insertion of each clock, port registers within 30 ps of the mean |
+
+Latency, ingest rate and report interval are measured by the sign-off's goals
+from the bench's figures, so they have no own script. `make signoff` rebuilds
+the flow from an empty folder, runs the whole sign-off and every own check on
+the routed database, and fails if any step fails. It has not been run to the
+end, since detailed routing has not finished.
 
 ## Layout of the repository
 
