@@ -26,6 +26,6 @@ arrivals stayed within 7 ps of the mean. The hold buffers fell by 7%, which
 does not change the crowding near the SRAMs. The setup figure of the trial
 already has the reset budget of d89b7be.
 
-The change was not kept. Where the remaining hold buffers sit (SRAM inputs
-against scan paths, whose worst hold miss before repair was -75.9 ps on a
-lane's ``SI`` pin) is not yet counted, and that decides the next step.
+The change was not kept. A count on the global route of ``route-1`` then
+showed that half of the hold buffers feed scan ``SI`` pins and about 15% the
+SRAM write data (see ``route-1.rst``).

@@ -58,6 +58,10 @@ For the next pass:
 
 - Global-route layer adjustments that make M2 and M3 look fuller, so that
   long nets climb to M5 to M7, which are nearly unused.
-- A count of the hold buffers by endpoint (SRAM inputs against scan paths)
-  before any change to the tree. Clocking the SRAMs early did not help
+- Scan chains reordered along the clock tree after it is built. Of the
+  14,461 hold buffers at global route, counted by the pin at the end of each
+  buffer chain, 7,338 feed a scan ``SI`` pin, 2,207 an SRAM ``wd_in`` pin,
+  322 a flop ``D`` pin and 4,594 other gate inputs. Neighbours in a chain sit
+  on different leaves, up to 139 ps apart, and the shift path has no logic
+  to absorb that. Clocking the SRAMs early did not help
   (``cts-trial-sram-lead``).
