@@ -118,7 +118,7 @@ routing), so DRC, LVS and extracted timing are not measured.
      - -0.06
      - 17.8 ps at SS, 8.8 ps at FF (global route)
      - 0
-     - 275 routing violations after iteration 4
+     - 90 routing violations after iteration 6
      - 12,695 (synthesis)
      - not counted
      - not counted

@@ -41,6 +41,8 @@ Detailed route
    2                6,544        44.3
    3                  799        32.5
    4                  275        18.7
+   5                  163
+   6                   90
 
 Peak memory was 38.7 GB of the machine's 47. After iteration 1 the violations
 lay on M2 and M3: end-of-line keep-out (2,118 on M2), spacing (1,232 on M3)
@@ -49,7 +51,7 @@ empty (M7 at 0.7%). Placement density reached 87% in 10 um bins near the
 tracker, and the hold buffers stand thickest in the channels between the SRAM
 pairs (up to 241 in a 10 um bin).
 
-The router was still converging (iteration 5 at about 240 violations) when
+The router was still converging (90 violations after iteration 6) when
 this record was written, four hours after the placement started. No routed
 database, GDS or sign-off run of this pass exists yet, so every layout, deck,
 parasitic timing and power check is still to run.

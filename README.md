@@ -23,7 +23,7 @@ the outline from that synthesis.
 The frozen RTL has been placed (run `place-5`), given its clock trees
 (`cts-2`) and routed globally with no overflow (`route-1`). Functional
 setup and hold are met at both corners after the tree and at global route.
-Detailed routing was still converging (275 violations after iteration 4) when these figures were taken, so there is no routed database, GDS
+Detailed routing was still converging (90 violations after iteration 6) when these figures were taken, so there is no routed database, GDS
 or whole sign-off run yet. The block is **not signed off**. The open items are
 in `signoff/pending`, and every run is recorded in `runs/`. Figures come from
 the flow of commit 2e096cd on the RTL of 4163978 unless a row names another.
@@ -44,7 +44,7 @@ the flow of commit 2e096cd on the RTL of 4163978 unless a row names another.
 | SLVT share | at most 35% of cells | 0% at placement, 0.7% after the tree | runs place-5, cts-2 |
 | RVT share after recovery | at least 30% of cells | recovery ECO not run (87.9% RVT at placement) | run place-5 |
 | static IR drop | at most 3% per rail | not measured | no routed design yet |
-| DRC, LVS, antennas | clean | not measured; 275 routing violations after iteration 4 | run route-1 |
+| DRC, LVS, antennas | clean | not measured; 90 routing violations after iteration 6 | run route-1 |
 | signal layers | M1 to M7, M8 and M9 for power | M2 to M7 used | run route-1 |
 | coverage | 90% of lines and branches | lines 99.85%, branches 99.74%, one guard excluded with its bound | sign-off coverage check, commit 776dd79 |
 | mutants | 26 of 30 drawn, 14 of 20 control | 29 of 30, 20 of 20 | sign-off mutants check, commit 776dd79 |
