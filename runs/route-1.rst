@@ -41,8 +41,8 @@ Detailed route
    2                6,544        44.3
    3                  799        32.5
    4                  275        18.7
-   5                  163
-   6                   90
+   5                  163        22.7
+   6                   90        18.8
 
 Peak memory was 38.7 GB of the machine's 47. After iteration 1 the violations
 lay on M2 and M3: end-of-line keep-out (2,118 on M2), spacing (1,232 on M3)
