@@ -59,4 +59,8 @@ export POST_CTS_TCL       = $(BPA_FLOW)/cts_post.tcl
 
 # ROUTING
 export MAX_ROUTING_LAYER  = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(BPA_FLOW)/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BPA_FLOW)/route_post.tcl
+# The last passes of detailed routing are bounded, so that a run that does not
+# converge still ends with a database; sign-off's drc lists what is left.
+export DETAILED_ROUTE_END_ITERATION = 12

@@ -63,6 +63,10 @@ foreach entry $::sram_clock_pins {
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
+# SCAN ORDER
+# Chains follow the leaves of the tree before hold repair sees them.
+source $::env(BPA_FLOW)/scan_reorder.tcl
+
 # GATED BRANCHES
 # The tree builder clocks many gated branches of clk well ahead of the free
 # tree (its registers spread over 230 ps), which costs setup at the gates'
@@ -167,6 +171,39 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     break
   }
 }
+
+# NON-DEFAULT RULES
+# The tree builder gives the root of every gated branch the double-spacing
+# rule: 425 nets in run route-1, each a short net among dense logic. Where the
+# tracker's clock gates stand side by side, detailed routing kept its last
+# violations for over an hour (route-1, iteration 5: all 163 in one window of
+# 28 x 15 um, most on the g_table entry clock nets). The rule stays on the
+# nets above the clock gates only.
+set ndr_removed 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  set above $net
+  set gated 0
+  while {[set driver [$above getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated 1
+      break
+    }
+    if {![string match BUF* $master]} {
+      break
+    }
+    set above [[$inst findITerm A] getNet]
+  }
+  if {$gated} {
+    $net setNonDefaultRule NULL
+    incr ndr_removed
+  }
+}
+puts "Non-default rules taken off $ndr_removed nets below clock gates"
 
 # PORT REGISTERS
 # The port budgets count from each clock's mean arrival, and the registers on

@@ -66,14 +66,17 @@ floorplan-check-test:
 
 # SCAN SHIFT SIMULATION
 # The stitch in global placement writes the chain list next to the database.
+# The tree stage orders the chains along the leaves again and writes
+# scan_chains_cts.txt: a database from the tree on goes with that list.
 SCAN_SIM_ODB ?= $(PLACED_ODB)
-SCAN_SIM = python3 scripts/scan_shift_sim.py --threads $(FLOW_CORES) --chains $(FLOW_RESULTS)/scan_chains.txt
+SCAN_SIM_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
+SCAN_SIM = python3 scripts/scan_shift_sim.py --threads $(FLOW_CORES)
 SCAN_SIM_TEST_LOG = $(FLOW_DIR)/logs/scan_sim_test.log
 
 .PHONY: scan-sim scan-sim-test
 
 scan-sim:
-	set -o pipefail; $(SCAN_SIM) --odb $(SCAN_SIM_ODB) --work $(FLOW_DIR)/objects/scan_sim \
+	set -o pipefail; $(SCAN_SIM) --chains $(SCAN_SIM_CHAINS) --odb $(SCAN_SIM_ODB) --work $(FLOW_DIR)/objects/scan_sim \
 		2>&1 | tee $(FLOW_DIR)/logs/scan_sim.log
 
 # With chain 3 cut open and two links of chain 9 swapped, the simulation must
@@ -81,7 +84,7 @@ scan-sim:
 scan-sim-test:
 	CHECK_ODB=$(PLACED_ODB) CASE_ODB=$(FLOW_DIR)/objects/scan_broken_chains.odb \
 		$(OPENROAD) tests/cases/scan_broken_chains.tcl
-	set -o pipefail; ! $(SCAN_SIM) --odb $(FLOW_DIR)/objects/scan_broken_chains.odb \
+	set -o pipefail; ! $(SCAN_SIM) --chains $(FLOW_RESULTS)/scan_chains.txt --odb $(FLOW_DIR)/objects/scan_broken_chains.odb \
 		--work $(FLOW_DIR)/objects/scan_sim_test 2>&1 | tee $(SCAN_SIM_TEST_LOG)
 	grep -q '^chain  3: FAIL' $(SCAN_SIM_TEST_LOG)
 	grep -q '^chain  9: FAIL' $(SCAN_SIM_TEST_LOG)
@@ -111,7 +114,7 @@ CLOCK_CHECK = for corner in $(VIEW_CORNERS); do \
 $(FLOW_RESULTS)/3_place.odb:
 	$(MAKE) place
 
-$(CTS_ODB): $(FLOW_RESULTS)/3_place.odb flow/bpa_func.sdc flow/cts_pre.tcl flow/cts_post.tcl
+$(CTS_ODB): $(FLOW_RESULTS)/3_place.odb flow/bpa_func.sdc flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-cts
 
 cts: $(CTS_ODB) clock-check
@@ -127,7 +130,7 @@ clock-check-test: $(CTS_ODB)
 		$(OPENROAD) scripts/clock_check.tcl
 
 # Global routing stops the flow on any overflow, before detailed routing.
-$(GRT_ODB): $(CTS_ODB) flow/route_post.tcl
+$(GRT_ODB): $(CTS_ODB) flow/route_pre.tcl flow/route_post.tcl
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_1_grt
 
 grt: $(GRT_ODB)
