@@ -51,10 +51,15 @@ empty (M7 at 0.7%). Placement density reached 87% in 10 um bins near the
 tracker, and the hold buffers stand thickest in the channels between the SRAM
 pairs (up to 241 in a 10 um bin).
 
-The router was still converging (90 violations after iteration 6) when
-this record was written, four hours after the placement started. No routed
-database, GDS or sign-off run of this pass exists yet, so every layout, deck,
-parasitic timing and power check is still to run.
+The router was still converging (90 violations after iteration 6) and was
+stopped in iteration 7, four hours and a half after the placement started,
+when the working session ended. It wrote no routed database, so no GDS or
+sign-off run came from this pass.
+
+The report after iteration 5 put all 163 violations in one window of 28 x 15
+um, around (116-143, 115-130) um, where the tracker's table clock gates stand
+side by side; 96 of them name a ``g_table`` entry clock net, and the root of each
+gated branch had the tree builder's double-spacing rule.
 
 For the next pass:
 

@@ -37,3 +37,39 @@ reason = "unreachable: a subband's record sum is at most n * 2^24 and its coeffi
 figure = "report_latency_spread_cycles"
 value = "bench_max_report_latency_cycles - bench_min_report_latency_cycles"
 max = 0
+
+# CLOCK-DOMAIN CROSSINGS
+# clk and ring_clk are asynchronous. The configuration copy (ring to core) and
+# the counter snapshot (core to ring) are each a request and acknowledge
+# handshake through two-flop synchronizers (bpa_sync); the request is the
+# inverted, synchronized acknowledge. The held word of each copy is loaded only
+# while the request toward it is low and is read only on the synchronized
+# request's edge, so it is still while the other domain samples it.
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring.config_ack", "ring.config_ack_sync.q", "ring.count_ack", "ring.count_ack_sync.q"]
+reason = "request and acknowledge of the configuration copy and the counter snapshot, each into a two-flop bpa_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring.config_hold"]
+to = ["ring.core_config", "ring.core_hops"]
+reason = "configuration word held in the ring domain; the core loads it only on the edge of config_req_sync, whose source is the ring domain's acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring.count_hold"]
+to = ["ring.ring_counters"]
+reason = "counter snapshot held in the core domain; the ring loads it only on the edge of count_req_sync, whose source is the core domain's acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_reset_sync.meta"]
+reason = "the core reset pin is asynchronous to clk and enters only its two-flop synchronizer; core registers reset synchronously from its output"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["ring_reset_sync.meta"]
+reason = "the ring reset pin is asynchronous to ring_clk and enters only its two-flop synchronizer"
