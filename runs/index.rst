@@ -133,10 +133,43 @@ routing), so DRC, LVS and extracted timing are not measured.
      - 11,605 (synthesis)
      - 131,125
      - not counted
+   * - ``route-trial-2``
+     - tree database of ``cts-2``, scratch sessions
+     - global route only (two layer-adjustment sets), scan reorder with the shift simulation
+     - not timed
+     - not timed
+     - not timed
+     - 0 with both sets
+     - not run
+     - 12,695 (synthesis)
+     - not counted
+     - not counted
+   * - ``place-6``
+     - RTL of 4163978, flow of 36743d1
+     - detailed placement (repeats ``place-5``)
+     - -37.0
+     - -0.2
+     - not run
+     - not run
+     - not run
+     - 12,695 (synthesis)
+     - 102,888 without taps
+     - 87.9 / 12.1 / 0 %
+   * - ``cts-3``
+     - RTL of 4163978, flow of 36743d1
+     - clock tree and repair
+     - -0.4
+     - -0.0004
+     - 14.0 ps at SS, 9.4 ps at FF
+     - not run
+     - not run
+     - 12,695 (synthesis)
+     - 113,928 with taps
+     - not counted
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``place-4.rst``,
 ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``cts-trial-sram-lead.rst``, ``route-1.rst``,
-``route-trial-1.rst``. The placed pictures
+``route-trial-1.rst``, ``route-trial-2.rst``, ``cts-3.rst``. The placed pictures
 are ``place-2.png`` and ``place-3.png`` (made by ``scripts/layout_dump.tcl`` and
 ``scripts/layout_picture.py``).
