@@ -122,12 +122,15 @@ cts: $(CTS_ODB) clock-check
 clock-check: $(CTS_ODB)
 	$(call CLOCK_CHECK,$(CTS_ODB),,cts)
 
-# A tree with one input register clocked late must fail the clock check.
+# A tree with one input register clocked late must fail the clock check, on
+# that register.
 clock-check-test: $(CTS_ODB)
 	CHECK_ODB=$(CTS_ODB) CASE_ODB=$(FLOW_DIR)/objects/late_port_register.odb \
 		$(OPENROAD) tests/cases/clock_late_port_register.tcl
-	! CHECK_CORNER=slow CHECK_ODB=$(FLOW_DIR)/objects/late_port_register.odb CHECK_SDC=flow/bpa_func.sdc \
-		$(OPENROAD) scripts/clock_check.tcl
+	set -o pipefail; ! CHECK_CORNER=slow CHECK_ODB=$(FLOW_DIR)/objects/late_port_register.odb CHECK_SDC=flow/bpa_func.sdc \
+		$(OPENROAD) scripts/clock_check.tcl 2>&1 | tee $(FLOW_DIR)/logs/clock_check_test.log
+	grep -qF "FAIL: port register $$(cat $(FLOW_DIR)/objects/late_port_register.odb.flop)/CLK" \
+		$(FLOW_DIR)/logs/clock_check_test.log
 
 # Global routing stops the flow on any overflow, before detailed routing.
 $(GRT_ODB): $(CTS_ODB) flow/route_pre.tcl flow/route_post.tcl
