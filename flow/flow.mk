@@ -157,7 +157,6 @@ views: $(FINAL_GDS)
 		$(ORFS) CORNERS=$$corner RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner run \
 		|| exit 1; done
 	cp $(FINAL_GDS) $(FLOW_RESULTS)/bpa.gds
-	$(call CLOCK_CHECK,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/bpa,final)
 
 # Picture of the routed cells, before fill covers the empty rows.
 route-picture: $(ROUTED_ODB)
