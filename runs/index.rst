@@ -6,8 +6,9 @@ Every run below used ``LANES = 4``, the SS corner (0.63 V, 100 C) for setup,
 swapped in before placement (and, from ``place-3``, stitched after global
 placement). Area is standard cells without the SRAMs (11,236 um2). Cells are
 the placed instances, taps included (and, before ``place-3``, the temporary
-scan tie cells). No run has reached a routed database yet (``route-1`` was still in detailed
-routing), so DRC, LVS and extracted timing are not measured.
+scan tie cells). ``route-2`` is the first routed database; its sign-off runs
+are ``signoff-1`` and ``signoff-2``, whose figures come from sign-off's own
+extraction.
 
 .. list-table::
    :header-rows: 1
@@ -166,10 +167,47 @@ routing), so DRC, LVS and extracted timing are not measured.
      - 12,695 (synthesis)
      - 113,928 with taps
      - not counted
+   * - ``route-2``
+     - RTL of 4163978, flow of 36743d1
+     - detailed route, fill, final database, GDS, views
+     - -55.5 after extraction (-0.05 at global route)
+     - -0.71
+     - -16.0 ps at SS, -15.9 ps at FF after extraction
+     - 0
+     - 0 routing violations
+     - 15,016 (routed, sign-off)
+     - 114,332 without fill
+     - 87.9 / 10.9 / 1.3 %
+   * - ``signoff-1``
+     - design of ``route-2``, configuration of 5beaa83
+     - whole sign-off run, SIGNOFF FAIL (failures not yet listed)
+     - -55.5
+     - -0.71
+     - -16.0 ps at SS, -15.0 at TT, -15.9 at FF
+     - 0
+     - 249 markers in 2 rule classes (100 of 496 windows)
+     - 15,016
+     - 114,332
+     - 87.9 / 10.9 / 1.3 %
+   * - ``signoff-2``
+     - design of ``route-2``, every failure in ``signoff/pending``
+     - whole sign-off run
+     - -55.5 (SIGNOFF OPEN: drc, slack, clocks, electrical open; 24 checks pass)
+     - -0.71
+     - -16.0 ps at SS, -15.0 at TT, -15.9 at FF
+     - 0
+     - 249 markers in 2 rule classes (100 of 496 windows)
+     - 15,016
+     - 114,332
+     - 87.9 / 10.9 / 1.3 %
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``place-4.rst``,
 ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``cts-trial-sram-lead.rst``, ``route-1.rst``,
-``route-trial-1.rst``, ``route-trial-2.rst``, ``cts-3.rst``. The placed pictures
+``route-trial-1.rst``, ``route-trial-2.rst``, ``cts-3.rst``, ``route-2.rst``, and the sign-off
+excerpts ``signoff-1.txt`` and ``signoff-2.txt``. ``signoff.csv`` holds the
+main figures of ``signoff-2``, written by ``signoff run --record``, against
+which later runs' record check compares. The routed picture is ``route-2.png``;
+the placed pictures
 are ``place-2.png`` and ``place-3.png`` (made by ``scripts/layout_dump.tcl`` and
 ``scripts/layout_picture.py``).
