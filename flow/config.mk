@@ -48,10 +48,6 @@ export POST_DETAIL_PLACE_TCL = $(BPA_FLOW)/detail_place_post.tcl
 
 # REPAIR
 export HOLD_SLACK_MARGIN  = 10# ps kept for the slack a parent sees below this block
-# After extraction, 68 pins were over the 0.32 ns slew limit at SS (worst
-# 0.356 ns, run signoff-1) where the global route's estimate saw none, and the
-# worst setup path ended on such a wire. Repair aims 15% under the limit.
-export SLEW_MARGIN        = 15
 
 # CLOCK TREE
 # The tree stage skips its own repair. POST_CTS_TCL reads the SDC again with

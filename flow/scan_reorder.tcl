@@ -6,8 +6,7 @@
 # flops but visits them leaf by leaf: the flops of one leaf net follow each
 # other in their placement order, and the leaves follow the mean placement
 # position of their flops. The last flop of each chain stays last, since the
-# stitch chose it so that no chain ends on a synchronizer's first stage, and
-# the first flop stays first, next to its pin.
+# stitch chose it so that no chain ends on a synchronizer's first stage.
 #
 # A link is rewired by moving the SI pin, never the net: the net that fed the
 # old successor of a flop (its QN net, or a repair buffer's output behind it)
@@ -93,11 +92,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   set head_net [lindex $si_nets 0]
 
-  # Leaves in the mean old position of their flops; the first flop's leaf
-  # first and the last flop's leaf last. The ends stay where the stitch put
-  # them: next to their pins, and clear of a synchronizer's first stage.
-  set first [lindex $order 0]
-  set first_leaf [[[[$block findInst $first] findITerm CLK] getNet] getName]
+  # Leaves in the mean old position of their flops; the last flop's leaf last.
   set last [lindex $order end]
   set last_leaf [[[[$block findInst $last] findITerm CLK] getNet] getName]
   set members [dict create]
@@ -110,7 +105,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
       incr links_before
     }
     set previous_leaf $leaf
-    if {$name ne $last && $name ne $first} {
+    if {$name ne $last} {
       dict lappend members $leaf $name
     }
     dict lappend positions $leaf $index
@@ -121,12 +116,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set mean [expr {[tcl::mathop::+ {*}$indices] / double([llength $indices])}]
     if {$leaf eq $last_leaf} {
       set mean 1e12
-    } elseif {$leaf eq $first_leaf} {
-      set mean -1
     }
     lappend keyed [list $mean $leaf]
   }
-  set new_order [list $first]
+  set new_order {}
   foreach entry [lsort -real -index 0 $keyed] {
     set leaf [lindex $entry 1]
     if {[dict exists $members $leaf]} {

@@ -406,21 +406,7 @@ if {[llength $scan_flops] == 0} {
         break
       }
     }
-    # The stitch puts one output buffer between the last flop and scan_out.
-    if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-          continue
-        }
-        set out [[$inst findITerm Y] getNet]
-        if {$out ne "NULL" && [llength [$out getBTerms]]} {
-          set net $out
-          break
-        }
-      }
-    }
-    if {$net eq "NULL" || [llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getName] ne "scan_out\[$chain\]"} {
+    if {[llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getName] ne "scan_out\[$chain\]"} {
       fail "chain $chain does not end on scan_out\[$chain\]"
       incr chain_faults
     }
