@@ -200,12 +200,23 @@ extraction.
      - 15,016
      - 114,332
      - 87.9 / 10.9 / 1.3 %
+   * - ``route-trial-3``
+     - RTL of 4163978, flow of b760b34 (reverted in 13da481)
+     - placement to GDS and a whole sign-off run (``signoff-3``, SIGNOFF FAIL on the old pending list)
+     - -41.3 after extraction (+0.5 at placement, -0.1 at global route)
+     - -0.62
+     - -15.0 ps at SS, -16.5 ps at FF after extraction
+     - 0
+     - 0 routing violations; no DRC class in the sampled windows
+     - not counted
+     - 114,530 without fill
+     - 87.9 / 10.9 / 1.2 %
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``place-4.rst``,
 ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``cts-trial-sram-lead.rst``, ``route-1.rst``,
-``route-trial-1.rst``, ``route-trial-2.rst``, ``cts-3.rst``, ``route-2.rst``, and the sign-off
-excerpts ``signoff-1.txt`` and ``signoff-2.txt``. ``signoff.csv`` holds the
+``route-trial-1.rst``, ``route-trial-2.rst``, ``cts-3.rst``, ``route-2.rst``, ``route-trial-3.rst``, and the sign-off
+excerpts ``signoff-1.txt``, ``signoff-2.txt`` and ``signoff-3.txt``. ``signoff.csv`` holds the
 main figures of ``signoff-2``, written by ``signoff run --record``, against
 which later runs' record check compares. The routed picture is ``route-2.png``;
 the placed pictures

@@ -32,7 +32,7 @@ the power grid's via stacks. Every run is recorded in `runs/`.
 
 Figures come from the flow of commit 36743d1 on the RTL of 4163978 (the later
 commits change only checks, tests, records and the sign-off configuration, not
-the layout), judged by sign-off 1.6d, unless a row names another run.
+the layout; b760b34 changed the flow for a trial and 13da481 reverted it), judged by sign-off 1.6d, unless a row names another run.
 
 | target | specification | measured | status | source |
 |---|---|---|---|---|
@@ -71,6 +71,11 @@ Known weaknesses, beside the pending list:
   routed wire; the routed-database ECO is the next step.
 - sign-off's DRC ran its deck on 100 of the die's 496 windows, so the two
   marker counts are a sample; the grid's via stacks repeat over the die.
+- A trial of fixes for these failures (`route-trial-3`, flow of b760b34,
+  reverted in 13da481) cleared both grid DRC classes and the unbuffered scan
+  outputs, but its chain ends fell on registers behind late tracker clock
+  gates (port skew 132 ps against 47 ps) and its slew failed at all three
+  corners, so `route-2` stays the reference (runs/route-trial-3.rst).
 - The scan reorder keeps each chain's last flop but not its first; chain 14
   now starts on a late lane 3 register. It also lengthened the global route's
   wire by 7% over `route-1`.
