@@ -150,8 +150,8 @@ CI runs `.ci/run`, which installs what it uses and calls `make ci`:
   outline and the Vt mix of the placed database, each with a case that must
   fail.
 
-A clean checkout ran `.ci/run` in 30 minutes (commit 592b50e), most of it
-synthesis and placement.
+A clean checkout ran `.ci/run` in 28 minutes (commit b7b2c8b; later commits
+change only README.md and runs/), most of it synthesis and placement.
 
 ## Own checks
 
