@@ -261,6 +261,7 @@ proc output_net {block flop} {
   return $net
 }
 
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $chain_file "chain\tposition\tinstance\tmaster\toutput"
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -297,7 +298,19 @@ for {set chain 0} {$chain < 16} {incr chain} {
     $output_port disconnect
     remove_tie $port_net
   }
-  $output_port connect $net
+  # The flow buffers its ports before the chains exist, so each scan_out gets
+  # its own output buffer here, on the core's edge next to the pin.
+  set core [$block getCoreArea]
+  set pin_box [[lindex [$output_port getBPins] 0] getBBox]
+  set buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$chain]
+  set buffer_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}]
+  set buffer_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block scan_out_net_$chain]
+  [$buffer findITerm Y] connect $port_net
+  $output_port connect $port_net
   set wire [expr {$wire + abs([pin_x $block scan_out\[$chain\]] - [lindex $previous 0]) \
     + abs([[[lindex [$output_port getBPins] 0] getBBox] yMin] - [lindex $previous 1])}]
 

@@ -406,7 +406,21 @@ if {[llength $scan_flops] == 0} {
         break
       }
     }
-    if {[llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getName] ne "scan_out\[$chain\]"} {
+    # The stitch puts one output buffer between the last flop and scan_out.
+    if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL" && [llength [$out getBTerms]]} {
+          set net $out
+          break
+        }
+      }
+    }
+    if {$net eq "NULL" || [llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getName] ne "scan_out\[$chain\]"} {
       fail "chain $chain does not end on scan_out\[$chain\]"
       incr chain_faults
     }
