@@ -5,8 +5,15 @@
 # Here, once the tree is built and before any repair, each chain keeps its
 # flops but visits them leaf by leaf: the flops of one leaf net follow each
 # other in their placement order, and the leaves follow the mean placement
-# position of their flops. The last flop of each chain stays last, since the
-# stitch chose it so that no chain ends on a synchronizer's first stage.
+# position of their flops.
+#
+# The chain's end is the flop that scan_out reads, and its head the flop that
+# reads scan_in, so the port budgets and the port-register pass count both as
+# port registers. A flop behind a clock gate cannot be moved on the tree by
+# that pass: the gated ends of route-2 stayed up to 38.9 ps late, and a gated
+# head 82.8 ps. Each chain therefore starts and ends on the flops of the free
+# tree nearest to its scan pins, never on a synchronizer stage. Where the
+# chain holds no such flop, the stitch's choice stays.
 #
 # A link is rewired by moving the SI pin, never the net: the net that fed the
 # old successor of a flop (its QN net, or a repair buffer's output behind it)
@@ -53,6 +60,22 @@ proc reorder_reaches {inst net} {
   return 0
 }
 
+# True when a clock gate lies between the net and the clock's root.
+proc reorder_gated {net} {
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
 set chain_path $::env(RESULTS_DIR)/scan_chains.txt
 set chain_file [open $chain_path]
 if {[gets $chain_file] ne "chain\tposition\tinstance\tmaster\toutput"} {
@@ -73,14 +96,15 @@ set out [open $::env(RESULTS_DIR)/scan_chains_cts.txt w]
 puts $out "chain\tposition\tinstance\tmaster\toutput"
 set links_before 0
 set links_after 0
+set ends_moved 0
 set total 0
 for {set chain 0} {$chain < 16} {incr chain} {
   set order [dict get $old_chains $chain]
   set count [llength $order]
   set si_nets [lmap name $order {reorder_si_net $block $name}]
 
-  # Carrier of each flop's value: the SI net of its old successor. The last
-  # flop keeps its place, so its carrier, which reaches scan_out, is not needed.
+  # Carrier of each flop's value: the SI net of its old successor, and for the
+  # last flop the net of the scan_out buffer.
   set carrier [dict create]
   for {set index 0} {$index < $count - 1} {incr index} {
     set name [lindex $order $index]
@@ -91,10 +115,67 @@ for {set chain 0} {$chain < 16} {incr chain} {
     dict set carrier $name $net
   }
   set head_net [lindex $si_nets 0]
-
-  # Leaves in the mean old position of their flops; the last flop's leaf last.
   set last [lindex $order end]
-  set last_leaf [[[[$block findInst $last] findITerm CLK] getNet] getName]
+  set out_buffer [$block findInst scan_out_buffer_$chain]
+  if {$out_buffer eq "NULL"} {
+    utl::error FLW 976 "Chain $chain has no scan_out buffer."
+  }
+  set out_input [$out_buffer findITerm A]
+  set out_net [$out_input getNet]
+  if {$out_net eq "NULL" || ![reorder_reaches [$block findInst $last] $out_net]} {
+    utl::error FLW 977 "Chain $chain: the scan_out buffer is not reached from $last."
+  }
+  dict set carrier $last $out_net
+
+  # Chain end: the nearest free flop whose own QN net carries its value, so
+  # that moving the end leaves no buffer without a load.
+  lassign [$out_buffer getLocation] pin_x pin_y
+  set end $last
+  set best ""
+  foreach name $order {
+    set inst [$block findInst $name]
+    set qn [[$inst findITerm QN] getNet]
+    if {[regexp {_sync\.} $name] || [reorder_gated [[$inst findITerm CLK] getNet]]
+        || ($name ne $last && [$qn getName] ne [[dict get $carrier $name] getName])} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set end $name
+    }
+  }
+  if {$end ne $last} {
+    incr ends_moved
+  }
+
+  # Chain head: scan_in's register, likewise the nearest free flop.
+  set pin_box [[lindex [[$block findBTerm scan_in\[$chain\]] getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set head [lindex $order 0]
+  set best ""
+  foreach name $order {
+    set inst [$block findInst $name]
+    if {$name eq $end || [regexp {_sync\.} $name] || [reorder_gated [[$inst findITerm CLK] getNet]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set head $name
+    }
+  }
+  if {$head eq $end} {
+    utl::error FLW 978 "Chain $chain has a single flop."
+  }
+
+  # Leaves in the mean old position of their flops; the head's leaf first
+  # and the end's leaf last.
+  set first_leaf [[[[$block findInst $head] findITerm CLK] getNet] getName]
+  set last_leaf [[[[$block findInst $end] findITerm CLK] getNet] getName]
   set members [dict create]
   set positions [dict create]
   set index 0
@@ -105,7 +186,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
       incr links_before
     }
     set previous_leaf $leaf
-    if {$name ne $last} {
+    if {$name ne $end && $name ne $head} {
       dict lappend members $leaf $name
     }
     dict lappend positions $leaf $index
@@ -116,25 +197,30 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set mean [expr {[tcl::mathop::+ {*}$indices] / double([llength $indices])}]
     if {$leaf eq $last_leaf} {
       set mean 1e12
+    } elseif {$leaf eq $first_leaf} {
+      set mean -1
     }
     lappend keyed [list $mean $leaf]
   }
-  set new_order {}
+  set new_order [list $head]
   foreach entry [lsort -real -index 0 $keyed] {
     set leaf [lindex $entry 1]
     if {[dict exists $members $leaf]} {
       lappend new_order {*}[dict get $members $leaf]
     }
   }
-  lappend new_order $last
+  lappend new_order $end
   if {[llength $new_order] != $count || [lsort $new_order] ne [lsort $order]} {
     utl::error FLW 975 "Chain $chain: the new order does not hold the same flops."
   }
 
-  # Rewire: every SI pin off its net first, then onto the new one.
+  # Rewire: every SI pin off its net first, then onto the new one, and
+  # scan_out's buffer onto the end.
   foreach name $new_order {
     [[$block findInst $name] findITerm SI] disconnect
   }
+  $out_input disconnect
+  $out_input connect [[[$block findInst $end] findITerm QN] getNet]
   set net $head_net
   set previous_leaf ""
   set position 0
@@ -147,7 +233,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     set previous_leaf $leaf
     puts $out "$chain\t$position\t$name\t[[$inst getMaster] getName]\tQN"
-    if {$name ne $last} {
+    if {$name ne $end} {
       set net [dict get $carrier $name]
     }
     incr position
@@ -155,5 +241,5 @@ for {set chain 0} {$chain < 16} {incr chain} {
   incr total $count
 }
 close $out
-puts [format "Scan reorder: %d flops, links within one leaf %d before and %d after (of %d)" \
-  $total $links_before $links_after [expr {$total - 16}]]
+puts [format "Scan reorder: %d flops, links within one leaf %d before and %d after (of %d), %d chain ends moved" \
+  $total $links_before $links_after [expr {$total - 16}] $ends_moved]
