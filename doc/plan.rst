@@ -326,3 +326,23 @@ it, and stays at or below 35% of cells at every stage. After closure the ECO
 ``bpa_vt`` swaps cells with setup and hold slack to RVT on the routed
 database until RVT is at least 30% of cells, and reports TT leakage before and
 after.
+
+Closure ECO
+-----------
+
+Global routing's parasitic estimate misses what extraction finds: on the
+first routed pass, setup went from -0.05 ps to -55.5 ps, hold from +10.0 ps to
+-16.0 ps, and 68 pins broke the slew limit at SS. The last repair therefore
+runs on the routed database, ahead of the finish stage (``make eco``):
+
+- extract the routed wires and read them at both corners;
+- upsize the driver of any clock net with a sink over 64 ps at SS, which is
+  about 60 ps at TT, where the clock slew limit applies;
+- repair slew and capacitance, then setup with a 5 ps margin and hold with
+  the flow's 10 ps;
+- legalize with every unchanged cell locked, and remove the wires of every
+  net whose pins changed;
+- route those nets globally and in detail, in a second session, since the
+  timing data of both corners and the detailed router together outgrow the
+  machine's memory;
+- fill again.

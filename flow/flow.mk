@@ -11,14 +11,16 @@ PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_*
 SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's make in a work folder $(1).
+ORFS_IN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
-	WORK_HOME=$(abspath $(FLOW_DIR)) \
-	RESULTS_DIR=$(abspath $(FLOW_DIR))/results \
-	LOG_DIR=$(abspath $(FLOW_DIR))/logs \
-	REPORTS_DIR=$(abspath $(FLOW_DIR))/reports \
-	OBJECTS_DIR=$(abspath $(FLOW_DIR))/objects \
+	WORK_HOME=$(abspath $(1)) \
+	RESULTS_DIR=$(abspath $(1))/results \
+	LOG_DIR=$(abspath $(1))/logs \
+	REPORTS_DIR=$(abspath $(1))/reports \
+	OBJECTS_DIR=$(abspath $(1))/objects \
 	NUM_CORES=$(FLOW_CORES)
+ORFS = $(call ORFS_IN,$(FLOW_DIR))
 
 OPENROAD = openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 
@@ -98,6 +100,9 @@ clean-flow:
 # again on its own. A missing placement is built first.
 CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
 GRT_ODB = $(FLOW_RESULTS)/5_1_grt.odb
+FILLED_ODB = $(FLOW_RESULTS)/5_3_fillcell.odb
+ECO_GRT_ODB = $(FLOW_RESULTS)/5_4_eco_grt.odb
+ECO_ODB = $(FLOW_RESULTS)/5_4_eco.odb
 ROUTED_ODB = $(FLOW_RESULTS)/5_route.odb
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 VIEW_CORNERS = slow fast
@@ -109,7 +114,7 @@ CLOCK_CHECK = for corner in $(VIEW_CORNERS); do \
 	CHECK_SPEF=$(if $(2),$(2)_$$corner.spef) CHECK_REPORT=$(FLOW_DIR)/reports/clock_$(3)_$$corner.rpt \
 	$(OPENROAD) scripts/clock_check.tcl || exit 1; done
 
-.PHONY: cts grt route final views route-picture clock-check clock-check-test
+.PHONY: cts grt eco route final views route-picture clock-check clock-check-test
 
 $(FLOW_RESULTS)/3_place.odb:
 	$(MAKE) place
@@ -138,8 +143,27 @@ $(GRT_ODB): $(CTS_ODB) flow/route_pre.tcl flow/route_post.tcl
 
 grt: $(GRT_ODB)
 
-$(ROUTED_ODB): $(GRT_ODB)
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FILLED_ODB): $(GRT_ODB)
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell
+
+# Repair on the extracted wires of the routed design, before the finish stage
+# reads it as the routed database. The tool's run target keeps no exit status,
+# so the database that the script writes last is the sign of success.
+$(ECO_GRT_ODB): $(FILLED_ODB) flow/route_eco.tcl
+	rm -f $(ECO_GRT_ODB)
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(abspath flow/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $(ECO_GRT_ODB)
+
+$(ECO_ODB): $(ECO_GRT_ODB) flow/route_eco_drt.tcl
+	rm -f $(ECO_ODB)
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(abspath flow/route_eco_drt.tcl) RUN_LOG_NAME_STEM=5_4_eco_route run
+	test -f $(ECO_ODB)
+
+eco: $(ECO_ODB)
+
+$(ROUTED_ODB): $(ECO_ODB)
+	cp $(ECO_ODB) $(ROUTED_ODB)
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 
 route: $(ROUTED_ODB)
 
@@ -152,14 +176,19 @@ final: $(FINAL_GDS)
 # HAND-OFF VIEWS
 # One session for each corner, because with both corners loaded the fast
 # timing model takes the slow clock-to-output delays.
+# $(1) work folder.
+WRITE_VIEWS = for corner in $(VIEW_CORNERS); do \
+		rm -f $(1)/results/bpa_$$corner.lib; \
+		$(call ORFS_IN,$(1)) CORNERS=$$corner RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner run \
+		&& test -f $(1)/results/bpa_$$corner.lib || exit 1; done; \
+	cp $(1)/results/6_final.gds $(1)/results/bpa.gds
+
 views: $(FINAL_GDS)
-	for corner in $(VIEW_CORNERS); do \
-		$(ORFS) CORNERS=$$corner RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner run \
-		|| exit 1; done
-	cp $(FINAL_GDS) $(FLOW_RESULTS)/bpa.gds
+	$(call WRITE_VIEWS,$(FLOW_DIR))
 
 # Picture of the routed cells, before fill covers the empty rows.
 route-picture: $(ROUTED_ODB)
 	PICTURE_ODB=$(FLOW_RESULTS)/5_2_route.odb PICTURE_BOXES=$(FLOW_DIR)/routed_boxes.txt \
 		$(OPENROAD) scripts/layout_dump.tcl
 	python3 scripts/layout_picture.py $(FLOW_DIR)/routed_boxes.txt $(FLOW_DIR)/routed.png
+
