@@ -322,10 +322,21 @@ Vt plan
 -------
 
 Synthesis and repair use RVT and LVT. SLVT is allowed only where repair needs
-it, and stays at or below 35% of cells at every stage. After closure the ECO
-``bpa_vt`` swaps cells with setup and hold slack to RVT on the routed
-database until RVT is at least 30% of cells, and reports TT leakage before and
-after.
+it, and stays at or below 35% of cells at every stage. The Vt recovery is an
+ECO on the closed, routed database (``make vt-recovery``, flow/vt_recovery.tcl):
+
+- LVT and SLVT cells are swapped to their RVT twins, which have the same
+  outline and pins, so no cell moves and no wire changes. Clock network cells
+  are RVT already and are left alone.
+- Cells are taken in bands of falling setup slack at SS with extracted
+  parasitics (300 ps down to 25 ps). After each band, every swapped cell whose
+  own setup slack fell under 10 ps, or whose hold slack fell under 1 ps, goes
+  back to its old master and is not tried again.
+- RVT must end at or above 30% of cells. ``make vt-report`` gives the Vt mix
+  and the TT leakage of the closed and the recovered database.
+- signoff/bpa_vt.toml signs the result off with the block's limits, and its
+  ``[frozen]`` table holds the ports, logic, clock tree, placement, pins and
+  every metal and via layer of the closed design.
 
 Closure ECO
 -----------

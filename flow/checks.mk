@@ -3,7 +3,7 @@ CHECK_DIR ?= $(BUILD)/checks
 CHECKED_ODB ?= $(ROUTED_ODB)
 
 .PHONY: xprop xprop-test utilization-check utilization-check-test vt-mix-final vt-mix-test \
-	clock-check-final signoff signoff-run
+	vt-report vt-recovery-test clock-check-final signoff signoff-run signoff-run-vt
 
 # FOUR-STATE SIMULATION
 # Icarus cannot read the RTL's packed structure patterns, so the testbench runs
@@ -62,6 +62,30 @@ vt-mix-test:
 	grep -q '^vt_mix_slvt_swap .* FAIL: SLVT above 35.0%$$' $(CHECK_DIR)/vt_mix_slvt_swap.log
 	grep -q '^Vt mix: FAIL$$' $(CHECK_DIR)/vt_mix_slvt_swap.log
 
+# VT MIX AND LEAKAGE OF THE RECOVERY
+# The closed design and the recovered one, with the RVT floor on the second,
+# and the leakage of each at the typical corner.
+VT_REPORT = $(VT_DIR)/reports/vt_report.txt
+
+vt-report: $(VT_ODB)
+	mkdir -p $(VT_DIR)/reports
+	set -o pipefail; CHECK_ODB="$(FLOW_RESULTS)/6_final.odb $(VT_ODB)" CHECK_RECOVERED_ODB=$(VT_ODB) \
+		$(OPENROAD) scripts/vt_mix.tcl 2>&1 | tee $(VT_REPORT)
+	set -o pipefail; for database in $(FLOW_RESULTS)/6_final.odb $(VT_ODB); do \
+		CHECK_ODB=$$database CHECK_SDC=flow/bpa_func.sdc $(OPENROAD) scripts/vt_leakage.tcl 2>&1 \
+		| grep '^Leakage' | tee -a $(VT_REPORT) || exit 1; done
+	grep -c '^Leakage at TT: ' $(VT_REPORT) | grep -qx 2
+
+# A recovered copy with most RVT cells swapped back to LVT must fail the floor.
+vt-recovery-test: $(VT_ODB)
+	mkdir -p $(CHECK_DIR)
+	CHECK_ODB=$(VT_ODB) CASE_ODB=$(CHECK_DIR)/vt_mix_lvt_swap.odb \
+		$(OPENROAD) tests/cases/vt_mix_lvt_swap.tcl
+	set -o pipefail; ! CHECK_ODB=$(CHECK_DIR)/vt_mix_lvt_swap.odb CHECK_RECOVERED_ODB=$(CHECK_DIR)/vt_mix_lvt_swap.odb \
+		$(OPENROAD) scripts/vt_mix.tcl 2>&1 | tee $(CHECK_DIR)/vt_mix_lvt_swap.log
+	grep -q '^vt_mix_lvt_swap recovered .* FAIL: RVT below 30.0% after recovery$$' $(CHECK_DIR)/vt_mix_lvt_swap.log
+	grep -q '^Vt mix: FAIL$$' $(CHECK_DIR)/vt_mix_lvt_swap.log
+
 # CLOCK TREE OF THE FINISHED LAYOUT
 # With the SPEF that the hand-off views extract.
 clock-check-final:
@@ -77,14 +101,16 @@ SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_LOGS = $(CHECK_DIR)/signoff_steps
 SIGNOFF_STEPS = place cts grt route final views route-picture signoff-run \
 	scan-sim scan-sim-test clock-check-final clock-check-test xprop xprop-test \
-	utilization-check utilization-check-test vt-mix-final vt-mix-test
+	utilization-check utilization-check-test vt-mix-final vt-mix-test \
+	vt-recovery vt-views signoff-run-vt vt-report vt-recovery-test
 
-FLOW_BUILT = $(FLOW_RESULTS)/3_place.odb $(CTS_ODB) $(GRT_ODB) $(ROUTED_ODB) $(FINAL_GDS)
+FLOW_BUILT = $(FLOW_RESULTS)/3_place.odb $(CTS_ODB) $(GRT_ODB) $(ROUTED_ODB) $(FINAL_GDS) $(VT_ODB) $(VT_GDS)
 SIGNOFF_BUILDS_place = $(FLOW_RESULTS)/3_place.odb
 SIGNOFF_BUILDS_cts = $(CTS_ODB)
 SIGNOFF_BUILDS_grt = $(GRT_ODB)
 SIGNOFF_BUILDS_route = $(ROUTED_ODB)
 SIGNOFF_BUILDS_final = $(FINAL_GDS)
+SIGNOFF_BUILDS_vt-recovery = $(VT_ODB) $(VT_GDS)
 SIGNOFF_ARGS_scan-sim = SCAN_SIM_ODB=$(ROUTED_ODB) SCAN_SIM_CHAINS=$(FLOW_RESULTS)/scan_chains_cts.txt
 
 SIGNOFF_STEP = echo "=== $(1)"; \
@@ -103,8 +129,13 @@ signoff-run:
 	set -o pipefail; $(SIGNOFF_RUN) 2>&1 | tee $(CHECK_DIR)/signoff.log
 	tail -n 1 $(CHECK_DIR)/signoff.log | grep -q '^SIGNOFF PASS'
 
+signoff-run-vt:
+	mkdir -p $(CHECK_DIR)
+	set -o pipefail; signoff run signoff/bpa_vt.toml --out $(BUILD)/signoff-vt 2>&1 | tee $(CHECK_DIR)/signoff_vt.log
+	tail -n 1 $(CHECK_DIR)/signoff_vt.log | grep -q '^SIGNOFF PASS'
+
 signoff:
-	rm -rf $(FLOW_DIR) $(SIGNOFF_LOGS)
+	rm -rf $(FLOW_DIR) $(VT_DIR) $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	@set -o pipefail; $(foreach step,$(SIGNOFF_STEPS),$(call SIGNOFF_STEP,$(step)))
 	@echo; cat $(SIGNOFF_LOGS)/summary.txt; \

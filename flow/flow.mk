@@ -192,3 +192,26 @@ route-picture: $(ROUTED_ODB)
 		$(OPENROAD) scripts/layout_dump.tcl
 	python3 scripts/layout_picture.py $(FLOW_DIR)/routed_boxes.txt $(FLOW_DIR)/routed.png
 
+# VT RECOVERY
+# An ECO on the closed, routed database in a work folder of its own, with its
+# own GDS and views. Its sign-off configuration is signoff/bpa_vt.toml.
+VT_DIR = $(BUILD)/bpa-vt
+VT_ODB = $(VT_DIR)/results/6_final.odb
+VT_GDS = $(VT_DIR)/results/6_final.gds
+
+.PHONY: vt-recovery vt-views vt-report
+
+$(VT_ODB): $(FINAL_GDS) flow/vt_recovery.tcl
+	rm -f $(VT_ODB)
+	$(call ORFS_IN,$(VT_DIR)) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(abspath flow/vt_recovery.tcl) \
+		VT_START_ODB=$(abspath $(FLOW_RESULTS))/6_final.odb VT_START_SDC=$(abspath $(FLOW_RESULTS))/6_final.sdc \
+		RUN_LOG_NAME_STEM=vt_recovery run
+	test -f $(VT_ODB)
+
+$(VT_GDS): $(VT_ODB)
+	$(call ORFS_IN,$(VT_DIR)) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-gds
+
+vt-recovery: $(VT_GDS)
+
+vt-views: $(VT_GDS)
+	$(call WRITE_VIEWS,$(VT_DIR))

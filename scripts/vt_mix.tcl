@@ -1,4 +1,6 @@
 set slvt_limit 35.0 ;# percent of the cells
+set rvt_floor 30.0  ;# percent of the cells, after the Vt recovery
+set recovered [expr {[info exists ::env(CHECK_RECOVERED_ODB)] ? $::env(CHECK_RECOVERED_ODB) : {}}]
 set failed 0
 if {![info exists ::env(CHECK_ODB)] || [llength $::env(CHECK_ODB)] == 0} {
   puts "Vt mix: no database given"
@@ -47,8 +49,15 @@ foreach file $::env(CHECK_ODB) {
   } elseif {$slvt_share > $slvt_limit} {
     set verdict "  FAIL: SLVT above $slvt_limit%"
     set failed 1
+  } elseif {$file in $recovered && 100.0 * [dict get $count R] / $total < $rvt_floor} {
+    set verdict "  FAIL: RVT below $rvt_floor% after recovery"
+    set failed 1
   }
-  puts [format "%-22s %8d %16s %16s %16s %8d%s" [file rootname [file tail $file]] $total \
+  set label [file rootname [file tail $file]]
+  if {$file in $recovered} {
+    set label "$label recovered"
+  }
+  puts [format "%-22s %8d %16s %16s %16s %8d%s" $label $total \
     {*}$shares [dict get $count other] $verdict]
   odb::dbDatabase_destroy $db
 }
