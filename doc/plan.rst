@@ -328,10 +328,12 @@ ECO on the closed, routed database (``make vt-recovery``, flow/vt_recovery.tcl):
 - LVT and SLVT cells are swapped to their RVT twins, which have the same
   outline and pins, so no cell moves and no wire changes. Clock network cells
   are RVT already and are left alone.
-- Cells are taken in bands of falling setup slack at SS with extracted
-  parasitics (300 ps down to 25 ps). After each band, every swapped cell whose
+- Cells are taken in bands of falling setup slack at SS, on the parasitics
+  of the closed design's hand-off views (300 ps down to 25 ps). After each band, every swapped cell whose
   own setup slack fell under 10 ps, or whose hold slack fell under 1 ps, goes
-  back to its old master and is not tried again.
+  back to its old master and is not tried again. Last, any swapped cell that
+  drives a pin over its slew or capacitance limit, or drives the cell that
+  does, goes back too.
 - RVT must end at or above 30% of cells. ``make vt-report`` gives the Vt mix
   and the TT leakage of the closed and the recovered database.
 - signoff/bpa_vt.toml signs the result off with the block's limits, and its
@@ -344,16 +346,49 @@ Closure ECO
 Global routing's parasitic estimate misses what extraction finds: on the
 first routed pass, setup went from -0.05 ps to -55.5 ps, hold from +10.0 ps to
 -16.0 ps, and 68 pins broke the slew limit at SS. The last repair therefore
-runs on the routed database, ahead of the finish stage (``make eco``):
+runs on the routed database, ahead of the finish stage (``make eco``), in
+rounds. Each round:
 
-- extract the routed wires and read them at both corners;
-- upsize the driver of any clock net with a sink over 64 ps at SS, which is
-  about 60 ps at TT, where the clock slew limit applies;
-- repair slew and capacitance, then setup with a 5 ps margin and hold with
-  the flow's 10 ps;
-- legalize with every unchanged cell locked, and remove the wires of every
-  net whose pins changed;
-- route those nets globally and in detail, in a second session, since the
+- extracts the routed wires in a session of its own (flow/eco_extract.tcl),
+  since extraction re-encodes the wires in memory and a database written
+  after it is one the detailed router cannot read;
+- reads that SPEF at both corners, upsizes the driver of any clock net with a
+  sink over 64 ps at SS (about 60 ps at TT, where the clock slew limit
+  applies), then repairs slew and capacitance, setup and hold with the
+  round's margins (flow/route_eco.tcl);
+- legalizes with every unchanged cell locked, removes the wires of every net
+  whose pins changed and routes those nets globally;
+- routes in detail in a second session (flow/route_eco_drt.tcl), since the
   timing data of both corners and the detailed router together outgrow the
-  machine's memory;
-- fill again.
+  machine's memory, and fills again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup margin
+     - hold margin
+     - slew and capacitance margin
+     - extra hold at the SRAM clock pins
+     - detailed route
+   * - 1 (``5_4_eco``)
+     - 5 ps
+     - 10 ps
+     - 0%
+     - none
+     - every net again, from the global routes
+   * - 2 (``5_5_eco``, not finished)
+     - 8 ps
+     - 12 ps
+     - 10%
+     - 15 ps
+     - the changed nets and their neighbours' nets
+
+The first round routed every net again because its repair session had
+extracted in memory; that new route moved slack by up to 42 ps on one SRAM
+input (``route-3``), so the second round takes wider margins, with the most
+at the SRAMs' inputs, whose clock leaves hang on the register tree, keeps one
+free site beside each changed cell, and routes only the changed nets and the
+nets of their neighbours. The second round does not finish yet: its detailed
+route stops with DRT-1231 on the scan pins of two flops (``make eco-round2``),
+so the routed database is the first round's.

@@ -114,7 +114,7 @@ CLOCK_CHECK = for corner in $(VIEW_CORNERS); do \
 	CHECK_SPEF=$(if $(2),$(2)_$$corner.spef) CHECK_REPORT=$(FLOW_DIR)/reports/clock_$(3)_$$corner.rpt \
 	$(OPENROAD) scripts/clock_check.tcl || exit 1; done
 
-.PHONY: cts grt eco route final views route-picture clock-check clock-check-test
+.PHONY: cts grt eco eco-round2 route final views route-picture clock-check clock-check-test
 
 $(FLOW_RESULTS)/3_place.odb:
 	$(MAKE) place
@@ -147,19 +147,52 @@ $(FILLED_ODB): $(GRT_ODB)
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell
 
 # Repair on the extracted wires of the routed design, before the finish stage
-# reads it as the routed database. The tool's run target keeps no exit status,
-# so the database that the script writes last is the sign of success.
-$(ECO_GRT_ODB): $(FILLED_ODB) flow/route_eco.tcl
-	rm -f $(ECO_GRT_ODB)
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(abspath flow/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run
-	test -f $(ECO_GRT_ODB)
+# reads it as the routed database, in rounds. The first round routed the
+# whole design again in detail (flow/route_eco_drt.tcl says why), which moved
+# slack by up to 42 ps on a few paths; the second starts from its routed
+# database with wider margins and routes only the nets that changed and
+# their neighbours' nets. The
+# tool's run target keeps no exit status, so the file that a script writes
+# last is the sign of success.
+# $(1) database to start from, $(2) stem of the round, $(3) setup, hold,
+# slew (percent) and SRAM hold margins and the sites kept free beside each
+# changed cell.
+ECO_ROUND_ENV = ECO_INPUT=$(1) ECO_STEM=$(2) ECO_SETUP_MARGIN=$(word 1,$(3)) ECO_HOLD_MARGIN=$(word 2,$(3)) \
+	ECO_SLEW_MARGIN=$(word 3,$(3)) ECO_SRAM_HOLD_MARGIN=$(word 4,$(3)) ECO_PAD_SITES=$(word 5,$(3))
+ECO_REPAIR = rm -f $(FLOW_RESULTS)/$(2)_grt.odb $(FLOW_RESULTS)/$(2)_before.spef && \
+	$(ORFS) ECO_INPUT=$(1) ECO_STEM=$(2) RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=$(2)_extract run && \
+	test -f $(FLOW_RESULTS)/$(2)_before.spef && \
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(call ECO_ROUND_ENV,$(1),$(2),$(3)) \
+		RUN_SCRIPT=$(abspath flow/route_eco.tcl) RUN_LOG_NAME_STEM=$(2) run && \
+	test -f $(FLOW_RESULTS)/$(2)_grt.odb
+ECO_ROUTE = rm -f $(FLOW_RESULTS)/$(1).odb && \
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_STEM=$(1) ECO_FULL_ROUTE=$(2) ECO_START=$(3) \
+		RUN_SCRIPT=$(abspath flow/route_eco_drt.tcl) RUN_LOG_NAME_STEM=$(1)_route run && \
+	test -f $(FLOW_RESULTS)/$(1).odb
+ECO1_MARGINS = 5 10 0 0 0
+ECO2_MARGINS = 8 12 10 15 1
+ECO2_GRT_ODB = $(FLOW_RESULTS)/5_5_eco_grt.odb
+ECO2_ODB = $(FLOW_RESULTS)/5_5_eco.odb
+
+$(ECO_GRT_ODB): $(FILLED_ODB) flow/eco_extract.tcl flow/route_eco.tcl
+	$(call ECO_REPAIR,5_3_fillcell.odb,5_4_eco,$(ECO1_MARGINS))
 
 $(ECO_ODB): $(ECO_GRT_ODB) flow/route_eco_drt.tcl
-	rm -f $(ECO_ODB)
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(abspath flow/route_eco_drt.tcl) RUN_LOG_NAME_STEM=5_4_eco_route run
-	test -f $(ECO_ODB)
+	$(call ECO_ROUTE,5_4_eco,1,5_3_fillcell.odb)
 
+$(ECO2_GRT_ODB): $(ECO_ODB) flow/eco_extract.tcl flow/route_eco.tcl
+	$(call ECO_REPAIR,5_4_eco.odb,5_5_eco,$(ECO2_MARGINS))
+
+$(ECO2_ODB): $(ECO2_GRT_ODB) flow/route_eco_drt.tcl
+	$(call ECO_ROUTE,5_5_eco,0,5_4_eco.odb)
+
+# The second round does not finish yet: its detailed route stops with
+# DRT-1231 on the scan pins of two flops (route-3), with or without the
+# free sites. So the routed database is the first round's, and the second
+# stays a target of its own.
 eco: $(ECO_ODB)
+
+eco-round2: $(ECO2_ODB)
 
 $(ROUTED_ODB): $(ECO_ODB)
 	cp $(ECO_ODB) $(ROUTED_ODB)
@@ -201,10 +234,15 @@ VT_GDS = $(VT_DIR)/results/6_final.gds
 
 .PHONY: vt-recovery vt-views vt-report
 
+# It reads the parasitics of the closed design's views, written after it.
+VIEW_SPEF = $(foreach corner,$(VIEW_CORNERS),$(FLOW_RESULTS)/bpa_$(corner).spef)
+
 $(VT_ODB): $(FINAL_GDS) flow/vt_recovery.tcl
+	for spef in $(VIEW_SPEF); do test $$spef -nt $(FLOW_RESULTS)/6_final.odb || exit 1; done || $(MAKE) views
 	rm -f $(VT_ODB)
 	$(call ORFS_IN,$(VT_DIR)) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(abspath flow/vt_recovery.tcl) \
 		VT_START_ODB=$(abspath $(FLOW_RESULTS))/6_final.odb VT_START_SDC=$(abspath $(FLOW_RESULTS))/6_final.sdc \
+		VT_START_SPEF_SLOW=$(abspath $(FLOW_RESULTS))/bpa_slow.spef VT_START_SPEF_FAST=$(abspath $(FLOW_RESULTS))/bpa_fast.spef \
 		RUN_LOG_NAME_STEM=vt_recovery run
 	test -f $(VT_ODB)
 

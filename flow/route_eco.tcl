@@ -2,10 +2,19 @@ source $::env(SCRIPTS_DIR)/util.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
+# One round of the ECO: ECO_INPUT is the routed and filled database it
+# starts from, ECO_STEM names what it writes (ECO_STEM_grt.odb), and the
+# margins are those of this round.
+set stem $::env(ECO_STEM)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set slew_margin $::env(ECO_SLEW_MARGIN)
+set sram_hold_margin $::env(ECO_SRAM_HOLD_MARGIN)
+
 # ROUTED DESIGN AT BOTH CORNERS
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $results/5_3_fillcell.odb
+read_db $results/$::env(ECO_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 source $::env(BPA_SDC)
@@ -16,15 +25,13 @@ source $::env(BPA_FLOW)/corner_report.tcl
 # Global routing's estimate missed what extraction finds (route-2: setup
 # -0.05 ps became -55.5 ps, hold +10.0 ps became -16.0 ps, 68 slew misses
 # appeared at the slow corner). The repair here works on the routed wires.
-# The kit has one set of extraction rules, so both corners read one SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/5_4_eco_before.spef
+# flow/eco_extract.tcl wrote them in a session of its own; the kit has one
+# set of extraction rules, so both corners read one SPEF.
 foreach corner {slow fast} {
-  read_spef -corner $corner $results/5_4_eco_before.spef
+  read_spef -corner $corner $results/${stem}_before.spef
 }
-report_corner_slack eco_before
-report_check_types -max_slew -max_capacitance -violators > $reports/5_4_eco_before_electrical.rpt
+report_corner_slack ${stem}_before
+report_check_types -max_slew -max_capacitance -violators > $reports/${stem}_before_electrical.rpt
 
 # STATE BEFORE REPAIR
 # Every instance's master, place and status, and every net's pins, so that
@@ -93,9 +100,27 @@ foreach pin [sta::all_registers -clock_pins] {
     [$inst getName] $master [dict get $larger $master]]
 }
 
-repair_design -slew_margin 0 -cap_margin 0 -verbose
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# The SRAMs' data, address and enable pins take extra hold margin: their
+# hold time is 50 ps and their clock leaves come from the register tree, so
+# a new route of the tree's wires moves them most (route-3, first round:
+# +10 ps at repair became -32.6 ps at FF after routing, on wd_in[46] of bank
+# 3). The clock's hold uncertainty in the SDC is 8 ps.
+if {$sram_hold_margin > 0} {
+  set sram_clocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+      lappend sram_clocks [sta::find_pin [$inst getName]/clk]
+    }
+  }
+  if {[llength $sram_clocks] != 8} {
+    utl::error FLW 980 "[llength $sram_clocks] SRAM clock pins found, not 8."
+  }
+  set_clock_uncertainty -hold [expr {8.0 + $sram_hold_margin}] $sram_clocks
+}
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+report_corner_slack ${stem}_repaired
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Unchanged cells are locked, so that legalization moves only the others.
@@ -108,6 +133,12 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   } else {
     incr changed
+    # Sites kept free on each side of a changed cell, so that it takes no
+    # access point from a neighbour's pin (DRT-1231 in the second round
+    # without it, on the scan pins of two flops beside new hold buffers).
+    if {$::env(ECO_PAD_SITES) > 0} {
+      dpl::set_padding_inst $inst $::env(ECO_PAD_SITES) $::env(ECO_PAD_SITES)
+    }
   }
 }
 detailed_placement
@@ -142,4 +173,4 @@ global_connect
 
 # The detailed route runs in a session of its own: with the timing data of
 # both corners still loaded it reached 43 GB before a fifth of its first pass.
-write_db $results/5_4_eco_grt.odb
+write_db $results/${stem}_grt.odb

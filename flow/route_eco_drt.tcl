@@ -3,33 +3,105 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
 source_env_var_if_exists PLATFORM_TCL
-read_db $results/5_4_eco_grt.odb
+set stem $::env(ECO_STEM)
+read_db $results/${stem}_grt.odb
 
-# DETAILED ROUTE FROM THE GUIDES
-# The router does not keep the wires of routed nets: its first iteration
-# routes every net again and counts the old wires as shorts (3.4 million
-# violations on the first try, where a fresh route starts near 24,000). So
-# every signal wire goes, and the whole design is routed again in detail
-# from the global routes, which cover the ECO's nets and keep the others'.
+# DETAILED ROUTE
+# With ECO_FULL_ROUTE = 1 every signal wire goes and the whole design is
+# routed again in detail from the global routes. The first round did so,
+# since its repair session had extracted in memory and written wires that
+# the router could not read (3.4 million violations in its first iteration,
+# where a fresh route starts near 24,000); otherwise the nets that kept their
+# pins keep their wires.
 set block [ord::get_db_block]
-set removed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+# A new or resized cell can take the access points of its neighbours' pins:
+# the second round stopped with DRT-1231 on the scan enable pin of a flop
+# next to new hold buffers. So the nets of every unchanged cell within
+# half a micron of a changed one are routed again too (clock nets excepted,
+# whose wires set the tree's latency). Changed cells are those that are new
+# or have another master or place than in the round's start database.
+proc neighbour_nets {block start_file} {
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $start_file
+  set before [dict create]
+  foreach inst [[[$start_db getChip] getBlock] getInsts] {
+    dict set before [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr removed
+  odb::dbDatabase_destroy $start_db
+  set changed {}
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![dict exists $before $name] || [dict get $before $name] ne "[[$inst getMaster] getName] [$inst getLocation]"} {
+      lappend changed $inst
+    } else {
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] $inst]
+    }
   }
+  set reach [expr {round(0.5 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set nets [dict create]
+  set neighbours 0
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    dict for {y entries} $rows {
+      if {$y > $y1 || $y < $y0 - 2 * $reach} {
+        continue
+      }
+      foreach entry $entries {
+        lassign $entry ex0 ex1 ey0 ey1 other
+        if {$ex1 < $x0 || $ex0 > $x1 || $ey1 < $y0 || $ey0 > $y1} {
+          continue
+        }
+        incr neighbours
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  puts "ECO: [llength $changed] changed cells, $neighbours neighbours, [dict size $nets] of their nets"
+  return [dict values $nets]
 }
-puts "ECO: wires of $removed nets removed before detailed routing"
-set route_args [list -output_drc $reports/5_4_eco_drc.rpt -verbose 1]
+
+if {!$::env(ECO_FULL_ROUTE)} {
+  set removed 0
+  foreach net [neighbour_nets $block $results/$::env(ECO_START)] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "ECO: wires of $removed neighbour nets removed before detailed routing"
+}
+if {$::env(ECO_FULL_ROUTE)} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "ECO: wires of $removed nets removed before detailed routing"
+}
+set route_args [list -output_drc $reports/${stem}_drc.rpt -verbose 1]
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
-check_antennas -report_file $reports/5_4_eco_antennas.log
+check_antennas -report_file $reports/${stem}_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 950 "The ECO left unrouted nets."
 }
@@ -38,4 +110,4 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-write_db $results/5_4_eco.odb
+write_db $results/${stem}.odb
