@@ -12,11 +12,12 @@ source $::env(BPA_SDC)
 set_propagated_clock [all_clocks]
 source $::env(BPA_FLOW)/corner_report.tcl
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/vt_recovery.spef
+# The parasitics are those of the hand-off views, extracted in sessions of
+# their own: extraction in this session re-encodes the routed wires, which
+# then differ from the closed design's (a trial lost the router's patches on
+# 113,000 nets).
 foreach corner {slow fast} {
-  read_spef -corner $corner $results/vt_recovery.spef
+  read_spef -corner $corner $::env(VT_START_SPEF_[string toupper $corner])
 }
 report_corner_slack vt_before
 
@@ -71,6 +72,7 @@ proc rvt_master {db inst} {
 }
 
 set tried [dict create]
+set swaps [dict create] ;# swapped cell name to its old master
 set swapped_total 0
 set reverted_total 0
 foreach band $bands {
@@ -102,12 +104,13 @@ foreach band $bands {
   foreach entry $swapped {
     lassign $entry inst old
     dict set tried [$inst getName] 1
+    dict set swaps [$inst getName] $old
     replace_cell [$inst getName] [[rvt_master $db $inst] getName]
   }
 
   # Back to the old master where the swap took the margin.
   set reverted 0
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 8} {incr round} {
     sta::arrivals_invalid
     set failing {}
     foreach entry $swapped {
@@ -137,6 +140,90 @@ foreach band $bands {
   puts [format "Vt recovery, band %4d ps: %5d swapped, %5d back, slow setup WNS %.1f ps" $band \
     [llength $swapped] $reverted [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
 }
+
+# SLEW AND CAPACITANCE
+# An RVT driver is weaker than its LVT twin, so a swap can take a net over
+# the slew or capacitance limit that the closure ECO left it just under. The
+# driver of each violating net goes back, or, where the driver kept its
+# master, a swapped cell that drives one of its inputs.
+proc is_swapped {swaps inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $swaps $name] && [[$inst getMaster] getName] ne [dict get $swaps $name]}]
+}
+proc net_driver {block net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc electrical_violators {} {
+  set text [sta::redirect_string_begin; report_check_types -max_slew -max_capacitance -violators -no_line_splits; sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex [regexp -inline {\S+} $line] 0]
+    }
+  }
+  return [lsort -unique $pins]
+}
+set electrical_reverted 0
+for {set round 0} {$round < 8} {incr round} {
+  sta::arrivals_invalid
+  set back {}
+  set violators [electrical_violators]
+  foreach pin $violators {
+    set cut [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [net_driver $block [$iterm getNet]]
+    if {$driver eq ""} {
+      continue
+    }
+    set candidates [list $driver]
+    if {![is_swapped $swaps $driver]} {
+      # The driver was not swapped: look one stage back.
+      set candidates {}
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set upstream [net_driver $block [$input getNet]]
+          if {$upstream ne ""} {
+            lappend candidates $upstream
+          }
+        }
+      }
+    }
+    foreach candidate $candidates {
+      if {[is_swapped $swaps $candidate]} {
+        lappend back [$candidate getName]
+      }
+    }
+  }
+  set back [lsort -unique $back]
+  if {![llength $back]} {
+    break
+  }
+  foreach name $back {
+    replace_cell $name [dict get $swaps $name]
+    incr electrical_reverted
+  }
+}
+sta::arrivals_invalid
+set left [llength [electrical_violators]]
+set counted [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$counted > 0 && $left == 0} {
+  utl::error FLW 979 "$counted slew or capacitance violations, none of them read from the report."
+}
+incr swapped_total -$electrical_reverted
+incr reverted_total $electrical_reverted
+puts "Vt recovery, slew and capacitance: $electrical_reverted swaps taken back, $left pins over a limit ($counted counted)"
 puts "Vt recovery: $swapped_total cells on RVT, $reverted_total swaps taken back"
 report_corner_slack vt_after
 report_check_types -max_slew -max_capacitance -violators > $reports/vt_after_electrical.rpt
