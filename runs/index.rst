@@ -212,13 +212,58 @@ extraction.
      - 114,530 without fill
      - 87.9 / 10.9 / 1.2 %
 
+   * - ``place-7``, ``cts-4``, ``route-3``
+     - RTL of 4163978, flow of 0dec9a9, closure ECO of a71e9e0 and 9b86a1e
+     - synthesis to GDS with the first round of the closure ECO (record ``route-3.rst``)
+     - +0.3 at placement, +0.2 after the tree, -2.8 at global route, -42.1 after extraction, -7.7 after the ECO (``signoff-4``)
+     - -0.01 after the ECO
+     - -32.6 ps at FF, -18.3 ps at TT after the ECO (2 endpoints); SS passes
+     - 0
+     - 0 routing violations; no DRC class in the sampled windows
+     - 15,077 (routed, sign-off)
+     - 115,014 without fill
+     - 87.9 / 10.8 / 1.3 %
+   * - ``signoff-4``
+     - design of ``route-3``, pending list with only the project's own rows
+     - whole sign-off run, SIGNOFF FAIL: slack and electrical fail, 26 checks pass (``signoff-4.txt``)
+     - -7.7
+     - -0.01
+     - -32.6 ps at FF
+     - 0
+     - pass (100 of 496 windows)
+     - 15,077
+     - not counted
+     - not counted
+   * - ``route-3`` second ECO round
+     - flow of the commit that adds ``flow/eco_extract.tcl``, ``make eco-round2``
+     - repair to +8.8 ps setup and +12.0 ps hold; three detailed routes stopped with DRT-1231
+     - +8.8 at repair
+     - 0 at repair
+     - +12.0 ps at FF at repair
+     - 0
+     - not finished
+     - not counted
+     - 1,031 cells new or resized
+     - not counted
+   * - ``vt-trial-1``
+     - flow/vt_recovery.tcl before the change to the views' SPEF, on ``route-3``
+     - 8,680 cells to RVT; frozen check FAIL (re-encoded wires), slack unchanged
+     - -7.7 (unchanged)
+     - -0.01
+     - -32.6 ps at FF (unchanged)
+     - 0
+     - not run
+     - not counted
+     - 115,014
+     - not counted
+
 Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``place-4.rst``,
 ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``cts-trial-sram-lead.rst``, ``route-1.rst``,
-``route-trial-1.rst``, ``route-trial-2.rst``, ``cts-3.rst``, ``route-2.rst``, ``route-trial-3.rst``, and the sign-off
-excerpts ``signoff-1.txt``, ``signoff-2.txt`` and ``signoff-3.txt``. ``signoff.csv`` holds the
-main figures of ``signoff-2``, written by ``signoff run --record``, against
-which later runs' record check compares. The routed picture is ``route-2.png``;
+``route-trial-1.rst``, ``route-trial-2.rst``, ``cts-3.rst``, ``route-2.rst``, ``route-trial-3.rst``, ``route-3.rst``, and the sign-off
+excerpts ``signoff-1.txt`` to ``signoff-4.txt``. ``signoff.csv`` holds the
+main figures of ``signoff-4``, written by ``signoff run --record``, against
+which later runs' record check compares. The routed pictures are ``route-2.png`` and ``route-3.png``;
 the placed pictures
 are ``place-2.png`` and ``place-3.png`` (made by ``scripts/layout_dump.tcl`` and
 ``scripts/layout_picture.py``).
