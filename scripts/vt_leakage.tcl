@@ -24,7 +24,9 @@ set ::clock_tree_built 1
 source $::env(CHECK_SDC)
 
 # LEAKAGE OF THE STANDARD CELLS AND MACROS
-with_output_to_variable report {report_power}
+# Eight digits: with the default three, the total read 1070.0 uW before and
+# after the recovery.
+with_output_to_variable report {report_power -digits 8}
 set leakage [dict create]
 foreach line [split $report "\n"] {
   if {[regexp {^(Sequential|Combinational|Clock|Macro|Total)\s+\S+\s+\S+\s+(\S+)\s} $line -> group value]
