@@ -257,11 +257,23 @@ extraction.
      - 115,014
      - not counted
 
+   * - ``vt-1``, ``signoff-vt-1``
+     - flow/vt_recovery.tcl of b2615a6 on ``route-3``
+     - Vt recovery, 8,680 cells to RVT (95.4% RVT); sign-off FAIL on the carried-over misses, one new slew pin and the record (record ``vt-1.rst``)
+     - -7.7 (unchanged)
+     - -0.01
+     - -32.6 ps at FF (unchanged)
+     - 0
+     - pass (100 of 496 windows)
+     - not counted
+     - 115,014
+     - 95.4 / 3.4 / 1.1 %
+
 Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``place-4.rst``,
 ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``cts-trial-sram-lead.rst``, ``route-1.rst``,
-``route-trial-1.rst``, ``route-trial-2.rst``, ``cts-3.rst``, ``route-2.rst``, ``route-trial-3.rst``, ``route-3.rst``, and the sign-off
-excerpts ``signoff-1.txt`` to ``signoff-4.txt``. ``signoff.csv`` holds the
+``route-trial-1.rst``, ``route-trial-2.rst``, ``cts-3.rst``, ``route-2.rst``, ``route-trial-3.rst``, ``route-3.rst``, ``vt-1.rst``, and the sign-off
+excerpts ``signoff-1.txt`` to ``signoff-4.txt`` and ``signoff-vt-1.txt``. ``signoff.csv`` holds the
 main figures of ``signoff-4``, written by ``signoff run --record``, against
 which later runs' record check compares. The routed pictures are ``route-2.png`` and ``route-3.png``;
 the placed pictures

@@ -30,8 +30,12 @@ with 26 checks passing (DRC, LVS, routing, clocks, port buffers, IR drop,
 power and every functional check) and slack and electrical failing on four
 paths and nine pins. Those failures now stand as rows of `signoff/pending`
 with their figures; a run with that list has not been made. The second ECO round (`make eco-round2`) repairs them at
-its own extraction but its detailed route does not finish (DRT-1231), and the
-Vt-recovery ECO is written and tried but not yet signed off. Every run is
+its own extraction but its detailed route does not finish (DRT-1231). The
+Vt-recovery ECO (`vt-1`) takes RVT from 87.9% to 95.4% of cells with slack
+unchanged; its whole sign-off run, `signoff-vt-1`, passes 27 checks (frozen,
+DRC, LVS and the goals of no cell added, moved or rerouted among them) and
+fails on the closed design's misses, one new slew pin, and a missing record
+row (the run was made without `--record`). Every run is
 recorded in `runs/`.
 
 Figures come from `route-3` and `signoff-4` (flow of commit 9b86a1e on the RTL
@@ -45,7 +49,7 @@ round; the first round was not run again with them.
 | hold at SS and FF | met | SS +8.9 ps; FF -32.6 ps and TT -18.3 ps on one SRAM data input (2 endpoints) | open | signoff-4 |
 | reset budget | met | rst_n into its synchronizer +484.7 ps at SS | met | signoff-4 |
 | port registers near the mean clock | sign-off port skew | 29.1 ps at most | met | signoff-4 |
-| port registers, own bar of 30 ps | every port register | pass on the tree (`cts-4`, worst -13.3 ps); not run on the routed design of route-3 | open | make clock-check, cts-4 |
+| port registers, own bar of 30 ps | every port register | worst -29.1 ps (est_tdata inputs, SS, extracted) | met | make clock-check-final, route-3 |
 | clock skew and slew | sign-off clocks check | clk skew 165.1 ps, clock slew 58.1 ps at TT | met | signoff-4 |
 | slew, capacitance | Liberty and SDC limits | 9 pins over 0.32 ns at SS, worst 0.436 ns; TT, FF and capacitance met | open | signoff-4 |
 | port buffers | every digital port | met | met | signoff-4 |
@@ -56,7 +60,8 @@ round; the first round was not run again with them.
 | outline | 2:1 at 54% starting utilization | core 300.240 x 147.960 um, die 304.560 x 152.280 um (46,378 um2); 59.6% routed | met | doc/plan.rst, signoff-4 |
 | placed instances | about 50,000 (estimate) | 115,014 routed, without fill (102,904 at placement) | over the estimate | signoff-4 |
 | SLVT share | at most 35% of cells | 1.3% routed | met | make final (vt_mix), route-3 |
-| RVT share after recovery | at least 30% of cells | 87.9% RVT in the closed design; the recovery took 8,680 more cells to RVT with slack unchanged, but failed the frozen check | open (ECO) | vt-trial-1 |
+| RVT share after recovery | at least 30% of cells, setup and hold met | 95.4% RVT (87.9% closed), slack at both corners unchanged; the closed design's misses carry over | met (share); open (timing) | make vt-report, vt-1 |
+| TT leakage before and after the recovery | reported | standard cells 42.2 to 33.4 uW; with the SRAMs' Liberty 1,073.9 to 1,065.2 uW | recorded | make vt-report, vt-1 |
 | static IR drop | at most 3% per rail | 1.06% (7.5 mV) | met | signoff-4 |
 | power | recorded | 76.8 mW at TT on the workload, 52.1 mW of it in the SRAMs' Liberty; leakage 1.08 mW | recorded | signoff-4 |
 | DRC | no class beyond a stock block's | none, in 100 of 496 windows | met | signoff-4 |
@@ -80,15 +85,15 @@ Known weaknesses, beside the pending list:
   cell) stops three times with DRT-1231 on the scan pins of two unchanged
   flops (`g_table[92].count[5]/SE`, `g_bank[5].bank.add_power[77]/SI`). The
   cause is not found.
-- The Vt-recovery trial on route-3 kept slack at both corners but changed
-  the routed wires' encoding, so the frozen check failed. The fix (reading
-  the hand-off views' SPEF, since the read, swap and write alone passed the
-  frozen check on 200 swaps) has not been taken through
-  `signoff/bpa_vt.toml`; RVT share and TT leakage after recovery are
-  therefore not reported.
-- `make clock-check-final`, `scan-sim` on the routed netlist, `utilization-check`
-  and `vt-mix-final` were not run on route-3; `xprop`, `xprop-test`,
-  `scan-sim-test` and `clock-check-test` were, and pass.
+- The Vt recovery starts from a design that is not closed, so it cannot be
+  signed off before the closure ECO is; its first trial wrote re-encoded
+  wires and failed the frozen check (`vt-trial-1`), fixed in `vt-1`.
+- The recovery judges slack at SS and hold at both corners, but slew and
+  capacitance only through the driver of a violating pin and the cells one
+  stage before it: on route-3 it left one new slew miss, the enable of bank
+  6's power clock gate at 0.337 ns against 0.32 ns (`vt-1`, `signoff-vt-1`).
+- The port registers pass the own 30 ps bar on route-3 by 0.9 ps (est_tdata
+  input registers at -29.1 ps).
 - sign-off's DRC ran its deck on 100 of the die's 496 windows, so the clean
   result is a sample.
 - The third port-register pass of flow/cts_post.tcl can leave the worst port
@@ -165,8 +170,10 @@ CI runs `.ci/run`, which installs what it uses and calls `make ci`:
   outline and the Vt mix of the placed database, each with a case that must
   fail.
 
-A clean checkout ran `.ci/run` in 28 minutes (commit b7b2c8b; later commits
-change only README.md and runs/), most of it synthesis and placement.
+A clean checkout ran `.ci/run` with an empty HOME in 26 minutes (commit
+408950a; the commits after it change only the Vt leakage report's digits,
+records, this README and the pending list), most of it synthesis and
+placement.
 
 ## Own checks
 
@@ -186,9 +193,11 @@ Latency, ingest rate and report interval are measured by the sign-off's goals
 from the bench's figures, so they have no own script. `make signoff` rebuilds
 the flow from an empty folder, runs both sign-off runs (`signoff/bpa.toml` and,
 for the Vt recovery, `signoff/bpa_vt.toml`) and every own check, and fails if
-any step fails. On route-3, `xprop`, `xprop-test`, `scan-sim-test` and
-`clock-check-test` passed, and `clock-check` passed on the tree; the checks of
-the routed design and the Vt report were not run (see above).
+any step fails. On route-3, run one by one: `xprop`, `xprop-test`,
+`scan-sim` (16 chains, 13,906 flops of the routed netlist), `scan-sim-test`,
+`clock-check` (tree) and `clock-check-final` (extracted), `clock-check-test`,
+`utilization-check` (59.6%), `utilization-check-test`, `vt-mix-final` and
+`vt-mix-test`, `vt-report` and `vt-recovery-test` pass.
 
 ## Layout of the repository
 
