@@ -27,8 +27,8 @@ the first round of the closure ECO on the extracted, routed database, fill,
 the final database and GDS, and the hand-off views; its whole sign-off run is
 `signoff-4`. The block is **not signed off**: the verdict was SIGNOFF FAIL,
 with 26 checks passing (DRC, LVS, routing, clocks, port buffers, IR drop,
-power and every functional check) and slack and electrical failing on four
-paths and nine pins. Those failures now stand as rows of `signoff/pending`
+power and every functional check) and slack and electrical failing on three
+endpoints and nine pins. Those failures now stand as rows of `signoff/pending`
 with their figures; a run with that list has not been made. The second ECO round (`make eco-round2`) repairs them at
 its own extraction but its detailed route does not finish (DRT-1231). The
 Vt-recovery ECO (`vt-1`) takes RVT from 87.9% to 95.4% of cells with slack
@@ -88,6 +88,7 @@ Known weaknesses, beside the pending list:
 - The Vt recovery starts from a design that is not closed, so it cannot be
   signed off before the closure ECO is; its first trial wrote re-encoded
   wires and failed the frozen check (`vt-trial-1`), fixed in `vt-1`.
+- `make vt-views` (hand-off views of the recovered design) has not been run.
 - The recovery judges slack at SS and hold at both corners, but slew and
   capacitance only through the driver of a violating pin and the cells one
   stage before it: on route-3 it left one new slew miss, the enable of bank
