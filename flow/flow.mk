@@ -114,7 +114,7 @@ CLOCK_CHECK = for corner in $(VIEW_CORNERS); do \
 	CHECK_SPEF=$(if $(2),$(2)_$$corner.spef) CHECK_REPORT=$(FLOW_DIR)/reports/clock_$(3)_$$corner.rpt \
 	$(OPENROAD) scripts/clock_check.tcl || exit 1; done
 
-.PHONY: cts grt eco eco-round2 route final views route-picture clock-check clock-check-test
+.PHONY: cts grt eco eco-round1 route final views route-picture clock-check clock-check-test
 
 $(FLOW_RESULTS)/3_place.odb:
 	$(MAKE) place
@@ -166,11 +166,11 @@ ECO_REPAIR = rm -f $(FLOW_RESULTS)/$(2)_grt.odb $(FLOW_RESULTS)/$(2)_before.spef
 		RUN_SCRIPT=$(abspath flow/route_eco.tcl) RUN_LOG_NAME_STEM=$(2) run && \
 	test -f $(FLOW_RESULTS)/$(2)_grt.odb
 ECO_ROUTE = rm -f $(FLOW_RESULTS)/$(1).odb && \
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_STEM=$(1) ECO_FULL_ROUTE=$(2) ECO_START=$(3) \
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_STEM=$(1) ECO_FULL_ROUTE=$(2) ECO_START=$(3) $(4) \
 		RUN_SCRIPT=$(abspath flow/route_eco_drt.tcl) RUN_LOG_NAME_STEM=$(1)_route run && \
 	test -f $(FLOW_RESULTS)/$(1).odb
 ECO1_MARGINS = 5 10 0 0 0
-ECO2_MARGINS = 8 12 10 15 1
+ECO2_MARGINS = 8 4 10 6 1
 ECO2_GRT_ODB = $(FLOW_RESULTS)/5_5_eco_grt.odb
 ECO2_ODB = $(FLOW_RESULTS)/5_5_eco.odb
 
@@ -183,19 +183,26 @@ $(ECO_ODB): $(ECO_GRT_ODB) flow/route_eco_drt.tcl
 $(ECO2_GRT_ODB): $(ECO_ODB) flow/eco_extract.tcl flow/route_eco.tcl
 	$(call ECO_REPAIR,5_4_eco.odb,5_5_eco,$(ECO2_MARGINS))
 
+# Instances on whose pins the second round's detailed route stopped with
+# DRT-1231: their nets are routed again too (flow/route_eco_drt.tcl). The
+# dollar is doubled for this make and for the flow's.
+ECO2_REROUTE_INSTS = ingest.tracker.g_table\\[92\\].count\\[5\\]$$$$_DFF_P_ \
+	ingest.g_bank\\[5\\].bank.add_power\\[77\\]$$$$_DFF_P_
+
 $(ECO2_ODB): $(ECO2_GRT_ODB) flow/route_eco_drt.tcl
-	$(call ECO_ROUTE,5_5_eco,0,5_4_eco.odb)
+	$(call ECO_ROUTE,5_5_eco,0,5_4_eco.odb,ECO_REROUTE_INSTS='$(ECO2_REROUTE_INSTS)')
 
-# The second round does not finish yet: its detailed route stops with
-# DRT-1231 on the scan pins of two flops (route-3), with or without the
-# free sites. So the routed database is the first round's, and the second
-# stays a target of its own.
-eco: $(ECO_ODB)
+# The second round routes the routed database of the first with the nets of
+# its changed cells and their neighbours' nets alone. With hold margins of 12
+# and 15 ps it added 979 hold buffers and its detailed route stopped with
+# DRT-1231 on the scan pins of two unchanged flops, with or without the free
+# sites (route-3); with 4 and 6 ps it changes 71 cells (route-3, round 2b).
+eco: $(ECO2_ODB)
 
-eco-round2: $(ECO2_ODB)
+eco-round1: $(ECO_ODB)
 
-$(ROUTED_ODB): $(ECO_ODB)
-	cp $(ECO_ODB) $(ROUTED_ODB)
+$(ROUTED_ODB): $(ECO2_ODB)
+	cp $(ECO2_ODB) $(ROUTED_ODB)
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 
 route: $(ROUTED_ODB)

@@ -82,6 +82,38 @@ if {!$::env(ECO_FULL_ROUTE)} {
   }
   puts "ECO: wires of $removed neighbour nets removed before detailed routing"
 }
+# Instances whose signal nets are routed again from scratch as well: the
+# detailed route stopped with DRT-1231 (a pin without access point) on a pin
+# of each, which it met on nets that still had their wires (route-3, second
+# round, the same two pins in four tries with 1,031 and with 71 changed
+# cells).
+if {!$::env(ECO_FULL_ROUTE) && [info exists ::env(ECO_REROUTE_INSTS)]} {
+  set removed 0
+  # Names as the database has them (brackets escaped); a doubled backslash
+  # that the make layers leave is taken as one.
+  set names [regexp -all -inline {\S+} $::env(ECO_REROUTE_INSTS)]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\\\ \\} $name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 981 "ECO_REROUTE_INSTS names $name, which is not in the design."
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+      }
+    }
+  }
+  puts "ECO: wires of $removed nets of [llength $names] named instances removed"
+}
 if {$::env(ECO_FULL_ROUTE)} {
   set removed 0
   foreach net [$block getNets] {

@@ -145,7 +145,7 @@ foreach band $bands {
 # An RVT driver is weaker than its LVT twin, so a swap can take a net over
 # the slew or capacitance limit that the closure ECO left it just under. The
 # driver of each violating net goes back, or, where the driver kept its
-# master, a swapped cell that drives one of its inputs.
+# master, the swapped cells up to three stages before it.
 proc is_swapped {swaps inst} {
   set name [$inst getName]
   return [expr {[dict exists $swaps $name] && [[$inst getMaster] getName] ne [dict get $swaps $name]}]
@@ -187,18 +187,26 @@ for {set round 0} {$round < 8} {incr round} {
     if {$driver eq ""} {
       continue
     }
+    # The driver and the cells up to three stages before it: a weaker cell
+    # further back slows the edge that each later stage passes on
+    # (signoff-vt-1: a clock gate's enable at 0.337 ns, with no swapped cell
+    # within one stage of it).
     set candidates [list $driver]
-    if {![is_swapped $swaps $driver]} {
-      # The driver was not swapped: look one stage back.
-      set candidates {}
-      foreach input [$driver getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          set upstream [net_driver $block [$input getNet]]
-          if {$upstream ne ""} {
-            lappend candidates $upstream
+    set stage [list $driver]
+    for {set depth 0} {$depth < 3} {incr depth} {
+      set next {}
+      foreach cell $stage {
+        foreach input [$cell getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] ne "CLOCK"} {
+            set upstream [net_driver $block [$input getNet]]
+            if {$upstream ne "" && [lsearch -exact $candidates $upstream] < 0} {
+              lappend next $upstream
+              lappend candidates $upstream
+            }
           }
         }
       }
+      set stage $next
     }
     foreach candidate $candidates {
       if {[is_swapped $swaps $candidate]} {
