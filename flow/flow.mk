@@ -197,12 +197,27 @@ $(ECO2_ODB): $(ECO2_GRT_ODB) flow/route_eco_drt.tcl
 # and 15 ps it added 979 hold buffers and its detailed route stopped with
 # DRT-1231 on the scan pins of two unchanged flops, with or without the free
 # sites (route-3); with 4 and 6 ps it changes 71 cells (route-3, round 2b).
-eco: $(ECO2_ODB)
+# The third round swaps Vt alone on the second round's routed database, so
+# it needs no routing: setup to ECO3_MARGINS' first figure at SS, with the
+# worst hold at FF kept over the second.
+ECO3_MARGINS = 5 2
+ECO3_ODB = $(FLOW_RESULTS)/5_6_eco.odb
+
+$(ECO3_ODB): $(ECO2_ODB) flow/eco_extract.tcl flow/eco_vt_setup.tcl
+	rm -f $(ECO3_ODB) $(FLOW_RESULTS)/5_6_eco_before.spef
+	$(ORFS) ECO_INPUT=5_5_eco.odb ECO_STEM=5_6_eco RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_6_eco_extract run
+	test -f $(FLOW_RESULTS)/5_6_eco_before.spef
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_INPUT=5_5_eco.odb ECO_STEM=5_6_eco \
+		ECO_SETUP_MARGIN=$(word 1,$(ECO3_MARGINS)) ECO_HOLD_MARGIN=$(word 2,$(ECO3_MARGINS)) \
+		RUN_SCRIPT=$(abspath flow/eco_vt_setup.tcl) RUN_LOG_NAME_STEM=5_6_eco run
+	test -f $(ECO3_ODB)
+
+eco: $(ECO3_ODB)
 
 eco-round1: $(ECO_ODB)
 
-$(ROUTED_ODB): $(ECO2_ODB)
-	cp $(ECO2_ODB) $(ROUTED_ODB)
+$(ROUTED_ODB): $(ECO3_ODB)
+	cp $(ECO3_ODB) $(ROUTED_ODB)
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 
 route: $(ROUTED_ODB)
