@@ -377,18 +377,28 @@ rounds. Each round:
      - 0%
      - none
      - every net again, from the global routes
-   * - 2 (``5_5_eco``, not finished)
+   * - 2 (``5_5_eco``)
      - 8 ps
-     - 12 ps
+     - 4 ps
      - 10%
-     - 15 ps
-     - the changed nets and their neighbours' nets
+     - 6 ps
+     - the changed nets, their neighbours' nets and the nets of two named flops
+   * - 3 (``5_6_eco``)
+     - 5 ps
+     - hold at FF kept over 2 ps
+     - none
+     - none
+     - none: Vt swaps alone
 
 The first round routed every net again because its repair session had
 extracted in memory; that new route moved slack by up to 42 ps on one SRAM
-input (``route-3``), so the second round takes wider margins, with the most
-at the SRAMs' inputs, whose clock leaves hang on the register tree, keeps one
-free site beside each changed cell, and routes only the changed nets and the
-nets of their neighbours. The second round does not finish yet: its detailed
-route stops with DRT-1231 on the scan pins of two flops (``make eco-round2``),
-so the routed database is the first round's.
+input (``route-3``). The second round keeps one free site beside each
+changed cell and routes only the changed nets and the nets of their
+neighbours, so the clock wires stay. With hold margins of 12 ps (15 ps more
+at the SRAMs) it added 979 hold buffers and its detailed route stopped with
+DRT-1231 on the scan pins of two unchanged flops; with 4 ps and 6 ps it
+changes 71 cells, and with those two flops' nets routed from scratch its
+detailed route ends clean. That new route of the neighbours' nets left the
+tracker's ``row_ahead`` paths at -60.9 ps at SS, so the third round moves the
+cells of the failing paths one Vt step faster (flow/eco_vt_setup.tcl),
+which changes no wire. ``make eco`` runs the three rounds.

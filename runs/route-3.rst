@@ -6,7 +6,9 @@ The frozen RTL of 4163978 taken from synthesis to GDS with the flow of
 that start and end on free-tree flops), the closure ECO of a71e9e0 and the
 ECO's detailed route as changed in 9b86a1e, on 11 threads from an empty
 build folder. Later commits split the extraction into a session of its own
-and add the second round; the first round was not run again with them. A
+and add the second round; the first round was not run again with them. The
+second round's last tries and the third round ran with the flow of 5dbd3b7
+and 739e0ae on the first round's routed database, on 12 threads. A
 first start of the same pass stopped when the machine was
 restarted during the ECO's detailed route; every stage up to there gave the
 same figures as below.
@@ -149,8 +151,58 @@ iteration:
 - also one free site beside each changed cell: the same two pins.
 
 The pins are scan pins of unchanged flops, so the cause is not a new
-neighbour's outline; it is not found yet. The routed database stays the
-first round's.
+neighbour's outline.
+
+Second round, narrower margins (flow of 5dbd3b7)
+------------------------------------------------
+
+Hold margins of 4 ps, with 6 ps more at the SRAM clock pins (``make eco``,
+12 threads), so that the round repairs little beyond what sign-off had
+failed:
+
+.. code-block:: text
+
+   repair_design: 40 buffers in 24 nets, 7 cells resized
+   repair_timing -setup: 5 cells, all Vt swaps
+   repair_timing -hold: 19 hold buffers
+   Stage 5_5_eco_repaired:  slow +8.8 ps setup, 17.2 ps hold; fast 4.3 ps hold
+   ECO: 71 new or resized cells, 125 nets routed again
+   ECO: 71 changed cells, 859 neighbours, 1808 neighbour wires removed
+
+Its first detailed route stopped in the third iteration with DRT-1231 on
+``g_table[92].count[5]/SE`` again. That flop, and every cell of its row
+within 6 um, is the same in the round's start and end databases, the nearest
+changed cell is 16.7 um away, and every net of the flop kept its wire. The
+second try also removed the wires of the seven signal nets of the two flops
+named in the DRT-1231 messages (``ECO2_REROUTE_INSTS``): 7,338 violations
+after the first iteration, 286, 7, then 0, in 21 minutes, 769,058 um of
+wire.
+
+The finish stage and the views then read setup -60.9 ps (TNS -202.5 ps) at
+SS on the tracker's ``row_ahead`` registers, hold +4.7 ps at SS and +6.3 ps
+at FF: the new route of the neighbours' nets had lengthened those paths.
+
+Third round: Vt swaps alone (flow of 739e0ae)
+---------------------------------------------
+
+``flow/eco_vt_setup.tcl`` on the second round's routed and filled database,
+with parasitics from a separate session, moves every cell on the data paths
+under the 5 ps margin one Vt step faster; a swap keeps outline and pins, so
+no wire changes:
+
+.. code-block:: text
+
+   Stage 5_6_eco_before:    slow -60.9 ps setup, 14.9 ps hold; fast 8.7 ps hold
+   ECO Vt pass 0: 9 paths, 41 cells one Vt faster, slow setup WNS -60.9 to 5.9 ps
+   Stage 5_6_eco_repaired:  slow +5.9 ps setup, 14.9 ps hold; fast 8.7 ps hold
+   slew and capacitance: no violation
+
+The finish stage and the views (one corner a session) of this database:
+
+.. code-block:: text
+
+   Stage final_slow:  setup WNS 5.9 ps, TNS 0;  hold WNS 4.7 ps
+   Stage final_fast:  setup WNS 335.4 ps;       hold WNS 6.3 ps
 
 Vt recovery trial (``vt-trial-1``)
 ----------------------------------
@@ -176,3 +228,21 @@ M2, "patch gone"): the recovery had extracted in its own session and written
 re-encoded wires. The same read, 200 master swaps and write, without
 extraction, passed the frozen check (24 of 24 items), so the recovery now
 reads the hand-off views' SPEF instead.
+
+Sign-off of the third round (``signoff-5``)
+-------------------------------------------
+
+``signoff run signoff/bpa.toml --record --out build/signoff -j 8`` on the
+finished database of the third round, with no bpa row left in
+``signoff/pending``: SIGNOFF PASS, 28 checks passed, 24 minutes
+(excerpt ``signoff-5.txt``). Its figures, written to ``signoff.csv``:
+
+.. code-block:: text
+
+   setup  SS +5.9 ps (s1_admissible to tracker.found_record[2]), TT +262.6 ps, FF +370.2 ps
+   hold   SS +21.0 ps, TT +10.6 ps, FF +6.3 ps (scan_in[7] to commit_user[4]/SI)
+   slew   0 pins over 0.32 ns; worst 0.305 ns at SS (g_table[56].slot[10]/SI)
+   port registers within 29.0 ps of the mean clock at SS (limit 47.1 ps)
+   clock slew 58.1 ps at TT (limit 60 ps)
+   static IR drop VDD 0.74%, VSS 1.06% (7.45 mV)
+   power 76.8 mW at TT on the workload; wire 769,060 um; cell area 15,081 um2

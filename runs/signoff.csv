@@ -6,18 +6,18 @@ bpa,bench_report_interval_cycles,72
 bpa,bench_report_latency_cycles,19
 bpa,bench_window_end_ns,18157.6
 bpa,bench_window_start_ns,162.8
-bpa,cell_area_um2,15076.7
+bpa,cell_area_um2,15081.3
 bpa,core_area_um2,44423.5
 bpa,die_area_um2,46378.4
 bpa,excepted_endpoints,1016
 bpa,exceptions,18
-bpa,hold_slack_ns,-0.032586
+bpa,hold_slack_ns,0.006276
 bpa,max_delays_ns,15.9412
 bpa,period_ns,0.94118
-bpa,power_mw,76.7984
+bpa,power_mw,76.8001
 bpa,report_interval_slack_cycles,0
 bpa,report_latency_spread_cycles,0
-bpa,setup_slack_ns,-0.007691
+bpa,setup_slack_ns,0.005902
 bpa,synth_cells,102572
 bpa,timed_endpoints,58582
-bpa,wire_length_um,768956
+bpa,wire_length_um,769058
