@@ -144,8 +144,8 @@ foreach band $bands {
 # SLEW AND CAPACITANCE
 # An RVT driver is weaker than its LVT twin, so a swap can take a net over
 # the slew or capacitance limit that the closure ECO left it just under. The
-# driver of each violating net goes back, or, where the driver kept its
-# master, the swapped cells up to three stages before it.
+# swapped cells on each violating net and on the nets up to three stages
+# before it go back.
 proc is_swapped {swaps inst} {
   set name [$inst getName]
   return [expr {[dict exists $swaps $name] && [[$inst getMaster] getName] ne [dict get $swaps $name]}]
@@ -175,9 +175,16 @@ for {set round 0} {$round < 8} {incr round} {
   set violators [electrical_violators]
   foreach pin $violators {
     set cut [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    # The report prints bus brackets bare; the database escapes them. Until
+    # vt-2 such a pin was passed over, which left the enable of bank 6's
+    # clock gate at 0.337 ns behind its swapped driver (signoff-vt-1).
+    set name [string range $pin 0 [expr {$cut - 1}]]
+    set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-      continue
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 982 "Pin $pin of the electrical report is not in the database."
     }
     set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -187,26 +194,36 @@ for {set round 0} {$round < 8} {incr round} {
     if {$driver eq ""} {
       continue
     }
-    # The driver and the cells up to three stages before it: a weaker cell
-    # further back slows the edge that each later stage passes on
-    # (signoff-vt-1: a clock gate's enable at 0.337 ns, with no swapped cell
-    # within one stage of it).
-    set candidates [list $driver]
-    set stage [list $driver]
-    for {set depth 0} {$depth < 3} {incr depth} {
+    # Every cell on the violating net and on the nets up to three stages
+    # before it, drivers and loads: a weaker cell further back slows the
+    # edge that each later stage passes on, and a load's twin has another
+    # input capacitance.
+    set candidates {}
+    set nets [list [$iterm getNet]]
+    set seen [dict create [[$iterm getNet] getName] 1]
+    for {set depth 0} {$depth <= 3} {incr depth} {
       set next {}
-      foreach cell $stage {
+      foreach net $nets {
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {[lsearch -exact $candidates $cell] < 0} {
+            lappend candidates $cell
+          }
+        }
+        set cell [net_driver $block $net]
+        if {$cell eq "" || $depth == 3} {
+          continue
+        }
         foreach input [$cell getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] ne "CLOCK"} {
-            set upstream [net_driver $block [$input getNet]]
-            if {$upstream ne "" && [lsearch -exact $candidates $upstream] < 0} {
-              lappend next $upstream
-              lappend candidates $upstream
-            }
+          set upstream [$input getNet]
+          if {[$input isInputSignal] && $upstream ne "NULL" && [$upstream getSigType] ne "CLOCK"
+              && ![$upstream isSpecial] && ![dict exists $seen [$upstream getName]]} {
+            dict set seen [$upstream getName] 1
+            lappend next $upstream
           }
         }
       }
-      set stage $next
+      set nets $next
     }
     foreach candidate $candidates {
       if {[is_swapped $swaps $candidate]} {
