@@ -269,12 +269,47 @@ extraction.
      - 115,014
      - 95.4 / 3.4 / 1.1 %
 
+   * - ``route-3`` second ECO round, narrower margins
+     - flow of 5dbd3b7 (hold margins 4 ps and 6 ps at the SRAMs), from the first round's routed database
+     - repair and detailed route of 71 changed cells; first try DRT-1231 on the same pin, second try (two flops' nets routed anew) 0 violations in 21 minutes
+     - +8.8 at repair; -60.9 after the new route (views)
+     - -0.20 after the new route
+     - +4.3 ps at FF at repair, +6.3 ps after the route
+     - 0
+     - 0 routing violations
+     - not counted
+     - 71 cells new or resized
+     - not counted
+   * - ``route-3`` third ECO round, ``signoff-5``
+     - flow of 739e0ae (flow/eco_vt_setup.tcl)
+     - 41 cells one Vt faster, no wire changed; finish, views, whole sign-off run SIGNOFF PASS, 28 checks (``signoff-5.txt``, recorded in ``signoff.csv``)
+     - +5.9
+     - 0
+     - +6.3 ps at FF, +10.6 ps at TT, +21.0 ps at SS
+     - 0
+     - pass (100 of 496 windows)
+     - 15,081 (routed, sign-off)
+     - 115,073 without fill
+     - 87.9 / 10.9 / 1.3 %
+
+   * - ``vt-2``, ``signoff-vt-2``
+     - flow/vt_recovery.tcl of 01574c5 on the third round of ``route-3``
+     - Vt recovery, 8,684 cells to RVT (95.4% RVT); whole sign-off run SIGNOFF PASS, 29 checks, frozen and goals among them (record ``vt-2.rst``, ``signoff-vt-2.txt``)
+     - +5.6
+     - 0
+     - +6.3 ps at FF
+     - 0
+     - pass (100 of 496 windows)
+     - not counted
+     - 115,073
+     - 95.4 / 3.5 / 1.1 %
+
 Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``place-4.rst``,
 ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``cts-trial-sram-lead.rst``, ``route-1.rst``,
-``route-trial-1.rst``, ``route-trial-2.rst``, ``cts-3.rst``, ``route-2.rst``, ``route-trial-3.rst``, ``route-3.rst``, ``vt-1.rst``, and the sign-off
-excerpts ``signoff-1.txt`` to ``signoff-4.txt`` and ``signoff-vt-1.txt``. ``signoff.csv`` holds the
-main figures of ``signoff-4``, written by ``signoff run --record``, against
+``route-trial-1.rst``, ``route-trial-2.rst``, ``cts-3.rst``, ``route-2.rst``, ``route-trial-3.rst``, ``route-3.rst``, ``vt-1.rst``, ``vt-2.rst``, and the sign-off
+excerpts ``signoff-1.txt`` to ``signoff-5.txt``, ``signoff-vt-1.txt`` and ``signoff-vt-2.txt``. ``signoff.csv`` holds the
+main figures of ``signoff-5`` and ``signoff-vt-2``, written by ``signoff run --record``, against
 which later runs' record check compares. The routed pictures are ``route-2.png`` and ``route-3.png``;
 the placed pictures
 are ``place-2.png`` and ``place-3.png`` (made by ``scripts/layout_dump.tcl`` and

@@ -127,7 +127,7 @@ own.
 Second round
 ------------
 
-``make eco-round2`` (margins 8 ps setup, 12 ps hold, 10% slew, 15 ps more
+``make eco-round2`` of 379fba6 (margins 8 ps setup, 12 ps hold, 10% slew, 15 ps more
 hold at the SRAM clock pins), from the first round's routed database with
 parasitics from a separate session:
 

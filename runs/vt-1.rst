@@ -32,9 +32,7 @@ the commit after it, eight digits).
 Ten pins stay over a limit at the recovery's count, where ``signoff-4``
 found nine at SS in the closed design. The tenth, found by sign-off too, is
 new: ``ingest.g_bank[6].bank.power_gate.gate/ENA`` at 0.337 ns against
-0.32 ns. The guard takes back only the pin's driver or a swapped cell one
-stage before it, and neither was swapped here, so the slower edge came from
-further back; the guard misses it. The closed design's misses (setup
+0.32 ns, which the guard missed (see the end of this record). The closed design's misses (setup
 -7.7 ps, hold -32.6 ps at FF) are carried over unchanged. Standard-cell
 leakage falls by 21%; the SRAMs' Liberty leakage is 97% of the total.
 ``make vt-recovery-test`` (a copy with RVT swapped back to LVT fails the
@@ -52,3 +50,7 @@ closed design's misses and the one new slew pin above; and the record check
 errs, since the run was made without ``--record`` and ``runs/signoff.csv``
 has no row for ``bpa_vt``. These stand in ``signoff/pending`` as
 ``bpa_vt`` rows.
+
+The cause of the new slew pin was found in ``vt-2``: the enable's driver had
+been swapped to RVT, and the guard passed the pin over because its name
+holds bus brackets that the database escapes.

@@ -20,81 +20,79 @@ The RTL is frozen at commit 4163978. After the freeze, an RTL change needs a
 reason from a report, a review finding or a failing test. doc/plan.rst derives
 the outline from that synthesis.
 
-The frozen RTL has been taken through every stage to GDS more than once. The
-latest pass, `route-3`, runs synthesis, placement (`place-7`), clock trees
-(`cts-4`), global and detailed routing (no overflow, no routing violation),
-the first round of the closure ECO on the extracted, routed database, fill,
-the final database and GDS, and the hand-off views; its whole sign-off run is
-`signoff-4`. The block is **not signed off**: the verdict was SIGNOFF FAIL,
-with 26 checks passing (DRC, LVS, routing, clocks, port buffers, IR drop,
-power and every functional check) and slack and electrical failing on three
-endpoints and nine pins. Those failures now stand as rows of `signoff/pending`
-with their figures; a run with that list has not been made. The second ECO round (`make eco-round2`) repairs them at
-its own extraction but its detailed route does not finish (DRT-1231). The
-Vt-recovery ECO (`vt-1`) takes RVT from 87.9% to 95.4% of cells with slack
-unchanged; its whole sign-off run, `signoff-vt-1`, passes 27 checks (frozen,
-DRC, LVS and the goals of no cell added, moved or rerouted among them) and
-fails on the closed design's misses, one new slew pin, and a missing record
-row (the run was made without `--record`). Every run is
-recorded in `runs/`.
+**The block is signed off**: the whole sign-off run `signoff-5`
+(`signoff run signoff/bpa.toml --record`) of the routed design `route-3`
+ended SIGNOFF PASS, with 28 checks passed and an empty `signoff/pending`.
+`route-3` runs synthesis, placement (`place-7`), clock trees (`cts-4`),
+global and detailed routing (no overflow, no routing violation), then the
+closure ECO in three rounds on the extracted, routed database: repair and a
+new detailed route of every net; repair of what sign-off had failed, with
+only the changed nets and their neighbours' nets routed again; and Vt swaps
+alone for the setup that the second route moved. Fill, the final database,
+GDS and the hand-off views follow.
 
-Figures come from `route-3` and `signoff-4` (flow of commit 9b86a1e on the RTL
-of 4163978, sign-off 1.6d), unless a row names another run. Later commits
-move the ECO's extraction into a session of its own and add the second
-round; the first round was not run again with them.
+The Vt-recovery ECO on the signed-off database (`vt-2`) takes RVT from
+87.9% to 95.4% of cells, keeps setup at +5.6 ps at SS and leaves no pin over
+a slew or capacitance limit. **It is signed off too**: its whole sign-off run
+`signoff-vt-2` (`signoff run signoff/bpa_vt.toml --record`) ended SIGNOFF
+PASS with 29 checks passed, among them frozen (no change to ports, logic,
+clock tree, placement, pins or any layer M1 to M9) and the goals of no cell
+added, removed or moved and no net rerouted. Every run is recorded in
+`runs/`.
+
+Figures come from `route-3` and `signoff-5` (flow of 739e0ae on the RTL of
+4163978, sign-off 1.6d), unless a row names another run; the Vt recovery's
+come from `vt-2` (flow/vt_recovery.tcl of 01574c5).
 
 | target | specification | measured | status | source |
 |---|---|---|---|---|
-| core clock at SS 0.63 V 100 C | 941.18 ps, setup met | -7.7 ps at 1 of 29,117 endpoints (TT +258.5 ps, FF +336.0 ps) | open | signoff-4 |
-| hold at SS and FF | met | SS +8.9 ps; FF -32.6 ps and TT -18.3 ps on one SRAM data input (2 endpoints) | open | signoff-4 |
-| reset budget | met | rst_n into its synchronizer +484.7 ps at SS | met | signoff-4 |
-| port registers near the mean clock | sign-off port skew | 29.1 ps at most | met | signoff-4 |
-| port registers, own bar of 30 ps | every port register | worst -29.1 ps (est_tdata inputs, SS, extracted) | met | make clock-check-final, route-3 |
-| clock skew and slew | sign-off clocks check | clk skew 165.1 ps, clock slew 58.1 ps at TT | met | signoff-4 |
-| slew, capacitance | Liberty and SDC limits | 9 pins over 0.32 ns at SS, worst 0.436 ns; TT, FF and capacitance met | open | signoff-4 |
-| port buffers | every digital port | met | met | signoff-4 |
-| ingest rate | 1 beat per cycle | 1.0 | met | bench `workload`, signoff-4 goals |
-| report interval | 256/LANES + 8 = 72 cycles | 72 | met | bench `workload`, signoff-4 goals |
-| latency, commit to first report beat | fixed, at most 20 | 19 in every run | met | bench, signoff-4 goals |
+| core clock at SS 0.63 V 100 C | 941.18 ps, setup met | +5.9 ps (TT +262.6 ps, FF +370.2 ps); 58,582 timed endpoints | met | signoff-5 |
+| hold at SS and FF | met | SS +21.0 ps, TT +10.6 ps, FF +6.3 ps | met | signoff-5 |
+| reset budget | met | rst_n into its synchronizer +484.7 ps at SS | met | make final, route-3; signoff-5 slack |
+| port registers near the mean clock | sign-off port skew | 29.0 ps at most at SS (limit 47.1 ps) | met | signoff-5 |
+| port registers, own bar of 30 ps | every port register | worst -29.0 ps (est_tdata inputs, SS, extracted) | met | make clock-check-final, route-3 |
+| clock skew and slew | sign-off clocks check | clk skew 165.5 ps (own check, SS), clock slew 58.1 ps at TT | met | signoff-5 |
+| slew, capacitance | Liberty and SDC limits | 0 pins over; worst slew 0.305 ns at SS, worst load 17.2 fF | met | signoff-5 |
+| port buffers | every digital port | met | met | signoff-5 |
+| ingest rate | 1 beat per cycle | 1.0 | met | bench `workload`, signoff-5 goals |
+| report interval | 256/LANES + 8 = 72 cycles | 72 | met | bench `workload`, signoff-5 goals |
+| latency, commit to first report beat | fixed, at most 20 | 19 in every run | met | bench, signoff-5 goals |
 | lanes | 4 or 8 | 4 | met | bpa_pkg |
-| outline | 2:1 at 54% starting utilization | core 300.240 x 147.960 um, die 304.560 x 152.280 um (46,378 um2); 59.6% routed | met | doc/plan.rst, signoff-4 |
-| placed instances | about 50,000 (estimate) | 115,014 routed, without fill (102,904 at placement) | over the estimate | signoff-4 |
-| SLVT share | at most 35% of cells | 1.3% routed | met | make final (vt_mix), route-3 |
-| RVT share after recovery | at least 30% of cells, setup and hold met | 95.4% RVT (87.9% closed), slack at both corners unchanged; the closed design's misses carry over | met (share); open (timing) | make vt-report, vt-1 |
-| TT leakage before and after the recovery | reported | standard cells 42.2 to 33.4 uW; with the SRAMs' Liberty 1,073.9 to 1,065.2 uW | recorded | make vt-report, vt-1 |
-| static IR drop | at most 3% per rail | 1.06% (7.5 mV) | met | signoff-4 |
-| power | recorded | 76.8 mW at TT on the workload, 52.1 mW of it in the SRAMs' Liberty; leakage 1.08 mW | recorded | signoff-4 |
-| DRC | no class beyond a stock block's | none, in 100 of 496 windows | met | signoff-4 |
-| LVS, routing, antennas | clean | LVS and routing clean; the kit has no antenna rules | met | signoff-4 |
-| signal layers | M1 to M7, M8 and M9 for power | M2 to M7 | met | signoff-4 |
-| equivalence, gate-level bench | pass | both pass on the final netlist | met | signoff-4 |
-| coverage | 90% of lines and branches | lines 100%, branches 100%, one guard excluded with its bound | met | signoff-4 |
-| mutants | 26 of 30 drawn, 14 of 20 control | 29 of 30, 20 of 20 | met | signoff-4 |
+| outline | 2:1 at 54% starting utilization | core 300.240 x 147.960 um, die 304.560 x 152.280 um (46,378 um2); 59.6% routed | met | doc/plan.rst, make utilization-check |
+| placed instances | about 50,000 (estimate) | 115,073 routed, without fill (102,904 at placement) | over the estimate | make vt-mix-final, route-3 |
+| SLVT share | at most 35% of cells | 1.3% routed | met | make vt-mix-final, route-3 |
+| RVT share after recovery | at least 30% of cells, setup and hold met | 95.4% RVT (87.9% closed); setup +5.6 ps at SS (TT +228.9 ps, FF +349.8 ps), hold +6.3 ps at FF | met | make vt-report, vt-2; signoff-vt-2 |
+| TT leakage before and after the recovery | reported | standard cells 42.4 to 33.6 uW; with the SRAMs' Liberty 1,074.1 to 1,065.4 uW | recorded | make vt-report, vt-2 |
+| static IR drop | at most 3% per rail | VSS 1.06% (7.45 mV), VDD 0.74% | met | signoff-5 |
+| power | recorded | 76.8 mW at TT on the workload | recorded | signoff-5 |
+| DRC | no class beyond a stock block's | none, in 100 of 496 windows | met | signoff-5 |
+| LVS, routing, antennas | clean | LVS and routing clean; the kit has no antenna rules | met | signoff-5 |
+| signal layers | M1 to M7, M8 and M9 for power | M2 to M7 | met | signoff-5 |
+| equivalence, gate-level bench | pass | both pass on the final netlist | met | signoff-5 |
+| coverage | 90% of lines and branches | lines 100%, branches 100%, one guard excluded with its bound | met | signoff-5 |
+| mutants | 26 of 30 drawn, 14 of 20 control | 29 of 30, 20 of 20 | met | signoff-5 |
 
 The block is one flat level, so there is no flat timing across a hierarchy to
 check.
 
-Known weaknesses, beside the pending list:
+Known weaknesses:
 
+- Setup at SS passes by 5.9 ps and hold at FF by 6.3 ps: the margins are
+  thin, and a parent's flat timing may read hold a few ps worse.
 - The closure ECO's first round routed every net again in detail, because
   its repair session had extracted in memory and the wires it wrote could
-  not be read back by the router. That new route moved slack by up to 42 ps
-  on an SRAM input, which the round's margins did not cover.
-- The second round (separate extraction, wider margins, only changed nets
-  and their neighbours routed again, one free site beside each changed
-  cell) stops three times with DRT-1231 on the scan pins of two unchanged
-  flops (`g_table[92].count[5]/SE`, `g_bank[5].bank.add_power[77]/SI`). The
-  cause is not found.
-- The Vt recovery starts from a design that is not closed, so it cannot be
-  signed off before the closure ECO is; its first trial wrote re-encoded
-  wires and failed the frozen check (`vt-trial-1`), fixed in `vt-1`.
-- `make vt-views` (hand-off views of the recovered design) has not been run.
-- The recovery judges slack at SS and hold at both corners, but slew and
-  capacitance only through the driver of a violating pin and the cells one
-  stage before it: on route-3 it left one new slew miss, the enable of bank
-  6's power clock gate at 0.337 ns against 0.32 ns (`vt-1`, `signoff-vt-1`).
-- The port registers pass the own 30 ps bar on route-3 by 0.9 ps (est_tdata
-  input registers at -29.1 ps).
+  not be read back by the router; that new route moved slack by up to 42 ps
+  on an SRAM input. The second round's new route of 1,815 neighbour nets
+  moved setup on the tracker's `row_ahead` paths from +8.8 ps to -60.9 ps,
+  which the third round's 41 Vt swaps took back. Each new route can move
+  slack by tens of ps, so the repair margins are guesses, not bounds.
+- The second round's detailed route stops with DRT-1231 on the scan pins of
+  two unchanged flops (`g_table[92].count[5]/SE`,
+  `g_bank[5].bank.add_power[77]/SI`) unless those flops' nets are routed
+  from scratch too; they are named in flow/flow.mk (`ECO2_REROUTE_INSTS`).
+  The cause is not found, and another database may stop on other pins.
+- The port registers pass the own 30 ps bar by 1.0 ps (est_tdata input
+  registers at -29.0 ps).
 - sign-off's DRC ran its deck on 100 of the die's 496 windows, so the clean
   result is a sample.
 - The third port-register pass of flow/cts_post.tcl can leave the worst port
@@ -108,8 +106,8 @@ Known weaknesses, beside the pending list:
   it within its minute.
 - The lane's power saturation cannot be reached from legal inputs and is
   excluded from coverage with that bound (signoff/bpa.common.toml).
-- The nine bench runs take about 40 s together, near the point where
-  sign-off notes that gatesim and mutants slow down.
+- The nine bench runs take about 49 s together in signoff-5, over the 40 s at
+  which sign-off notes that gatesim and mutants slow down.
 - The four-state check runs on the RTL as yosys writes it out, because Icarus
   cannot read the RTL's packed structure patterns. The ring's configuration
   and counter handshakes have no reset, so the check sets their ten flops to 0
@@ -118,9 +116,11 @@ Known weaknesses, beside the pending list:
 - The utilization bound of 50% to 70% for a placed or routed database is set
   from the runs so far, not derived.
 - The flow's make targets rebuild a stage when an input file is newer, not
-  when its content changed; a fresh checkout rebuilds every stage.
+  when its content changed; a fresh checkout rebuilds every stage. The ECO
+  rounds' margins live in flow/flow.mk, which no stage lists as an input.
 - `make signoff` as one command has not been run to its end; its steps were
-  run one by one.
+  run one by one, and the ECO's rounds were run from the first round's
+  routed database, not from an empty folder.
 
 ## Tools
 
@@ -140,8 +140,8 @@ models.
                       #   SCAN_SIM_ODB=build/bpa/results/5_route.odb SCAN_SIM_CHAINS=build/bpa/results/scan_chains_cts.txt
     make xprop        # four-state simulation of the top's outputs (Icarus)
     make cts grt route final   # clock trees, global and detailed routing, closure ECO, fill, GDS
-    make eco          # closure ECO on the routed database (first round)
-    make eco-round2   # its second round (does not finish yet)
+    make eco          # closure ECO on the routed database, three rounds
+    make eco-round1   # its first round alone
     make views        # GDS, LEF, SS and FF Liberty (one corner a session), netlist, SPEF, SDC
     make route-picture  # picture of the routed cells
     make clock-check  # clock tree skew, insertion and port registers (clock-check-final on the views' SPEF)
@@ -194,11 +194,13 @@ Latency, ingest rate and report interval are measured by the sign-off's goals
 from the bench's figures, so they have no own script. `make signoff` rebuilds
 the flow from an empty folder, runs both sign-off runs (`signoff/bpa.toml` and,
 for the Vt recovery, `signoff/bpa_vt.toml`) and every own check, and fails if
-any step fails. On route-3, run one by one: `xprop`, `xprop-test`,
-`scan-sim` (16 chains, 13,906 flops of the routed netlist), `scan-sim-test`,
-`clock-check` (tree) and `clock-check-final` (extracted), `clock-check-test`,
-`utilization-check` (59.6%), `utilization-check-test`, `vt-mix-final` and
-`vt-mix-test`, `vt-report` and `vt-recovery-test` pass.
+any step fails. On route-3 after the third ECO round and on `vt-2`, run
+one by one: `xprop`, `xprop-test`, `scan-sim` (16 chains, 13,906 flops of
+the routed netlist), `clock-check-final` (extracted), `utilization-check`
+(59.6%), `utilization-check-test`, `vt-mix-final`, `vt-mix-test`,
+`vt-report` and `vt-recovery-test` pass. `scan-sim-test` and
+`clock-check-test`, which read the placed and clock-tree databases, passed
+on the same databases of route-3 before the second and third ECO rounds.
 
 ## Layout of the repository
 
