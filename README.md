@@ -171,10 +171,9 @@ CI runs `.ci/run`, which installs what it uses and calls `make ci`:
   outline and the Vt mix of the placed database, each with a case that must
   fail.
 
-A clean checkout ran `.ci/run` with an empty HOME in 26 minutes (commit
-408950a; the commits after it change only the Vt leakage report's digits,
-records, this README and the pending list), most of it synthesis and
-placement.
+A clean checkout ran `.ci/run` with an empty HOME in 35 minutes (commit
+dc6b990; the commit after it changes only this line), most of it synthesis
+and placement.
 
 ## Own checks
 
