@@ -18,7 +18,7 @@ help:
 	@echo "make coef-test    exhaustive check of the coefficient unit"
 	@echo "make model        protocol models (rumur, outside CI)"
 	@echo "make synth | floorplan | place    implementation flow stages"
-	@echo "make signoff      whole rebuild, sign-off run and every own check"
+	@echo "make signoff      rebuild of what changed, both sign-off runs and every own check"
 	@echo "make ci           what CI runs on every landing"
 
 # SIGN-OFF GROUPS RUN IN CI
@@ -31,4 +31,4 @@ signoff-early: ci-place
 # The own checks read the placed database in CI.
 ci: CHECKED_ODB = $(PLACED_ODB)
 ci: coef-test signoff-ci ci-place signoff-early floorplan-check floorplan-check-test scan-sim \
-	xprop xprop-test utilization-check utilization-check-test vt-mix-test
+	xprop xprop-test utilization-check utilization-check-test vt-mix-test drt-access-pins-test

@@ -2,7 +2,7 @@
 CHECK_DIR ?= $(BUILD)/checks
 CHECKED_ODB ?= $(ROUTED_ODB)
 
-.PHONY: xprop xprop-test utilization-check utilization-check-test vt-mix-final vt-mix-test \
+.PHONY: drt-access-pins-test xprop xprop-test utilization-check utilization-check-test vt-mix-final vt-mix-test \
 	vt-report vt-recovery-test clock-check-final signoff signoff-run signoff-run-vt
 
 # FOUR-STATE SIMULATION
@@ -92,25 +92,33 @@ clock-check-final:
 	$(call CLOCK_CHECK,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/bpa,final)
 
 # SIGN-OFF
-# The flow is rebuilt from an empty folder, so every result that a step reads
-# comes from this run. A stage result that is missing when a later step starts
-# is passed to make with -o, so the stage that failed to build it is not tried
-# again. Every step runs whatever failed before it, and the target fails at the
-# end if any step failed or left no result line.
+# Every step of the flow, both sign-off runs and every own check. The flow's
+# stages are rebuilt where their inputs changed (flow/flow.mk), so from an
+# empty build folder this is the whole rebuild. A stage result that is
+# missing when a later step starts is passed to make with -o, so the stage
+# that failed to build it is not tried again. Every step runs whatever failed
+# before it, and the target fails at the end if any step failed or left no
+# result line. After the hand-off views the closed design's checks and the
+# Vt recovery run side by side; they share no result.
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_LOGS = $(CHECK_DIR)/signoff_steps
-SIGNOFF_STEPS = place cts grt route final views route-picture signoff-run \
-	scan-sim scan-sim-test clock-check-final clock-check-test xprop xprop-test \
-	utilization-check utilization-check-test vt-mix-final vt-mix-test \
-	vt-recovery vt-views signoff-run-vt vt-report vt-recovery-test
+SIGNOFF_JOBS = 6
+SIGNOFF_RECORD ?=
+SIGNOFF_STEPS_FLOW = place cts grt route final views
+SIGNOFF_STEPS_CLOSED = route-picture signoff-run scan-sim scan-sim-test clock-check-final clock-check-test \
+	xprop xprop-test utilization-check utilization-check-test vt-mix-final vt-mix-test
+SIGNOFF_STEPS_VT = vt-recovery vt-views signoff-run-vt vt-report vt-recovery-test
+SIGNOFF_STEPS = $(SIGNOFF_STEPS_FLOW) $(SIGNOFF_STEPS_CLOSED) $(SIGNOFF_STEPS_VT)
 
-FLOW_BUILT = $(FLOW_RESULTS)/3_place.odb $(CTS_ODB) $(GRT_ODB) $(ROUTED_ODB) $(FINAL_GDS) $(VT_ODB) $(VT_GDS)
-SIGNOFF_BUILDS_place = $(FLOW_RESULTS)/3_place.odb
+FLOW_BUILT = $(PLACE_ODB) $(CTS_ODB) $(GRT_ODB) $(ROUTED_ODB) $(FINAL_GDS) $(VIEWS_GDS) $(VT_ODB) $(VT_GDS) $(VT_VIEWS_GDS)
+SIGNOFF_BUILDS_place = $(PLACE_ODB)
 SIGNOFF_BUILDS_cts = $(CTS_ODB)
 SIGNOFF_BUILDS_grt = $(GRT_ODB)
 SIGNOFF_BUILDS_route = $(ROUTED_ODB)
 SIGNOFF_BUILDS_final = $(FINAL_GDS)
+SIGNOFF_BUILDS_views = $(VIEWS_GDS)
 SIGNOFF_BUILDS_vt-recovery = $(VT_ODB) $(VT_GDS)
+SIGNOFF_BUILDS_vt-views = $(VT_VIEWS_GDS)
 SIGNOFF_ARGS_scan-sim = SCAN_SIM_ODB=$(ROUTED_ODB) SCAN_SIM_CHAINS=$(FLOW_RESULTS)/scan_chains_cts.txt
 
 SIGNOFF_STEP = echo "=== $(1)"; \
@@ -118,29 +126,45 @@ SIGNOFF_STEP = echo "=== $(1)"; \
 	for file in $(filter-out $(SIGNOFF_BUILDS_$(1)),$(FLOW_BUILT)); do \
 		[ -e $$file ] || held="$$held -o $$file"; \
 	done; \
-	if $(MAKE) --no-print-directory $$held $(1) $(SIGNOFF_ARGS_$(1)) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; \
+	if $(MAKE) --no-print-directory $$held $(1) $(SIGNOFF_ARGS_$(1)) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
 	then result=PASS; else result=FAIL; fi; \
-	printf '%-24s %s  %s\n' $(1) $$result $(SIGNOFF_LOGS)/$(1).log >> $(SIGNOFF_LOGS)/summary.txt;
-
-SIGNOFF_RUN = signoff run signoff/bpa.toml --out $(SIGNOFF_OUT)
+	printf '%-24s %s  %s  %s\n' $(1) $$result "$$(date -u +%FT%TZ)" $(SIGNOFF_LOGS)/$(1).log >> $(SIGNOFF_LOGS)/summary.txt;
 
 signoff-run:
 	mkdir -p $(CHECK_DIR)
-	set -o pipefail; $(SIGNOFF_RUN) 2>&1 | tee $(CHECK_DIR)/signoff.log
+	set -o pipefail; signoff run signoff/bpa.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) 2>&1 \
+		| tee $(CHECK_DIR)/signoff.log
 	tail -n 1 $(CHECK_DIR)/signoff.log | grep -q '^SIGNOFF PASS'
 
 signoff-run-vt:
 	mkdir -p $(CHECK_DIR)
-	set -o pipefail; signoff run signoff/bpa_vt.toml --out $(BUILD)/signoff-vt 2>&1 | tee $(CHECK_DIR)/signoff_vt.log
+	set -o pipefail; signoff run signoff/bpa_vt.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff-vt -j $(SIGNOFF_JOBS) 2>&1 \
+		| tee $(CHECK_DIR)/signoff_vt.log
 	tail -n 1 $(CHECK_DIR)/signoff_vt.log | grep -q '^SIGNOFF PASS'
 
 signoff:
-	rm -rf $(FLOW_DIR) $(VT_DIR) $(SIGNOFF_LOGS)
+	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
-	@set -o pipefail; $(foreach step,$(SIGNOFF_STEPS),$(call SIGNOFF_STEP,$(step)))
+	@echo "make signoff: $(FLOW_CORES) threads a stage, started $$(date -u +%FT%TZ)" | tee $(SIGNOFF_LOGS)/summary.txt
+	@set -o pipefail; $(foreach step,$(SIGNOFF_STEPS_FLOW),$(call SIGNOFF_STEP,$(step)))
+	@( $(foreach step,$(SIGNOFF_STEPS_CLOSED),$(call SIGNOFF_STEP,$(step))) ) & \
+	( $(foreach step,$(SIGNOFF_STEPS_VT),$(call SIGNOFF_STEP,$(step))) ) & \
+	wait
 	@echo; cat $(SIGNOFF_LOGS)/summary.txt; \
 	passed=$$(grep -c ' PASS ' $(SIGNOFF_LOGS)/summary.txt); \
 	if [ "$$passed" -ne $(words $(SIGNOFF_STEPS)) ]; then \
 		echo "make signoff: FAIL, $$passed of $(words $(SIGNOFF_STEPS)) steps passed"; exit 1; \
 	fi; \
 	echo "make signoff: PASS, all $(words $(SIGNOFF_STEPS)) steps"
+
+# DRT-1231 RETRY LIST
+# A stop on DRT-1231 adds the pin's instance once; the same stop again, or a
+# stop for another reason, must fail.
+drt-access-pins-test:
+	mkdir -p $(CHECK_DIR)
+	rm -f $(CHECK_DIR)/drt_reroute.txt
+	python3 scripts/drt_access_pins.py tests/cases/drt_1231_stop.log $(CHECK_DIR)/drt_reroute.txt
+	grep -qxF 'ingest.tracker.g_table\[92\].count\[5\]$$_DFF_P_' $(CHECK_DIR)/drt_reroute.txt
+	! python3 scripts/drt_access_pins.py tests/cases/drt_1231_stop.log $(CHECK_DIR)/drt_reroute.txt
+	! python3 scripts/drt_access_pins.py tests/cases/drt_other_stop.log $(CHECK_DIR)/drt_reroute.txt
+	test $$(wc -l < $(CHECK_DIR)/drt_reroute.txt) -eq 1

@@ -1,7 +1,9 @@
 # IMPLEMENTATION FLOW
 export FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR ?= $(BUILD)/bpa
-FLOW_CORES ?= 6
+# Every stage runs at this thread count, so that a stage run again on the
+# same inputs gives the same database. Run records name it.
+FLOW_CORES = 12
 FLOW_RESULTS = $(FLOW_DIR)/results
 PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 
@@ -31,22 +33,56 @@ VT_MIX = CHECK_ODB="$$(for stage in $(VT_STAGES); do ls $(FLOW_RESULTS)/$$stage.
 
 .PHONY: synth floorplan place ci-place vt-mix floorplan-check floorplan-check-test clean-flow
 
+# STAGE INPUTS BY CONTENT
+# Each stage's rule depends on the result of the stage before it and on a
+# stamp of its own inputs: the files it reads and the settings of this file
+# that it reads, with the thread count. scripts/stage_stamp.py rewrites a
+# stamp only when that content changes, so a fresh checkout beside a kept
+# build folder redoes only the stages whose inputs changed, and the stages
+# after them. The flow's own stage targets go by file date, so the rules
+# below call its do- targets, which do not. The kit and the tools are not
+# stamped.
+STAMP_DIR = $(FLOW_DIR)/stamps
+# $(1) stage, $(2) settings, $(3) files.
+STAMP = $(shell python3 scripts/stage_stamp.py $(STAMP_DIR)/$(1) --settings 'threads $(FLOW_CORES) $(2)' $(3))
+RTL_INPUTS := design.json $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# Read by every stage: the flow's settings, wire parasitics, constraints
+# and the reports that the stage scripts source.
+FLOW_COMMON = flow/config.mk flow/layer_rc.tcl flow/bpa_func.sdc flow/timing_report.tcl flow/corner_report.tcl
+FLOORPLAN_TNS = 10
+
+STAMP_synth := $(call STAMP,synth,$(SYNTH_DONT_USE),$(RTL_INPUTS) $(FLOW_COMMON))
+STAMP_floorplan := $(call STAMP,floorplan,$(FLOW_DONT_USE) tns $(FLOORPLAN_TNS),$(FLOW_COMMON) \
+	flow/floorplan_setup.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl)
+STAMP_place := $(call STAMP,place,$(FLOW_DONT_USE),$(FLOW_COMMON) \
+	flow/global_place_post.tcl flow/scan_stitch.tcl flow/detail_place_post.tcl)
+
 # STAGES
-synth:
-	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
+SYNTH_ODB = $(FLOW_RESULTS)/1_synth.odb
+FLOORPLAN_ODB = $(FLOW_RESULTS)/2_floorplan.odb
+PLACE_ODB = $(FLOW_RESULTS)/3_place.odb
+
+$(SYNTH_ODB): $(STAMP_synth)
+	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
+
+synth: $(SYNTH_ODB)
 
 # Repair before placement sees no wires, so it takes only the worst tenth of
 # the failing endpoints. On all of them the step runs for most of an hour.
-floorplan: synth
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' TNS_END_PERCENT=10 floorplan
+$(FLOORPLAN_ODB): $(SYNTH_ODB) $(STAMP_floorplan)
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' TNS_END_PERCENT=$(FLOORPLAN_TNS) do-floorplan
 
-place: floorplan
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' place
+floorplan: $(FLOORPLAN_ODB)
+
+$(PLACE_ODB): $(FLOORPLAN_ODB) $(STAMP_place)
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-place
 	$(VT_MIX)
 
+place: $(PLACE_ODB)
+
 # CI: THROUGH GLOBAL PLACEMENT
-ci-place: floorplan
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' 3_3_place_gp
+ci-place: $(FLOORPLAN_ODB) $(STAMP_place)
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	set -o pipefail; CHECK_ODB=$(PLACED_ODB) CHECK_SDC=flow/bpa_func.sdc \
 		$(OPENROAD) scripts/ci_place_check.tcl 2>&1 | tee $(FLOW_DIR)/logs/ci_place_check.log
 	$(VT_MIX)
@@ -116,10 +152,11 @@ CLOCK_CHECK = for corner in $(VIEW_CORNERS); do \
 
 .PHONY: cts grt eco eco-round1 route final views route-picture clock-check clock-check-test
 
-$(FLOW_RESULTS)/3_place.odb:
-	$(MAKE) place
+STAMP_cts := $(call STAMP,cts,$(FLOW_DONT_USE),$(FLOW_COMMON) flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl)
+STAMP_grt := $(call STAMP,grt,$(FLOW_DONT_USE),$(FLOW_COMMON) flow/route_pre.tcl flow/route_post.tcl)
+STAMP_droute := $(call STAMP,droute,$(FLOW_DONT_USE),$(FLOW_COMMON))
 
-$(CTS_ODB): $(FLOW_RESULTS)/3_place.odb flow/bpa_func.sdc flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl
+$(CTS_ODB): $(PLACE_ODB) $(STAMP_cts)
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-cts
 
 cts: $(CTS_ODB) clock-check
@@ -138,12 +175,12 @@ clock-check-test: $(CTS_ODB)
 		$(FLOW_DIR)/logs/clock_check_test.log
 
 # Global routing stops the flow on any overflow, before detailed routing.
-$(GRT_ODB): $(CTS_ODB) flow/route_pre.tcl flow/route_post.tcl
+$(GRT_ODB): $(CTS_ODB) $(STAMP_grt)
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_1_grt
 
 grt: $(GRT_ODB)
 
-$(FILLED_ODB): $(GRT_ODB)
+$(FILLED_ODB): $(GRT_ODB) $(STAMP_droute)
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell
 
 # Repair on the extracted wires of the routed design, before the finish stage
@@ -165,45 +202,62 @@ ECO_REPAIR = rm -f $(FLOW_RESULTS)/$(2)_grt.odb $(FLOW_RESULTS)/$(2)_before.spef
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(call ECO_ROUND_ENV,$(1),$(2),$(3)) \
 		RUN_SCRIPT=$(abspath flow/route_eco.tcl) RUN_LOG_NAME_STEM=$(2) run && \
 	test -f $(FLOW_RESULTS)/$(2)_grt.odb
-ECO_ROUTE = rm -f $(FLOW_RESULTS)/$(1).odb && \
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_STEM=$(1) ECO_FULL_ROUTE=$(2) ECO_START=$(3) $(4) \
-		RUN_SCRIPT=$(abspath flow/route_eco_drt.tcl) RUN_LOG_NAME_STEM=$(1)_route run && \
+# The detailed route of a round. When an incremental route stops with
+# DRT-1231, scripts/drt_access_pins.py appends the instances of the pins that
+# the log names to $(1)_reroute.txt and the route is tried again from the
+# same global-route database, with those instances' nets routed from scratch
+# too (flow/route_eco_drt.tcl), up to ECO_ROUTE_TRIES tries. It stops at once
+# on any other failure, or on DRT-1231 again on instances already listed.
+# $(1) stem, $(2) 1 to route every net again, $(3) the round's start database.
+ECO_ROUTE_TRIES = 4
+ECO_ROUTE = rm -f $(FLOW_RESULTS)/$(1).odb $(FLOW_RESULTS)/$(1)_reroute.txt $(FLOW_DIR)/logs/$(1)_route_try*.log && \
+	touch $(FLOW_RESULTS)/$(1)_reroute.txt && \
+	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
+		$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_STEM=$(1) ECO_FULL_ROUTE=$(2) ECO_START=$(3) \
+			ECO_REROUTE_FILE=$(abspath $(FLOW_RESULTS))/$(1)_reroute.txt \
+			RUN_SCRIPT=$(abspath flow/route_eco_drt.tcl) RUN_LOG_NAME_STEM=$(1)_route run; \
+		test -f $(FLOW_RESULTS)/$(1).odb && break; \
+		cp $(FLOW_DIR)/logs/$(1)_route.log $(FLOW_DIR)/logs/$(1)_route_try$$try.log; \
+		test $(2) = 0 || exit 1; \
+		python3 scripts/drt_access_pins.py $(FLOW_DIR)/logs/$(1)_route.log $(FLOW_RESULTS)/$(1)_reroute.txt || exit 1; \
+	done; \
 	test -f $(FLOW_RESULTS)/$(1).odb
 ECO1_MARGINS = 5 10 0 0 0
 ECO2_MARGINS = 8 4 10 6 1
+ECO3_MARGINS = 5 2
 ECO2_GRT_ODB = $(FLOW_RESULTS)/5_5_eco_grt.odb
 ECO2_ODB = $(FLOW_RESULTS)/5_5_eco.odb
+ECO3_ODB = $(FLOW_RESULTS)/5_6_eco.odb
 
-$(ECO_GRT_ODB): $(FILLED_ODB) flow/eco_extract.tcl flow/route_eco.tcl
+ECO_ROUTE_INPUTS = $(FLOW_COMMON) flow/route_eco_drt.tcl scripts/drt_access_pins.py
+STAMP_eco1 := $(call STAMP,eco1,$(FLOW_DONT_USE) margins $(ECO1_MARGINS),$(FLOW_COMMON) flow/eco_extract.tcl flow/route_eco.tcl)
+STAMP_eco1_route := $(call STAMP,eco1_route,$(FLOW_DONT_USE) full 1 tries $(ECO_ROUTE_TRIES),$(ECO_ROUTE_INPUTS))
+STAMP_eco2 := $(call STAMP,eco2,$(FLOW_DONT_USE) margins $(ECO2_MARGINS),$(FLOW_COMMON) flow/eco_extract.tcl flow/route_eco.tcl)
+STAMP_eco2_route := $(call STAMP,eco2_route,$(FLOW_DONT_USE) full 0 tries $(ECO_ROUTE_TRIES),$(ECO_ROUTE_INPUTS))
+STAMP_eco3 := $(call STAMP,eco3,$(FLOW_DONT_USE) margins $(ECO3_MARGINS),$(FLOW_COMMON) flow/eco_extract.tcl flow/eco_vt_setup.tcl)
+
+$(ECO_GRT_ODB): $(FILLED_ODB) $(STAMP_eco1)
 	$(call ECO_REPAIR,5_3_fillcell.odb,5_4_eco,$(ECO1_MARGINS))
 
-$(ECO_ODB): $(ECO_GRT_ODB) flow/route_eco_drt.tcl
+$(ECO_ODB): $(ECO_GRT_ODB) $(STAMP_eco1_route)
 	$(call ECO_ROUTE,5_4_eco,1,5_3_fillcell.odb)
 
-$(ECO2_GRT_ODB): $(ECO_ODB) flow/eco_extract.tcl flow/route_eco.tcl
+$(ECO2_GRT_ODB): $(ECO_ODB) $(STAMP_eco2)
 	$(call ECO_REPAIR,5_4_eco.odb,5_5_eco,$(ECO2_MARGINS))
 
-# Instances on whose pins the second round's detailed route stopped with
-# DRT-1231: their nets are routed again too (flow/route_eco_drt.tcl). The
-# dollar is doubled for this make and for the flow's.
-ECO2_REROUTE_INSTS = ingest.tracker.g_table\\[92\\].count\\[5\\]$$$$_DFF_P_ \
-	ingest.g_bank\\[5\\].bank.add_power\\[77\\]$$$$_DFF_P_
-
-$(ECO2_ODB): $(ECO2_GRT_ODB) flow/route_eco_drt.tcl
-	$(call ECO_ROUTE,5_5_eco,0,5_4_eco.odb,ECO_REROUTE_INSTS='$(ECO2_REROUTE_INSTS)')
+$(ECO2_ODB): $(ECO2_GRT_ODB) $(STAMP_eco2_route)
+	$(call ECO_ROUTE,5_5_eco,0,5_4_eco.odb)
 
 # The second round routes the routed database of the first with the nets of
 # its changed cells and their neighbours' nets alone. With hold margins of 12
 # and 15 ps it added 979 hold buffers and its detailed route stopped with
 # DRT-1231 on the scan pins of two unchanged flops, with or without the free
-# sites (route-3); with 4 and 6 ps it changes 71 cells (route-3, round 2b).
+# sites (route-3); with 4 and 6 ps it changes 71 cells (route-3, round 2b),
+# and with those two flops' nets routed from scratch its route ends clean.
 # The third round swaps Vt alone on the second round's routed database, so
 # it needs no routing: setup to ECO3_MARGINS' first figure at SS, with the
 # worst hold at FF kept over the second.
-ECO3_MARGINS = 5 2
-ECO3_ODB = $(FLOW_RESULTS)/5_6_eco.odb
-
-$(ECO3_ODB): $(ECO2_ODB) flow/eco_extract.tcl flow/eco_vt_setup.tcl
+$(ECO3_ODB): $(ECO2_ODB) $(STAMP_eco3)
 	rm -f $(ECO3_ODB) $(FLOW_RESULTS)/5_6_eco_before.spef
 	$(ORFS) ECO_INPUT=5_5_eco.odb ECO_STEM=5_6_eco RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_6_eco_extract run
 	test -f $(FLOW_RESULTS)/5_6_eco_before.spef
@@ -222,7 +276,11 @@ $(ROUTED_ODB): $(ECO3_ODB)
 
 route: $(ROUTED_ODB)
 
-$(FINAL_GDS): $(ROUTED_ODB)
+STAMP_final := $(call STAMP,final,$(FLOW_DONT_USE),$(FLOW_COMMON))
+STAMP_views := $(call STAMP,views,$(VIEW_CORNERS),$(FLOW_COMMON) flow/views.tcl)
+STAMP_vt := $(call STAMP,vt,$(FLOW_DONT_USE),$(FLOW_COMMON) flow/vt_recovery.tcl)
+
+$(FINAL_GDS): $(ROUTED_ODB) $(STAMP_final)
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-finish do-gds
 
 final: $(FINAL_GDS)
@@ -231,15 +289,20 @@ final: $(FINAL_GDS)
 # HAND-OFF VIEWS
 # One session for each corner, because with both corners loaded the fast
 # timing model takes the slow clock-to-output delays.
-# $(1) work folder.
-WRITE_VIEWS = for corner in $(VIEW_CORNERS); do \
+# $(1) work folder. The copy of the GDS is written last and marks success.
+WRITE_VIEWS = rm -f $(1)/results/bpa.gds; \
+	for corner in $(VIEW_CORNERS); do \
 		rm -f $(1)/results/bpa_$$corner.lib; \
 		$(call ORFS_IN,$(1)) CORNERS=$$corner RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner run \
 		&& test -f $(1)/results/bpa_$$corner.lib || exit 1; done; \
 	cp $(1)/results/6_final.gds $(1)/results/bpa.gds
 
-views: $(FINAL_GDS)
+VIEWS_GDS = $(FLOW_RESULTS)/bpa.gds
+
+$(VIEWS_GDS): $(FINAL_GDS) $(STAMP_views)
 	$(call WRITE_VIEWS,$(FLOW_DIR))
+
+views: $(VIEWS_GDS)
 
 # Picture of the routed cells, before fill covers the empty rows.
 route-picture: $(ROUTED_ODB)
@@ -253,14 +316,12 @@ route-picture: $(ROUTED_ODB)
 VT_DIR = $(BUILD)/bpa-vt
 VT_ODB = $(VT_DIR)/results/6_final.odb
 VT_GDS = $(VT_DIR)/results/6_final.gds
+VT_VIEWS_GDS = $(VT_DIR)/results/bpa.gds
 
 .PHONY: vt-recovery vt-views vt-report
 
-# It reads the parasitics of the closed design's views, written after it.
-VIEW_SPEF = $(foreach corner,$(VIEW_CORNERS),$(FLOW_RESULTS)/bpa_$(corner).spef)
-
-$(VT_ODB): $(FINAL_GDS) flow/vt_recovery.tcl
-	for spef in $(VIEW_SPEF); do test $$spef -nt $(FLOW_RESULTS)/6_final.odb || exit 1; done || $(MAKE) views
+# It reads the parasitics of the closed design's views.
+$(VT_ODB): $(VIEWS_GDS) $(STAMP_vt)
 	rm -f $(VT_ODB)
 	$(call ORFS_IN,$(VT_DIR)) DONT_USE_CELLS='$(FLOW_DONT_USE)' RUN_SCRIPT=$(abspath flow/vt_recovery.tcl) \
 		VT_START_ODB=$(abspath $(FLOW_RESULTS))/6_final.odb VT_START_SDC=$(abspath $(FLOW_RESULTS))/6_final.sdc \
@@ -273,5 +334,7 @@ $(VT_GDS): $(VT_ODB)
 
 vt-recovery: $(VT_GDS)
 
-vt-views: $(VT_GDS)
+$(VT_VIEWS_GDS): $(VT_GDS) $(STAMP_views)
 	$(call WRITE_VIEWS,$(VT_DIR))
+
+vt-views: $(VT_VIEWS_GDS)

@@ -82,24 +82,36 @@ if {!$::env(ECO_FULL_ROUTE)} {
   }
   puts "ECO: wires of $removed neighbour nets removed before detailed routing"
 }
-# Instances whose signal nets are routed again from scratch as well: the
-# detailed route stopped with DRT-1231 (a pin without access point) on a pin
-# of each, which it met on nets that still had their wires (route-3, second
-# round, the same two pins in four tries with 1,031 and with 71 changed
-# cells).
-if {!$::env(ECO_FULL_ROUTE) && [info exists ::env(ECO_REROUTE_INSTS)]} {
+# Instances whose signal nets are routed again from scratch as well. An
+# incremental detailed route can stop with DRT-1231 (a pin without access
+# point) on a pin of an unchanged cell whose nets kept their wires (route-3,
+# second round: the same two scan pins in four tries, with 1,031 and with 71
+# changed cells). The make rule (ECO_ROUTE in flow/flow.mk) then appends the
+# instances of the pins that the router's log names to ECO_REROUTE_FILE
+# (scripts/drt_access_pins.py) and runs this script again from the same
+# global-route database, which then removes the wires of those instances'
+# nets as well.
+# A name as the database has it (brackets escaped), with a doubled backslash
+# taken as one, or as the log prints it without escapes.
+proc find_named_inst {block name} {
+  set plain [string map [list "\\\\" "\\"] $name]
+  set escaped [string map [list "\[" "\\\[" "\]" "\\\]"] [string map [list "\\" ""] $plain]]
+  foreach candidate [list $name $plain $escaped] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  utl::error FLW 981 "ECO_REROUTE_FILE names $name, which is not in the design."
+}
+if {!$::env(ECO_FULL_ROUTE) && [info exists ::env(ECO_REROUTE_FILE)]
+    && [file exists $::env(ECO_REROUTE_FILE)]} {
   set removed 0
-  # Names as the database has them (brackets escaped); a doubled backslash
-  # that the make layers leave is taken as one.
-  set names [regexp -all -inline {\S+} $::env(ECO_REROUTE_INSTS)]
+  set handle [open $::env(ECO_REROUTE_FILE)]
+  set names [regexp -all -inline {\S+} [read $handle]]
+  close $handle
   foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\\\ \\} $name]]
-    }
-    if {$inst eq "NULL"} {
-      utl::error FLW 981 "ECO_REROUTE_INSTS names $name, which is not in the design."
-    }
+    set inst [find_named_inst $block $name]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
@@ -112,7 +124,7 @@ if {!$::env(ECO_FULL_ROUTE) && [info exists ::env(ECO_REROUTE_INSTS)]} {
       }
     }
   }
-  puts "ECO: wires of $removed nets of [llength $names] named instances removed"
+  puts "ECO: wires of $removed nets of [llength $names] instances named by DRT-1231 removed"
 }
 if {$::env(ECO_FULL_ROUTE)} {
   set removed 0

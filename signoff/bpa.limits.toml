@@ -75,3 +75,10 @@ min = 1.0
 [[goal]]
 figure = "bench_max_report_latency_cycles"
 max = 20
+
+# Outline from the frozen synthesis at 54% starting utilization, twice as
+# wide as tall: die 304.560 x 152.280 um.
+[[goal]]
+figure = "die_area_um2"
+min = 46378
+max = 46379
