@@ -31,4 +31,4 @@ signoff-early: ci-place
 # The own checks read the placed database in CI.
 ci: CHECKED_ODB = $(PLACED_ODB)
 ci: coef-test signoff-ci ci-place signoff-early floorplan-check floorplan-check-test scan-sim \
-	xprop xprop-test utilization-check utilization-check-test vt-mix-test drt-access-pins-test
+	xprop xprop-test utilization-check utilization-check-test vt-mix-test drt-access-pins-test stage-stamp-test

@@ -385,20 +385,75 @@ rounds. Each round:
      - the changed nets, their neighbours' nets and the nets of two named flops
    * - 3 (``5_6_eco``)
      - 5 ps
-     - hold at FF kept over 2 ps
+     - hold at FF kept over 3 ps
      - none
      - none
      - none: Vt swaps alone
 
 The first round routed every net again because its repair session had
-extracted in memory; that new route moved slack by up to 42 ps on one SRAM
-input (``route-3``). The second round keeps one free site beside each
-changed cell and routes only the changed nets and the nets of their
-neighbours, so the clock wires stay. With hold margins of 12 ps (15 ps more
-at the SRAMs) it added 979 hold buffers and its detailed route stopped with
-DRT-1231 on the scan pins of two unchanged flops; with 4 ps and 6 ps it
-changes 71 cells, and with those two flops' nets routed from scratch its
-detailed route ends clean. That new route of the neighbours' nets left the
-tracker's ``row_ahead`` paths at -60.9 ps at SS, so the third round moves the
-cells of the failing paths one Vt step faster (flow/eco_vt_setup.tcl),
-which changes no wire. ``make eco`` runs the three rounds.
+extracted in memory (route-3). The second round keeps one free site beside
+each changed cell and routes only the changed nets and the nets of their
+neighbours, so the clock wires stay. When that incremental route stops with
+DRT-1231 on a pin without access point, the instances of the pins that the
+log names have their nets routed from scratch and the route is tried again
+(ECO_ROUTE in flow/flow.mk); route-3 met it on the scan pins of two
+unchanged flops, far from any changed cell. The third round moves the cells
+of failing setup paths one Vt step faster (flow/eco_vt_setup.tcl), which
+changes no wire. ``make eco`` runs the three rounds.
+
+Margins from the measured slack movement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A round's margin has to cover how far slack moves between the round's
+repair and sign-off. Two things move it: the round's new detailed route, and
+the difference between the analysis in the ECO session and the one that
+sign-off runs. Measured in route-3 and signoff-5, each figure from the ECO
+session's report after repair to the next reading of the same paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wires changed
+     - setup at SS
+     - hold at SS
+     - hold at FF
+   * - round 1's detailed route
+     - every signal net, from the global routes
+     - +5.8 to -7.7 ps (-13.5)
+     - not recorded
+     - repaired to a 10 ps margin, then -32.6 ps (-42.6 if the repair met its
+       margin; the repaired figure was not recorded), on one SRAM input whose
+       clock leaf moved
+   * - round 2's detailed route (ECO session to ECO session)
+     - 125 changed nets, 1,808 neighbour nets, the nets of two flops
+     - +8.8 to -60.9 ps (-69.7, the tracker's ``row_ahead`` paths)
+     - 17.2 to 14.9 ps (-2.3)
+     - 4.3 to 8.7 ps (+4.4)
+   * - round 3 to sign-off (no wire changed)
+     - none
+     - +5.9 to +5.9 ps (0.0)
+     - 14.9 to 21.0 ps (+6.1)
+     - 8.7 to 6.3 ps (-2.4)
+
+No margin that a repair can reach bounds a full or an incremental detailed
+route's setup movement: hold margins of 12 ps (15 ps more at the SRAMs)
+already added 979 hold buffers in round 2. So the margins are set for the
+round whose movement they must bound, and the last round changes no wire:
+
+- Round 1's margins (5 ps setup, 10 ps hold) bound nothing that its full
+  route moves; rounds 2 and 3 repair what is left on the routed wires.
+- Round 2's hold margin, 4 ps, bounds the hold movement measured for an
+  incremental route (-2.3 ps at SS, +4.4 ps at FF); its 6 ps more at the
+  SRAM clock pins is kept from the measured -42.6 ps of a clock leaf that a
+  route moved. Its setup margin, 8 ps, bounds nothing: the measured -69.7 ps
+  is left to round 3.
+- Round 3 changes no wire, so only the analysis difference moves its slack:
+  0.0 ps of setup at SS, so its 5 ps setup margin bounds it; -2.4 ps of hold
+  at FF, so it keeps the worst hold at FF over 3 ps (``ECO3_MARGINS``, 2 ps
+  in route-3, which the measured -2.4 ps would have undercut).
+
+These are measured on one netlist, from one pair of routes each; another
+route can move more. What bounds the result is that the last round changes
+no wire: a setup path that a Vt step cannot recover, or a hold path that the
+third round's hold floor blocks, fails sign-off and is listed.

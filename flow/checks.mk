@@ -2,7 +2,7 @@
 CHECK_DIR ?= $(BUILD)/checks
 CHECKED_ODB ?= $(ROUTED_ODB)
 
-.PHONY: drt-access-pins-test xprop xprop-test utilization-check utilization-check-test vt-mix-final vt-mix-test \
+.PHONY: stage-stamp-test drt-access-pins-test xprop xprop-test utilization-check utilization-check-test vt-mix-final vt-mix-test \
 	vt-report vt-recovery-test clock-check-final signoff signoff-run signoff-run-vt
 
 # FOUR-STATE SIMULATION
@@ -168,3 +168,7 @@ drt-access-pins-test:
 	! python3 scripts/drt_access_pins.py tests/cases/drt_1231_stop.log $(CHECK_DIR)/drt_reroute.txt
 	! python3 scripts/drt_access_pins.py tests/cases/drt_other_stop.log $(CHECK_DIR)/drt_reroute.txt
 	test $$(wc -l < $(CHECK_DIR)/drt_reroute.txt) -eq 1
+
+# STAGE STAMPS
+stage-stamp-test:
+	tests/cases/stage_stamp_test.sh $(CHECK_DIR)/stage_stamp

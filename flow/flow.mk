@@ -224,7 +224,7 @@ ECO_ROUTE = rm -f $(FLOW_RESULTS)/$(1).odb $(FLOW_RESULTS)/$(1)_reroute.txt $(FL
 	test -f $(FLOW_RESULTS)/$(1).odb
 ECO1_MARGINS = 5 10 0 0 0
 ECO2_MARGINS = 8 4 10 6 1
-ECO3_MARGINS = 5 2
+ECO3_MARGINS = 5 3
 ECO2_GRT_ODB = $(FLOW_RESULTS)/5_5_eco_grt.odb
 ECO2_ODB = $(FLOW_RESULTS)/5_5_eco.odb
 ECO3_ODB = $(FLOW_RESULTS)/5_6_eco.odb
@@ -256,7 +256,8 @@ $(ECO2_ODB): $(ECO2_GRT_ODB) $(STAMP_eco2_route)
 # and with those two flops' nets routed from scratch its route ends clean.
 # The third round swaps Vt alone on the second round's routed database, so
 # it needs no routing: setup to ECO3_MARGINS' first figure at SS, with the
-# worst hold at FF kept over the second.
+# worst hold at FF kept over the second. doc/plan.rst (Closure ECO) derives
+# each round's margins from the slack movement measured in route-3.
 $(ECO3_ODB): $(ECO2_ODB) $(STAMP_eco3)
 	rm -f $(ECO3_ODB) $(FLOW_RESULTS)/5_6_eco_before.spef
 	$(ORFS) ECO_INPUT=5_5_eco.odb ECO_STEM=5_6_eco RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_6_eco_extract run
