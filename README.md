@@ -79,18 +79,23 @@ Known weaknesses:
 
 - Setup at SS passes by 5.9 ps and hold at FF by 6.3 ps: the margins are
   thin, and a parent's flat timing may read hold a few ps worse.
-- The closure ECO's first round routed every net again in detail, because
-  its repair session had extracted in memory and the wires it wrote could
-  not be read back by the router; that new route moved slack by up to 42 ps
-  on an SRAM input. The second round's new route of 1,815 neighbour nets
-  moved setup on the tracker's `row_ahead` paths from +8.8 ps to -60.9 ps,
-  which the third round's 41 Vt swaps took back. Each new route can move
-  slack by tens of ps, so the repair margins are guesses, not bounds.
-- The second round's detailed route stops with DRT-1231 on the scan pins of
-  two unchanged flops (`g_table[92].count[5]/SE`,
-  `g_bank[5].bank.add_power[77]/SI`) unless those flops' nets are routed
-  from scratch too; they are named in flow/flow.mk (`ECO2_REROUTE_INSTS`).
-  The cause is not found, and another database may stop on other pins.
+- The closure ECO's first round routes every net again in detail, which
+  moved slack by up to 42 ps on an SRAM input in route-3; the second round's
+  new route of 1,815 neighbour nets moved setup on the tracker's `row_ahead`
+  paths by -69.7 ps, which the third round's 41 Vt swaps took back. No
+  margin that a repair can reach bounds that movement. doc/plan.rst (Closure
+  ECO) derives each round's margins from the movement measured in route-3:
+  the last round changes no wire, and its margins bound the measured
+  difference between its analysis and sign-off's (0.0 ps setup at SS,
+  -2.4 ps hold at FF). Each figure comes from one pair of routes of one
+  netlist.
+- An incremental detailed route can stop with DRT-1231 (a pin without access
+  point) on pins of unchanged cells far from any change: route-3 met it on
+  the scan pins of two flops. The cause is not found. The ECO route now
+  handles it as a scripted step: scripts/drt_access_pins.py takes the pins'
+  instances from the router's log and the route is tried again with their
+  nets routed from scratch, up to four tries; no instance name is typed into
+  the flow.
 - The port registers pass the own 30 ps bar by 1.0 ps (est_tdata input
   registers at -29.0 ps).
 - sign-off's DRC ran its deck on 100 of the die's 496 windows, so the clean
@@ -115,9 +120,10 @@ Known weaknesses:
   the RTL.
 - The utilization bound of 50% to 70% for a placed or routed database is set
   from the runs so far, not derived.
-- The flow's make targets rebuild a stage when an input file is newer, not
-  when its content changed; a fresh checkout rebuilds every stage. The ECO
-  rounds' margins live in flow/flow.mk, which no stage lists as an input.
+- The stage stamps (scripts/stage_stamp.py) cover the project's files and
+  the flow.mk settings each stage reads, not the installed kit or tools; a
+  change there needs `make clean-flow`. flow/config.mk is read by every
+  stage, so any change to it rebuilds from synthesis.
 - `make signoff` as one command has not been run to its end; its steps were
   run one by one, and the ECO's rounds were run from the first round's
   routed database, not from an empty folder.
@@ -148,10 +154,18 @@ models.
     make vt-recovery  # Vt-recovery ECO of the closed design, in build/bpa-vt, with its GDS
     make vt-views     # hand-off views of the recovered design
     make vt-report    # Vt mix and TT leakage before and after the recovery
-    make signoff      # rebuild from an empty build/bpa, both sign-off runs, every own check
+    make signoff      # rebuild what changed, both sign-off runs, every own check
     make ci           # what CI runs
 
 Make `build/` a link to a folder outside the checkout before a long run.
+
+Every flow stage runs on 12 threads (`FLOW_CORES` in flow/flow.mk), so a
+stage run again on the same inputs gives the same database. A stage is
+rebuilt when the content of its inputs changes, not their dates: its rule
+depends on a stamp of the files it reads and of the flow.mk settings it
+uses, the ECO margins among them, written by scripts/stage_stamp.py only
+when that content changes. A fresh checkout beside a kept build folder
+therefore redoes only the stages whose inputs changed, and those after them.
 
 ## Test command
 
@@ -169,7 +183,8 @@ CI runs `.ci/run`, which installs what it uses and calls `make ci`:
   all 16 chains of the placed netlist;
 - the four-state simulation (`make xprop`), the utilization against the
   outline and the Vt mix of the placed database, each with a case that must
-  fail.
+  fail;
+- the tests of the ECO route's DRT-1231 list and of the stage stamps.
 
 A clean checkout ran `.ci/run` with an empty HOME in 35 minutes (commit
 dc6b990; the commit after it changes only this line), most of it synthesis
@@ -188,10 +203,12 @@ each has a make target `NAME-test` on a case that must fail:
 | vt-mix | SLVT at most 35% of cells at every stage |
 | vt-report, vt-recovery-test | RVT at least 30% of cells after the recovery, and TT leakage before and after |
 | clock-check | skew and insertion of each clock, port registers within 30 ps of the mean |
+| drt-access-pins-test | the ECO route's DRT-1231 list: one stop adds the pin's instance once, a repeat or another stop fails |
+| stage-stamp-test | a stage stamp keeps its date on a date change alone, changes on content or settings, and names a missing input |
 
 Latency, ingest rate and report interval are measured by the sign-off's goals
 from the bench's figures, so they have no own script. `make signoff` rebuilds
-the flow from an empty folder, runs both sign-off runs (`signoff/bpa.toml` and,
+what changed in the flow (from an empty folder, all of it), runs both sign-off runs (`signoff/bpa.toml` and,
 for the Vt recovery, `signoff/bpa_vt.toml`) and every own check, and fails if
 any step fails. On route-3 after the third ECO round and on `vt-2`, run
 one by one: `xprop`, `xprop-test`, `scan-sim` (16 chains, 13,906 flops of
