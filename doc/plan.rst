@@ -453,7 +453,8 @@ round whose movement they must bound, and the last round changes no wire:
   at FF, so it keeps the worst hold at FF over 3 ps (``ECO3_MARGINS``, 2 ps
   in route-3, which the measured -2.4 ps would have undercut).
 
-These are measured on one netlist, from one pair of routes each; another
-route can move more. What bounds the result is that the last round changes
+These are measured on one netlist, from one pair of routes each; route-4,
+the rebuild from an empty folder, measured the same within 0.7 ps (round 2's
+route: +8.8 to -60.2 ps of setup). Another netlist's route can move more. What bounds the result is that the last round changes
 no wire: a setup path that a Vt step cannot recover, or a hold path that the
 third round's hold floor blocks, fails sign-off and is listed.

@@ -304,13 +304,36 @@ extraction.
      - 115,073
      - 95.4 / 3.5 / 1.1 %
 
+   * - ``route-4``, ``signoff-6``
+     - 4d60cd1 (``make signoff`` on a clean checkout, empty build folder, 12 threads a stage)
+     - synthesis to GDS with the three ECO rounds (one DRT-1231 retry by script, 37 cells one Vt faster in round 3), views, whole sign-off run SIGNOFF PASS, 28 checks (record ``route-4.rst``, ``signoff-6.txt``, recorded in ``signoff.csv``)
+     - +5.9
+     - 0
+     - +6.3 ps at FF, +10.6 ps at TT, +21.0 ps at SS
+     - 0
+     - pass (100 of 496 windows)
+     - 15,081 (routed, sign-off)
+     - 115,073 without fill
+     - 87.9 / 10.8 / 1.3 %
+   * - ``vt-3``, ``signoff-vt-3``
+     - 4d60cd1, in the ``make signoff`` of ``route-4``
+     - Vt recovery, 8,681 cells to RVT (95.4% RVT); whole sign-off run SIGNOFF PASS, 29 checks, frozen and goals among them (record ``vt-3.rst``, ``signoff-vt-3.txt``)
+     - +5.6
+     - 0
+     - +6.3 ps at FF
+     - 0
+     - pass (100 of 496 windows)
+     - not counted
+     - 115,073
+     - 95.4 / 3.5 / 1.1 %
+
 Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``place-4.rst``,
 ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``cts-trial-sram-lead.rst``, ``route-1.rst``,
-``route-trial-1.rst``, ``route-trial-2.rst``, ``cts-3.rst``, ``route-2.rst``, ``route-trial-3.rst``, ``route-3.rst``, ``vt-1.rst``, ``vt-2.rst``, and the sign-off
-excerpts ``signoff-1.txt`` to ``signoff-5.txt``, ``signoff-vt-1.txt`` and ``signoff-vt-2.txt``. ``signoff.csv`` holds the
-main figures of ``signoff-5`` and ``signoff-vt-2``, written by ``signoff run --record``, against
-which later runs' record check compares. The routed pictures are ``route-2.png`` and ``route-3.png``;
+``route-trial-1.rst``, ``route-trial-2.rst``, ``cts-3.rst``, ``route-2.rst``, ``route-trial-3.rst``, ``route-3.rst``, ``vt-1.rst``, ``vt-2.rst``, ``route-4.rst``, ``vt-3.rst``, and the sign-off
+excerpts ``signoff-1.txt`` to ``signoff-6.txt`` and ``signoff-vt-1.txt`` to ``signoff-vt-3.txt``. ``signoff.csv`` holds the
+main figures of ``signoff-6`` and ``signoff-vt-3``, written by ``signoff run --record``, against
+which later runs' record check compares. The routed pictures are ``route-2.png`` and ``route-3.png`` (route-4 drew the same picture, byte for byte);
 the placed pictures
 are ``place-2.png`` and ``place-3.png`` (made by ``scripts/layout_dump.tcl`` and
 ``scripts/layout_picture.py``).

@@ -14,13 +14,13 @@ bpa,exceptions,18
 bpa,hold_slack_ns,0.006276
 bpa,max_delays_ns,15.9412
 bpa,period_ns,0.94118
-bpa,power_mw,76.8001
+bpa,power_mw,76.8002
 bpa,report_interval_slack_cycles,0
 bpa,report_latency_spread_cycles,0
-bpa,setup_slack_ns,0.005902
+bpa,setup_slack_ns,0.005909
 bpa,synth_cells,102572
 bpa,timed_endpoints,58582
-bpa,wire_length_um,769058
+bpa,wire_length_um,769065
 bpa_vt,bench_cycles,20716
 bpa_vt,bench_ingest_beats_per_cycle,1
 bpa_vt,bench_lanes,4
@@ -39,7 +39,7 @@ bpa_vt,period_ns,0.94118
 bpa_vt,power_mw,76.725
 bpa_vt,report_interval_slack_cycles,0
 bpa_vt,report_latency_spread_cycles,0
-bpa_vt,setup_slack_ns,0.005615
+bpa_vt,setup_slack_ns,0.005623
 bpa_vt,synth_cells,102572
 bpa_vt,timed_endpoints,58582
-bpa_vt,wire_length_um,769058
+bpa_vt,wire_length_um,769065

@@ -7,7 +7,7 @@ user and subband, and sends the weight calculator one report per ready user (64
 assembled beam powers and the eight strongest beam indices). It is one flat macro
 in ASAP7 at 1.0625 GHz. The radio unit carries two instances, one per carrier.
 
-![routed cells, run route-3](runs/route-3.png)
+![routed cells before the closure ECO, runs route-3 and route-4 (the same picture)](runs/route-3.png)
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports, formats,
 timing constants, registers, resets) and [doc/plan.rst](doc/plan.rst) (units,
@@ -20,57 +20,66 @@ The RTL is frozen at commit 4163978. After the freeze, an RTL change needs a
 reason from a report, a review finding or a failing test. doc/plan.rst derives
 the outline from that synthesis.
 
-**The block is signed off**: the whole sign-off run `signoff-5`
-(`signoff run signoff/bpa.toml --record`) of the routed design `route-3`
-ended SIGNOFF PASS, with 28 checks passed and an empty `signoff/pending`.
-`route-3` runs synthesis, placement (`place-7`), clock trees (`cts-4`),
-global and detailed routing (no overflow, no routing violation), then the
-closure ECO in three rounds on the extracted, routed database: repair and a
-new detailed route of every net; repair of what sign-off had failed, with
-only the changed nets and their neighbours' nets routed again; and Vt swaps
-alone for the setup that the second route moved. Fill, the final database,
-GDS and the hand-off views follow.
+**The block is signed off from an empty build folder**: `make signoff` on a
+clean checkout, as one command, 12 threads a stage, rebuilt the design from
+synthesis to GDS (`route-4`), and its whole sign-off run `signoff-6`
+(`signoff run signoff/bpa.toml --record`) ended SIGNOFF PASS, with 28 checks
+passed and an empty `signoff/pending`. `route-4` runs synthesis, placement,
+clock trees, global and detailed routing (no overflow, no routing
+violation), then the closure ECO in three rounds on the extracted, routed
+database: repair and a new detailed route of every net; repair of what the
+first round's route moved, with only the changed nets and their neighbours'
+nets routed again (the route stopped once with DRT-1231 and was retried by
+the flow's own script, with no name typed in); and Vt swaps alone for the
+setup that the second route moved. Fill, the final database, GDS and the
+hand-off views follow.
 
-The Vt-recovery ECO on the signed-off database (`vt-2`) takes RVT from
-87.9% to 95.4% of cells, keeps setup at +5.6 ps at SS and leaves no pin over
-a slew or capacitance limit. **It is signed off too**: its whole sign-off run
-`signoff-vt-2` (`signoff run signoff/bpa_vt.toml --record`) ended SIGNOFF
-PASS with 29 checks passed, among them frozen (no change to ports, logic,
-clock tree, placement, pins or any layer M1 to M9) and the goals of no cell
-added, removed or moved and no net rerouted. Every run is recorded in
-`runs/`.
+The same `make signoff` then ran the Vt-recovery ECO on that database
+(`vt-3`): RVT from 87.9% to 95.4% of cells, setup +5.6 ps at SS, no pin over
+a slew or capacitance limit. Its whole sign-off run `signoff-vt-3`
+(`signoff run signoff/bpa_vt.toml --record`) ended SIGNOFF PASS with 29
+checks passed, among them frozen (no change to ports, logic, clock tree,
+placement, pins or any layer M1 to M9) and the goals of no cell added,
+removed or moved and no net rerouted. Every own check passed in the same
+command, which ended `make signoff: PASS, all 23 steps` after 4 hours and
+40 minutes (2026-12-23 20:44 to 2026-12-24 01:24 UTC). Every run is
+recorded in `runs/`.
 
-Figures come from `route-3` and `signoff-5` (flow of 739e0ae on the RTL of
-4163978, sign-off 1.6d), unless a row names another run; the Vt recovery's
-come from `vt-2` (flow/vt_recovery.tcl of 01574c5).
+Figures come from `route-4`, `signoff-6` and `vt-3` (flow of 4d60cd1 on the
+RTL of 4163978, sign-off 1.6d), unless a row names another run; the command
+was `make signoff SIGNOFF_RECORD=--record`. The earlier step-by-step closure
+(`route-3`, `signoff-5`, `vt-2`, `signoff-vt-2`) gave the same slack within
+0.1 ps at SS and FF for the closed design and within 0.9 ps for the
+recovered one, except the closed design's TT setup (+262.6 ps there,
++257.0 ps here).
 
 | target | specification | measured | status | source |
 |---|---|---|---|---|
-| core clock at SS 0.63 V 100 C | 941.18 ps, setup met | +5.9 ps (TT +262.6 ps, FF +370.2 ps); 58,582 timed endpoints | met | signoff-5 |
-| hold at SS and FF | met | SS +21.0 ps, TT +10.6 ps, FF +6.3 ps | met | signoff-5 |
-| reset budget | met | rst_n into its synchronizer +484.7 ps at SS | met | make final, route-3; signoff-5 slack |
-| port registers near the mean clock | sign-off port skew | 29.0 ps at most at SS (limit 47.1 ps) | met | signoff-5 |
-| port registers, own bar of 30 ps | every port register | worst -29.0 ps (est_tdata inputs, SS, extracted) | met | make clock-check-final, route-3 |
-| clock skew and slew | sign-off clocks check | clk skew 165.5 ps (own check, SS), clock slew 58.1 ps at TT | met | signoff-5 |
-| slew, capacitance | Liberty and SDC limits | 0 pins over; worst slew 0.305 ns at SS, worst load 17.2 fF | met | signoff-5 |
-| port buffers | every digital port | met | met | signoff-5 |
-| ingest rate | 1 beat per cycle | 1.0 | met | bench `workload`, signoff-5 goals |
-| report interval | 256/LANES + 8 = 72 cycles | 72 | met | bench `workload`, signoff-5 goals |
-| latency, commit to first report beat | fixed, at most 20 | 19 in every run | met | bench, signoff-5 goals |
+| core clock at SS 0.63 V 100 C | 941.18 ps, setup met | +5.9 ps (TT +257.0 ps, FF +370.1 ps); 58,582 timed endpoints | met | signoff-6 |
+| hold at SS and FF | met | SS +21.0 ps, TT +10.6 ps, FF +6.3 ps | met | signoff-6 |
+| reset budget | met | rst_n into its synchronizer +484.7 ps at SS | met | make final, route-4; signoff-6 slack |
+| port registers near the mean clock | sign-off port skew | 29.0 ps at most at SS (limit 47.1 ps) | met | signoff-6 |
+| port registers, own bar of 30 ps | every port register | worst -29.0 ps (est_tdata inputs, SS, extracted) | met | make clock-check-final, route-4 |
+| clock skew and slew | sign-off clocks check | clk skew 165.5 ps (own check, SS), clock slew 58.1 ps at TT | met | signoff-6 |
+| slew, capacitance | Liberty and SDC limits | 0 pins over; worst slew 0.305 ns at SS, worst load 17.2 fF | met | signoff-6 |
+| port buffers | every digital port | met | met | signoff-6 |
+| ingest rate | 1 beat per cycle | 1.0 | met | bench `workload`, signoff-6 goals |
+| report interval | 256/LANES + 8 = 72 cycles | 72 | met | bench `workload`, signoff-6 goals |
+| latency, commit to first report beat | fixed, at most 20 | 19 in every run | met | bench, signoff-6 goals |
 | lanes | 4 or 8 | 4 | met | bpa_pkg |
 | outline | 2:1 at 54% starting utilization | core 300.240 x 147.960 um, die 304.560 x 152.280 um (46,378 um2); 59.6% routed | met | doc/plan.rst, make utilization-check |
-| placed instances | about 50,000 (estimate) | 115,073 routed, without fill (102,904 at placement) | over the estimate | make vt-mix-final, route-3 |
-| SLVT share | at most 35% of cells | 1.3% routed | met | make vt-mix-final, route-3 |
-| RVT share after recovery | at least 30% of cells, setup and hold met | 95.4% RVT (87.9% closed); setup +5.6 ps at SS (TT +228.9 ps, FF +349.8 ps), hold +6.3 ps at FF | met | make vt-report, vt-2; signoff-vt-2 |
-| TT leakage before and after the recovery | reported | standard cells 42.4 to 33.6 uW; with the SRAMs' Liberty 1,074.1 to 1,065.4 uW | recorded | make vt-report, vt-2 |
-| static IR drop | at most 3% per rail | VSS 1.06% (7.45 mV), VDD 0.74% | met | signoff-5 |
-| power | recorded | 76.8 mW at TT on the workload | recorded | signoff-5 |
-| DRC | no class beyond a stock block's | none, in 100 of 496 windows | met | signoff-5 |
-| LVS, routing, antennas | clean | LVS and routing clean; the kit has no antenna rules | met | signoff-5 |
-| signal layers | M1 to M7, M8 and M9 for power | M2 to M7 | met | signoff-5 |
-| equivalence, gate-level bench | pass | both pass on the final netlist | met | signoff-5 |
-| coverage | 90% of lines and branches | lines 100%, branches 100%, one guard excluded with its bound | met | signoff-5 |
-| mutants | 26 of 30 drawn, 14 of 20 control | 29 of 30, 20 of 20 | met | signoff-5 |
+| placed instances | about 50,000 (estimate) | 115,073 routed, without fill (102,896 at global placement) | over the estimate | make vt-mix-final, route-4 |
+| SLVT share | at most 35% of cells | 1.3% routed | met | make vt-mix-final, route-4 |
+| RVT share after recovery | at least 30% of cells, setup and hold met | 95.4% RVT (87.9% closed); setup +5.6 ps at SS (TT +229.6 ps, FF +350.6 ps), hold +6.3 ps at FF | met | make vt-report, vt-3; signoff-vt-3 |
+| TT leakage before and after the recovery | reported | standard cells 42.4 to 33.6 uW; with the SRAMs' Liberty 1,074.0 to 1,065.4 uW | recorded | make vt-report, vt-3 |
+| static IR drop | at most 3% per rail | VSS 1.06% (7.45 mV), VDD 0.74% | met | signoff-6 |
+| power | recorded | 76.8 mW at TT on the workload | recorded | signoff-6 |
+| DRC | no class beyond a stock block's | none, in 100 of 496 windows | met | signoff-6 |
+| LVS, routing, antennas | clean | LVS and routing clean; the kit has no antenna rules | met | signoff-6 |
+| signal layers | M1 to M7, M8 and M9 for power | M2 to M7 | met | signoff-6 |
+| equivalence, gate-level bench | pass | both pass on the final netlist | met | signoff-6 |
+| coverage | 90% of lines and branches | lines 100%, branches 100%, one guard excluded with its bound | met | signoff-6 |
+| mutants | 26 of 30 drawn, 14 of 20 control | 29 of 30, 20 of 20 | met | signoff-6 |
 
 The block is one flat level, so there is no flat timing across a hierarchy to
 check.
@@ -91,11 +100,14 @@ Known weaknesses:
   netlist.
 - An incremental detailed route can stop with DRT-1231 (a pin without access
   point) on pins of unchanged cells far from any change: route-3 met it on
-  the scan pins of two flops. The cause is not found. The ECO route now
-  handles it as a scripted step: scripts/drt_access_pins.py takes the pins'
-  instances from the router's log and the route is tried again with their
-  nets routed from scratch, up to four tries; no instance name is typed into
-  the flow.
+  the scan pins of two flops, route-4 on one of them
+  (`g_table[92].count[5]/SE`, 11.9 um from the nearest changed cell, none
+  of its nets changed or rerouted, in a repair iteration). The cause is
+  not proven (runs/route-4.rst). The ECO route handles it as a scripted
+  step: scripts/drt_access_pins.py takes the pins' instances from the
+  router's log and the route is tried again with their nets routed from
+  scratch, up to four tries; no instance name is typed into the flow. Each
+  try costs about 24 minutes.
 - The port registers pass the own 30 ps bar by 1.0 ps (est_tdata input
   registers at -29.0 ps).
 - sign-off's DRC ran its deck on 100 of the die's 496 windows, so the clean
@@ -111,8 +123,11 @@ Known weaknesses:
   it within its minute.
 - The lane's power saturation cannot be reached from legal inputs and is
   excluded from coverage with that bound (signoff/bpa.common.toml).
-- The nine bench runs take about 49 s together in signoff-5, over the 40 s at
-  which sign-off notes that gatesim and mutants slow down.
+- The nine bench runs take 42 s together in signoff-6 (44 s in
+  signoff-vt-3, where the two sign-off runs shared the machine), over the
+  40 s at which sign-off notes that gatesim and mutants slow down.
+- After the Vt recovery the worst slew at SS is 0.319 ns against the
+  0.32 ns limit (signoff-vt-3, `g_table[6].slot[3]/SI`): it passes by 1 ps.
 - The four-state check runs on the RTL as yosys writes it out, because Icarus
   cannot read the RTL's packed structure patterns. The ring's configuration
   and counter handshakes have no reset, so the check sets their ten flops to 0
@@ -124,9 +139,14 @@ Known weaknesses:
   the flow.mk settings each stage reads, not the installed kit or tools; a
   change there needs `make clean-flow`. flow/config.mk is read by every
   stage, so any change to it rebuilds from synthesis.
-- `make signoff` as one command has not been run to its end; its steps were
-  run one by one, and the ECO's rounds were run from the first round's
-  routed database, not from an empty folder.
+- The rebuild from an empty folder (route-4) was run once. It was not
+  started a second time to show that it repeats; that its placement, clock
+  trees, global route, first detailed route and first two ECO repairs gave
+  route-3's figures exactly, on 11 threads there and 12 here, is the only
+  evidence of repeatability so far.
+- route-4's checkout moved from 84754f0 to 4d60cd1 two minutes after the
+  start, during synthesis; the commits differ only in what later stages
+  read (the third round's hold floor), a test and documents.
 
 ## Tools
 
@@ -155,6 +175,7 @@ models.
     make vt-views     # hand-off views of the recovered design
     make vt-report    # Vt mix and TT leakage before and after the recovery
     make signoff      # rebuild what changed, both sign-off runs, every own check
+                      #   (SIGNOFF_RECORD=--record writes their figures to runs/signoff.csv)
     make ci           # what CI runs
 
 Make `build/` a link to a folder outside the checkout before a long run.
@@ -210,13 +231,12 @@ Latency, ingest rate and report interval are measured by the sign-off's goals
 from the bench's figures, so they have no own script. `make signoff` rebuilds
 what changed in the flow (from an empty folder, all of it), runs both sign-off runs (`signoff/bpa.toml` and,
 for the Vt recovery, `signoff/bpa_vt.toml`) and every own check, and fails if
-any step fails. On route-3 after the third ECO round and on `vt-2`, run
-one by one: `xprop`, `xprop-test`, `scan-sim` (16 chains, 13,906 flops of
-the routed netlist), `clock-check-final` (extracted), `utilization-check`
-(59.6%), `utilization-check-test`, `vt-mix-final`, `vt-mix-test`,
-`vt-report` and `vt-recovery-test` pass. `scan-sim-test` and
-`clock-check-test`, which read the placed and clock-tree databases, passed
-on the same databases of route-3 before the second and third ECO rounds.
+any step fails. In the `make signoff` of route-4 every step passed
+(`build/checks/signoff_steps/summary.txt`): `scan-sim` (16 chains, 13,906 flops of the routed netlist),
+`scan-sim-test`, `clock-check-final` (extracted), `clock-check-test`,
+`xprop`, `xprop-test`, `utilization-check` (59.6%),
+`utilization-check-test`, `vt-mix-final`, `vt-mix-test`, `vt-report` and
+`vt-recovery-test`. `drt-access-pins-test` and `stage-stamp-test` run in CI.
 
 ## Layout of the repository
 
