@@ -98,3 +98,21 @@ iteration, not in the first pass. Whether a new via of a rerouted net blocks
 the pin was not checked. The likely cause, not proven here, is that the router's repair rips up
 a kept net near the new wires and finds no access point for a pin whose net
 was routed when the route started. The flow's answer is the scripted retry.
+
+Restart from a kept build folder
+--------------------------------
+
+A fresh clone of 8a5eb17, whose files all carry new dates, with a build
+folder that holds route-4's results (a hard-linked copy, so that route-4's
+own stamps stay as they are): ``make -n views vt-views`` printed
+``Nothing to be done`` for both. With ``ECO3_MARGINS`` changed from ``5 3``
+to ``5 4`` in that clone, the same dry run listed only the third ECO round
+(its extraction and Vt swaps), the copy to ``5_route.odb``, the finish stage
+and GDS, the views, and the Vt recovery with its GDS and views; no stage
+before the third round. In route-4 itself the third round's stamp was
+rewritten at 21:17, when the first step's make after the move to 4d60cd1
+read the new hold floor, and the round ran with ``ECO_HOLD_MARGIN=3``.
+
+Not done: ``make signoff`` was not started a second time from an empty
+folder, so that the rebuild repeats is shown only by the stages that gave
+route-3's figures.

@@ -4,7 +4,8 @@ vt-3: Vt recovery of route-4, in the same make signoff
 ``make vt-recovery``, ``make vt-views``, ``make vt-report`` and
 ``make vt-recovery-test`` as steps of route-4's ``make signoff`` (flow of
 4d60cd1, flow/vt_recovery.tcl unchanged since 01574c5), on the final
-database of ``route-4`` with the SPEF of its hand-off views, beside the
+database of ``route-4`` with the SPEF of its hand-off views, 12 threads a
+stage (the sign-off run ``-j 6``), beside the
 closed design's sign-off run and own checks. The recovery took 8.5 minutes,
 the views 4.
 
