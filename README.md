@@ -138,7 +138,9 @@ Known weaknesses:
 - The stage stamps (scripts/stage_stamp.py) cover the project's files and
   the flow.mk settings each stage reads, not the installed kit or tools; a
   change there needs `make clean-flow`. flow/config.mk is read by every
-  stage, so any change to it rebuilds from synthesis.
+  stage, so any change to it rebuilds from synthesis. A change that is
+  undone again also redoes its stage, since the stamp's date moved twice.
+  Even a dry run (`make -n`) rewrites a changed stamp.
 - The rebuild from an empty folder (route-4) was run once. It was not
   started a second time to show that it repeats; that its placement, clock
   trees, global route, first detailed route and first two ECO repairs gave
