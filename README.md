@@ -209,9 +209,9 @@ CI runs `.ci/run`, which installs what it uses and calls `make ci`:
   fail;
 - the tests of the ECO route's DRT-1231 list and of the stage stamps.
 
-A clean checkout ran `.ci/run` with an empty HOME in 35 minutes (commit
-dc6b990; the commit after it changes only this line), most of it synthesis
-and placement.
+A clean checkout ran `.ci/run` with an empty HOME in 29 minutes (commit
+8a5eb17; the commits after it change only run records and this README),
+most of it synthesis and placement.
 
 ## Own checks
 
