@@ -10,6 +10,7 @@ include model/model.mk
 include tests/coef/coef.mk
 include flow/flow.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 .PHONY: help ci lint signoff-ci signoff-early
 

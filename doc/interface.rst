@@ -33,117 +33,137 @@ Ports
      - width
      - clock
      - edge
+     - layer
      - function
    * - ``clk``
      - in
      - 1
      -
      - north
+     - M5
      - core clock, 1.0625 GHz
    * - ``rst_n``
      - in
      - 1
      - async
      - north
+     - M5
      - core reset, active low
    * - ``ring_clk``
      - in
      - 1
      -
      - north
+     - M5
      - register ring clock, 100 MHz, asynchronous to ``clk``
    * - ``ring_rst_n``
      - in
      - 1
      - async
      - north
+     - M5
      - ring reset, active low
    * - ``est_tvalid``
      - in
      - 1
      - clk
      - west
+     - M4
      - estimate beat valid
    * - ``est_tdata``
      - in
      - 128
      - clk
      - west
+     - M4
      - four beams, each a signed 16-bit I and Q
    * - ``est_tuser``
      - in
      - 32
      - clk
      - west
+     - M4
      - sideband, constant over a block
    * - ``rpt_tvalid``
      - out
      - 1
      - clk
      - east
+     - M4
      - report beat valid
    * - ``rpt_tlast``
      - out
      - 1
      - clk
      - east
+     - M4
      - high on the selector beat, the last of a report
    * - ``rpt_tdata``
      - out
      - 128
      - clk
      - east
+     - M4
      - power beat or selector beat
    * - ``rpt_tuser``
      - out
      - 19
      - clk
      - east
+     - M4
      - user and newest slot stamp of the report
    * - ``ring_in_valid``
      - in
      - 1
      - ring_clk
      - north
+     - M5
      - ring byte valid
    * - ``ring_in_data``
      - in
      - 8
      - ring_clk
      - north
+     - M5
      - ring byte
    * - ``ring_out_valid``
      - out
      - 1
      - ring_clk
      - north
+     - M5
      - ring byte valid, to the next node
    * - ``ring_out_data``
      - out
      - 8
      - ring_clk
      - north
+     - M5
      - ring byte, to the next node
    * - ``scan_en``
      - in
      - 1
      -
      - north
+     - M5
      - scan shift enable, low in functional operation
    * - ``scan_in``
      - in
      - 16
      -
      - north
+     - M5
      - scan chain inputs
    * - ``scan_out``
      - out
      - 16
      -
      - north
+     - M5
      - scan chain outputs, low until the chains are stitched
 
-Neither stream has backpressure.
+Neither stream has backpressure. The supply pins ``VDD`` and ``VSS`` are the
+straps of the power grid on M8 and M9.
 
 Estimate stream
 ---------------

@@ -2,7 +2,7 @@
 CHECK_DIR ?= $(BUILD)/checks
 CHECKED_ODB ?= $(ROUTED_ODB)
 
-.PHONY: stage-stamp-test drt-access-pins-test xprop xprop-test utilization-check utilization-check-test vt-mix-final vt-mix-test \
+.PHONY: drc-seeds drc-coverage drc-coverage-test stage-stamp-test drt-access-pins-test xprop xprop-test utilization-check utilization-check-test vt-mix-final vt-mix-test \
 	vt-report vt-recovery-test clock-check-final signoff signoff-run signoff-run-vt
 
 # FOUR-STATE SIMULATION
@@ -67,7 +67,7 @@ vt-mix-test:
 # and the leakage of each at the typical corner.
 VT_REPORT = $(VT_DIR)/reports/vt_report.txt
 
-vt-report: $(VT_ODB)
+vt-report: $(VT_VIEWS_GDS)
 	mkdir -p $(VT_DIR)/reports
 	set -o pipefail; CHECK_ODB="$(FLOW_RESULTS)/6_final.odb $(VT_ODB)" CHECK_RECOVERED_ODB=$(VT_ODB) \
 		$(OPENROAD) scripts/vt_mix.tcl 2>&1 | tee $(VT_REPORT)
@@ -75,6 +75,10 @@ vt-report: $(VT_ODB)
 		CHECK_ODB=$$database CHECK_SDC=flow/bpa_func.sdc $(OPENROAD) scripts/vt_leakage.tcl 2>&1 \
 		| grep '^Leakage' | tee -a $(VT_REPORT) || exit 1; done
 	grep -c '^Leakage at TT: ' $(VT_REPORT) | grep -qx 2
+	echo "Slack after the recovery, extracted, one corner a session (flow/views.tcl):" | tee -a $(VT_REPORT)
+	sed -n 2p $(VT_DIR)/reports/bpa_final_slow_corners.rpt | tee -a $(VT_REPORT)
+	for corner in slow fast; do \
+		grep -E "^  $$corner +-?[0-9]" $(VT_DIR)/reports/bpa_final_$${corner}_corners.rpt | tee -a $(VT_REPORT) || exit 1; done
 
 # A recovered copy with most RVT cells swapped back to LVT must fail the floor.
 vt-recovery-test: $(VT_ODB)
@@ -106,8 +110,8 @@ SIGNOFF_JOBS = 6
 SIGNOFF_RECORD ?=
 SIGNOFF_STEPS_FLOW = place cts grt route final views
 SIGNOFF_STEPS_CLOSED = route-picture signoff-run scan-sim scan-sim-test clock-check-final clock-check-test \
-	xprop xprop-test utilization-check utilization-check-test vt-mix-final vt-mix-test
-SIGNOFF_STEPS_VT = vt-recovery vt-views signoff-run-vt vt-report vt-recovery-test
+	xprop xprop-test utilization-check utilization-check-test vt-mix-final vt-mix-test handoff-check-closed
+SIGNOFF_STEPS_VT = vt-recovery vt-views signoff-run-vt vt-report vt-recovery-test handoff-check handoff-check-test
 SIGNOFF_STEPS = $(SIGNOFF_STEPS_FLOW) $(SIGNOFF_STEPS_CLOSED) $(SIGNOFF_STEPS_VT)
 
 FLOW_BUILT = $(PLACE_ODB) $(CTS_ODB) $(GRT_ODB) $(ROUTED_ODB) $(FINAL_GDS) $(VIEWS_GDS) $(VT_ODB) $(VT_GDS) $(VT_VIEWS_GDS)
@@ -172,3 +176,40 @@ drt-access-pins-test:
 # STAGE STAMPS
 stage-stamp-test:
 	tests/cases/stage_stamp_test.sh $(CHECK_DIR)/stage_stamp
+
+# DRC COVERAGE
+# sign-off's drc checks a sample of the die's windows. Further draws of the
+# released GDS of both designs, each in its own folder, and the share of
+# windows that all draws checked together, the sign-off runs' own included.
+DRC_SEEDS = 1 2 3 4
+DRC_SEED_DIR = $(BUILD)/drc-seeds
+DRC_SEED_JOBS = 2
+DRC_FOLDERS = $(SIGNOFF_OUT)/drc $(BUILD)/signoff-vt/drc \
+	$(foreach seed,$(DRC_SEEDS),$(DRC_SEED_DIR)/bpa-$(seed)/drc $(DRC_SEED_DIR)/bpa_vt-$(seed)/drc)
+DIE_SIZE = --width 304.56 --height 152.28
+
+DRC_SEED_LOGS = $(foreach seed,$(DRC_SEEDS),$(DRC_SEED_DIR)/bpa-$(seed).log $(DRC_SEED_DIR)/bpa_vt-$(seed).log)
+
+# Run with make -j to draw side by side.
+drc-seeds: $(DRC_SEED_LOGS)
+	tail -n 1 $^
+	! grep -L '^SIGNOFF PARTIAL' $^ | grep .
+	! grep -l '^FAIL' $^ | grep .
+
+$(DRC_SEED_DIR)/%.log:
+	mkdir -p $(DRC_SEED_DIR)
+	design=$$(echo $* | sed 's/-[0-9]*$$//'); seed=$$(echo $* | sed 's/.*-//'); \
+	signoff run signoff/$$design.toml --only drc --seed $$seed --out $(DRC_SEED_DIR)/$* -j $(DRC_SEED_JOBS) > $@.part 2>&1
+	mv $@.part $@
+
+drc-coverage:
+	$(or $(PYTHON_EXE),python3) scripts/drc_coverage.py $(DIE_SIZE) $(DRC_FOLDERS) | tee $(CHECK_DIR)/drc_coverage.txt
+
+# A window file that covers the whole die lies on no window.
+drc-coverage-test:
+	rm -rf $(CHECK_DIR)/drc_coverage_case && mkdir -p $(CHECK_DIR)/drc_coverage_case
+	cp $(VT_VIEWS_GDS) $(CHECK_DIR)/drc_coverage_case/window0.gds
+	! $(or $(PYTHON_EXE),python3) scripts/drc_coverage.py $(DIE_SIZE) $(CHECK_DIR)/drc_coverage_case \
+		> $(CHECK_DIR)/drc_coverage_case.txt 2>&1
+	cat $(CHECK_DIR)/drc_coverage_case.txt
+	grep -q '^DRC coverage: FAIL, .* lies on no window' $(CHECK_DIR)/drc_coverage_case.txt
