@@ -1,24 +1,22 @@
 Beam power assembler: integration notes
 =======================================
 
-The radio unit carries two copies of ``bpa``, one per carrier. Each copy is
-one flat macro in ASAP7, closed at 1.0625 GHz (941.18 ps) at SS 0.63 V 100 C.
-The delivered design is the Vt-recovered database ``bpa_vt``. It is made by
-``make vt-recovery`` as an ECO on the routed database of the closed design
-(``build/bpa/results/6_final.odb``), which swaps LVT and SLVT cells to their RVT
-twins and moves nothing. Its outline, pins, placement, clock tree and every
-layer from M1 to M9 are those of the closed design ``bpa`` (signoff-vt-3,
-frozen 24 of 24). Ports, formats and registers are specified in
-``interface.rst``. These notes cover what the chip team sees of the layout,
-the clocks and the timing.
+The radio unit carries two copies of ``bpa``, one per carrier. Each copy is one
+flat macro in ASAP7, closed at 1.0625 GHz (941.18 ps) at SS 0.63 V 100 C. The
+delivered design is the Vt-recovered database ``bpa_vt``
+(``build/bpa-vt/results/6_final.odb``). ``make vt-recovery`` made it as an ECO
+on the routed database of the closed design (``build/bpa/results/6_final.odb``)
+by swapping LVT and SLVT cells to their RVT twins, so its outline, pins,
+placement, clock tree and every layer from M1 to M9 are those of the closed
+design ``bpa`` (signoff-vt-3, frozen 24 of 24). Ports, formats and registers
+are specified in ``interface.rst``.
 
 Hand-off set
 ------------
 
-``make handoff`` writes the set from ``build/bpa-vt/results/6_final.odb`` into
-``build/handoff/bpa_vt/``. ``make handoff-closed`` writes the same set for the
-closed design into ``build/handoff/bpa/``. The abstract of the two designs is
-the same file byte for byte.
+``make handoff`` builds the set of ``bpa_vt`` in ``build/handoff/bpa_vt/``, and
+``make handoff-closed`` the set of ``bpa`` in ``build/handoff/bpa/``. The
+abstract of the two designs is the same file byte for byte.
 
 =================  ==========================================================
 file               contents
@@ -30,59 +28,61 @@ file               contents
 ``bpa.v``          netlist without physical-only cells
 ``bpa_slow.spef``  parasitics, extracted in the SS session
 ``bpa_fast.spef``  parasitics, extracted in the FF session
-``bpa_func.sdc``   function mode, resolved on the final database
-``bpa_shift.sdc``  shift mode, resolved on the final database
+``bpa_func.sdc``   function mode, resolved on the final design
+``bpa_shift.sdc``  shift mode, resolved on the final design
 =================  ==========================================================
 
-The views are written by ``flow/views.tcl``, in one OpenROAD session for each
-corner with only that corner loaded. With both corners loaded the FF model took
+All but the SDCs are copies of the views (``make vt-views``, or ``make views``
+for ``bpa``). ``flow/views.tcl`` writes them in one OpenROAD session for each
+corner with only that corner loaded, because with both loaded the FF model took
 the SS clock-to-output delays. Each session extracts the routed database and
-writes its SPEF. The kit has one set of extraction rules, so both SPEF files
-hold the same values.
+writes its SPEF, and the kit's single set of extraction rules gives both files
+the same values. The Liberty views come from ``write_timing_model`` on the
+function-mode SDC with the ``set_driving_cell`` calls held back, since the
+model would otherwise count the driving cell of the clock port into each arc.
+``scan_en`` is left free there, as in the flow, so the views hold the scan
+arcs.
 
-The Liberty views come from ``write_timing_model`` on the function-mode SDC
-with every ``set_driving_cell`` held back. The model would otherwise count the
-driving cell of the clock port into every arc. The drivers are restored after
-the model is written, for the session's slack report.
-
-The mode SDCs are the block's own ``flow/bpa_func.sdc`` and
-``flow/bpa_shift.sdc`` as OpenSTA's ``write_sdc`` resolves them on the final
-database. The port budgets come from ``at_mean_arrival`` in
-``/opt/signoff/sdc.tcl``, so they appear as ``set_input_delay`` and
+The mode SDCs are ``flow/bpa_func.sdc`` and ``flow/bpa_shift.sdc`` as OpenSTA's
+``write_sdc`` resolves them on ``bpa.v`` and ``bpa_slow.spef`` at SS
+(``flow/handoff_sdc.tcl``), with each mode's case analysis on ``scan_en``. The
+port budgets come from ``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``
+(``signoff help timing``), so they appear as ``set_input_delay`` and
 ``set_output_delay`` with ``-reference_pin`` on a register whose clock arrives
-at the mean arrival. Note that this pin is chosen in one session. In the
-function SDC of the vt-3 views it is
-``ingest.tracker.g_flight[18].user[4]$_DFF_P_/CLK``, which is 0.5 ps from the
-SS mean but 7.5 ps later than the FF mean (computed on the vt-3 database with
+at the mean. In ``bpa_func.sdc`` that register is
+``ingest.tracker.g_flight[18].slot[11]`` for ``clk`` and
+``ring.ring_out_data[4]`` for ``ring_clk``. Note that the pin is chosen at SS.
+At FF the ``clk`` reference arrives 8.0 ps after the mean and the ``ring_clk``
+one 0.8 ps after it (computed on the vt-3 database with
 ``scripts/clock_check.tcl``).
 
 The GDS holds the eight ``fakeram_256x128`` instances as empty cells, because
 the kit has no layout for them. LVS in sign-off took them as black boxes with
 their LEF pins (signoff-6, signoff-vt-3).
 
-``make handoff-check`` compares the LEF and GDS outline and pins with the port
-table of ``interface.rst``, and each Liberty's port timing with the block's own
-extracted timing at that corner.
+``make handoff-check`` reads the set back. It compares the LEF and GDS outline
+and pins with the port table of ``interface.rst``, and the port slack of each
+Liberty view with that of the extracted netlist at the same corner, both in
+OpenSTA without derates.
 
 HANDOFF-CHECK FIGURES: to be filled in from ``make handoff-check``.
 
 Outline and pins
 ----------------
 
-The die is 304.560 x 152.280 um (46,378.4 um2) with its origin at (0, 0). The
-core is 300.240 x 147.960 um at (2.160, 2.160), 548 rows of 0.270 um. The die
-holds exactly 5,640 sites of 0.054 um across and 564 rows up (doc/plan.rst,
-Size and outline). ``bpa.lef`` gives ``SIZE 304.56 BY 152.28`` with no
-``ORIGIN`` and no ``SYMMETRY`` statement.
+The die is 304.560 x 152.280 um (46,378.4 um2) with its origin at (0, 0), and
+the core is 300.240 x 147.960 um at (2.160, 2.160) with 548 rows of 0.270 um
+(``plan.rst``, Size and outline). The die is 5,640 sites of 0.054 um wide and
+564 rows high. ``bpa.lef`` gives ``SIZE 304.56 BY 152.28`` with no ``ORIGIN``
+and no ``SYMMETRY`` statement.
 
-Every signal pin sits on the die edge and is 0.240 um deep, with its centre on
-a routing track. The tracks of M4 (horizontal) and M5 (vertical) start at
-0.012 um and repeat every 0.048 um (``flow/pins.tcl`` and the kit's
-``make_tracks.tcl``). The figures below are read from ``bpa.lef`` of the vt-3
-views.
+Each signal pin sits on the die edge, 0.240 um deep, with its centre on a
+routing track. The M4 (horizontal) and M5 (vertical) tracks start at 0.012 um
+and repeat every 0.048 um (``flow/pins.tcl`` and the kit's
+``make_tracks.tcl``). The figures are read from ``bpa.lef`` of the vt-3 views.
 
 ======  =====  =====  ==============  ====================================
-edge    layer  pins   pin (x by y)    span of pin centres
+edge    layer  pins   pin (x by y)    span of pin centres (um)
 ======  =====  =====  ==============  ====================================
 west    M4     161    0.240 x 0.024   y 2.604 to 149.676, pitch 0.912/0.960
 east    M4     149    0.240 x 0.024   y 2.652 to 149.628, pitch 0.960/1.008
@@ -90,13 +90,12 @@ north   M5     55     0.024 x 0.240   x 12.204 to 292.380
 south          none
 ======  =====  =====  ==============  ====================================
 
-The west edge carries the estimate stream from the top down: ``est_tvalid``
-(y 149.676), ``est_tuser[31:0]`` (148.764 to 120.252) and ``est_tdata[127:0]``
+The west edge carries the estimate stream from the top down: ``est_tvalid`` (y
+149.676), ``est_tuser[31:0]`` (148.764 to 120.252) and ``est_tdata[127:0]``
 (119.340 to 2.604). The east edge carries the report stream in the same way:
-``rpt_tvalid`` (149.628), ``rpt_tlast`` (148.620), ``rpt_tuser[18:0]``
-(147.660 to 129.756) and ``rpt_tdata[127:0]`` (128.748 to 2.652).
-
-The north edge holds the rest, at these x centres:
+``rpt_tvalid`` (149.628), ``rpt_tlast`` (148.620), ``rpt_tuser[18:0]`` (147.660
+to 129.756) and ``rpt_tdata[127:0]`` (128.748 to 2.652). The north edge holds
+the rest, at these x centres:
 
 - ``scan_en`` 148.284, ``rst_n`` 150.300 and ``clk`` 152.268, at the middle
   of the edge.
@@ -104,11 +103,11 @@ The north edge holds the rest, at these x centres:
   ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[0]`` to ``[7]``,
   ``ring_out_valid``, ``ring_out_data[0]`` to ``[7]``, ``scan_in[15]`` and
   ``scan_out[15]``. The ring node sits under these pins.
-- The clk scan chains, a pair of pins for each above its own slice of the core
-  (see Scan).
+- A pair of pins for each clk scan chain, above the chain's slice of the
+  core (see Scan).
 
-The abstract blocks every layer from M1 to M9 over the die except a strip
-0.949 um tall along the south edge, where the layout has no shape.
+The abstract obstructs every layer from M1 to M9 over the die, except a strip
+0.949 um tall along the south edge where the layout has no shape.
 
 Clocks
 ------
@@ -117,64 +116,65 @@ Clocks
 ``ring_clk`` (100 MHz, asynchronous to ``clk``) feeds only the ring node, 429
 flops. Both trees are built of ``BUFx12_ASAP7_75t_R``. The table gives the
 latency of the rising edge at the flops, midway between early and late, with a
-``BUFx4_ASAP7_75t_R`` driving the pin as the SDC assumes.
+``BUFx4_ASAP7_75t_R`` driving the pin as the SDC assumes. It comes from
+``make clock-check-final`` of route-4, on the closed design with the SPEF of
+its views.
 
-=========  ======  ======  =======  =======  ======  ====================
-clock      corner  min ps  mean ps  max ps   skew    source
-=========  ======  ======  =======  =======  ======  ====================
-clk        SS      456.7   503.7    622.2    165.5   clock-check-final
-clk        FF      248.0   273.6    332.2    84.2    clock-check-final
-ring_clk   SS      149.2   156.0    161.6    12.4    clock-check-final
-ring_clk   FF      78.4    82.9     86.3     7.9     clock-check-final
-=========  ======  ======  =======  =======  ======  ====================
+=========  ======  ======  =======  ======  =======
+clock      corner  min ps  mean ps  max ps  skew ps
+=========  ======  ======  =======  ======  =======
+clk        SS      456.7   503.7    622.2   165.5
+clk        FF      248.0   273.6    332.2   84.2
+ring_clk   SS      149.2   156.0    161.6   12.4
+ring_clk   FF      78.4    82.9     86.3    7.9
+=========  ======  ======  =======  ======  =======
 
-These come from ``make clock-check-final`` of route-4 on the closed design,
-on the SPEF of its views. The same script on the ``bpa_vt`` database with its
-own SPEF gives the same figures to 0.1 ps at both corners, as expected since
-the recovery left the clock network alone.
+``scripts/clock_check.tcl`` on the ``bpa_vt`` database and SPEF gives the same
+figures at both corners, as the recovery left the clock network alone. With an
+ideal edge at the pin, as the Liberty views see it, the ``clk`` mean is 466.8
+ps at SS and 260.9 ps at FF, and the ``ring_clk`` mean 131.9 and 74.2 ps
+(computed on the vt-3 database with the drivers held back). The views give the
+rising edge as ``min_clock_tree_path`` and ``max_clock_tree_path``, 410.8 and
+595.8 ps for ``clk`` at SS and 230.8 and 324.6 ps at FF, 120.7 and 141.7 ps for
+``ring_clk`` at SS and 67.6 and 79.8 ps at FF. The ``clk`` pin presents 12.46
+fF at SS and the ``ring_clk`` pin 6.93 fF.
 
-With an ideal edge at the pin, as the Liberty views see it, the ``clk`` mean is
-466.8 ps at SS and 260.9 ps at FF, and the ``ring_clk`` mean 131.9 and 74.2 ps
-(computed on the vt-3 database with the drivers held back). The views state the
-rising edge as ``min_clock_tree_path`` and ``max_clock_tree_path``: 410.8 and
-595.8 ps for ``clk`` at SS, 230.8 and 324.6 ps at FF, and for ``ring_clk``
-120.7 and 141.7 ps at SS, 67.6 and 79.8 ps at FF. The pin capacitance of
-``clk`` is 12.46 fF at SS and that of ``ring_clk`` 6.93 fF.
+The port budgets count from the mean arrival, so the port registers must sit
+close to it. Their spread about the mean, computed on the vt-3 database with
+the BUFx4 driver, is:
 
-The port budgets count from the mean arrival, so the registers at the ports
-must sit close to it. Computed on the vt-3 database with the BUFx4 driver:
-
-=========  ======  ===============  ===============
+=========  ======  ===============  ================
 clock      corner  input registers  output registers
-=========  ======  ===============  ===============
+=========  ======  ===============  ================
 clk        SS      -29.0 to +23.1   -22.2 to +23.1
 clk        FF      -16.9 to +7.9    -11.8 to +7.9
 ring_clk   SS      -6.7 to +5.5     -1.7 to 0.0
 ring_clk   FF      -4.2 to +3.3     -1.4 to +0.9
-=========  ======  ===============  ===============
+=========  ======  ===============  ================
 
-The 514 port registers pass the flow's own bar of 30 ps by 1.0 ps at SS. With
-an ideal edge at the pin the worst one (``ingest.in_data[74]``) is at
--30.9 ps, so the bar holds only for a clock edge about as slow as a BUFx4 gives.
-Sign-off's limit is 47.1 ps (signoff-6). The SRAM clock pins lie between
--12.9 and +23.6 ps of the mean at SS (clock-check-final).
+The 514 port registers pass the flow's bar of 30 ps by 1.0 ps at SS
+(clock-check-final, route-4). With an ideal edge at the pin the worst of them
+(``ingest.in_data[74]``) moves to -30.9 ps, so the bar holds only for an edge
+about as slow as a BUFx4 gives. Sign-off's limit is 47.1 ps (signoff-6). The
+SRAM clock pins lie from -12.9 to +23.6 ps about the mean at SS.
 
 The parent must present ``clk`` at the block pin so that the arrival at the pin
-plus the block's mean insertion equals the arrival at the parent's own flops
-that talk to the block. At SS the pin must therefore be reached 503.7 ps
-earlier than those flops (273.6 ps at FF), or 466.8 and 260.9 ps for an ideal
-edge. The two corners differ by a factor of 1.84 inside the block, so a parent
-tree that scales differently between SS and FF will show the difference as
-skew at the ports. ``ring_clk`` is balanced in the same way against the
-parent's ring logic.
+plus the block's mean insertion equals the arrival at the parent's flops that
+talk to the block. With a BUFx4-like edge the pin must be reached 503.7 ps
+before those flops at SS and 273.6 ps at FF, or 466.8 and 260.9 ps for an ideal
+edge. Inside the block the insertion shrinks by a factor of 1.84 from SS to FF,
+and a parent tree that scales differently will show the difference as skew at
+the ports. ``ring_clk`` is balanced in the same way against the parent's ring
+logic.
 
 Port timing
 -----------
 
 The block was closed to the budgets below, each counted from the mean arrival
-of its clock at the port registers. Every input is driven by a
-``BUFx4_ASAP7_75t_R`` and every output drives 4 fF. The uncertainty is 30 ps
-setup and 8 ps hold on ``clk``, 300 and 8 ps on ``ring_clk``.
+of its clock at the port registers (``flow/bpa_func.sdc``,
+``flow/bpa_shift.sdc``). Each input is driven by a ``BUFx4_ASAP7_75t_R`` and
+each output drives 4 fF. The uncertainty is 30 ps setup and 8 ps hold on
+``clk``, 300 and 8 ps on ``ring_clk``.
 
 ==============================  ========  ===========  ============
 ports                           clock     input ps     output ps
@@ -185,204 +185,204 @@ ports                           clock     input ps     output ps
 ``ring_out_*``                  ring_clk               0 to 4000
 ``scan_in[15]``                 ring_clk  0 to 400
 ``scan_out[15]``                ring_clk               0 to 470
-every port, shift mode          own       0 to 2000    0 to 2000
+each port, shift at 5000 ps     its own   0 to 2000    0 to 2000
 ==============================  ========  ===========  ============
 
-The resets are bounded from the pin to their synchronizers, ``rst_n`` by
-941.18 ps and ``ring_rst_n`` by 10 ns, without clock latency and without a hold
-check. ``rst_n`` meets its bound by 484.7 ps at SS (signoff-6).
+The resets are bounded from the pin to their synchronizers, ``rst_n`` by 941.18
+ps and ``ring_rst_n`` by 10 ns, without clock latency and without a hold check.
+``rst_n`` meets its bound by 484.7 ps at SS (signoff-6).
 
-The Liberty views state these ports as follows (vt-3 views). Setup and hold
-take the larger of the rise and fall constraint over the ports of a group.
-Clock-to-output is interpolated at 4 fF, the load of the budgets. The figures
-were read from the timing groups of ``bpa_slow.lib`` and ``bpa_fast.lib`` by a
-short Python parse.
+The Liberty views of vt-3 state these ports as below. A short Python parse of
+their timing groups gave the figures. Setup and hold take the larger of the
+rise and fall constraint over the ports of a row, and clock-to-output is
+interpolated at 4 fF, the load of the budgets.
 
-===============  ==================  ===============  ===============
-ports            arc                 SS ps            FF ps
-===============  ==================  ===============  ===============
-``est_*``        setup, worst        -252.3           -159.4
-``est_*``        hold, worst         373.3            211.3
-``rpt_*``        clock to output     602.6 to 722.2   326.4 to 374.2
-``ring_in_*``    setup, worst        595.8            272.9
-``ring_in_*``    hold, worst         57.1             34.7
-``ring_out_*``   clock to output     287.0 to 300.0   148.8 to 152.6
-``scan_in``      setup, worst        -273.7           -166.3
-(clk chains)
-``scan_in``      hold, worst         373.7            214.4
-(clk chains)
-``scan_out``     clock to output     626.7 to 713.8   332.5 to 369.6
-(clk chains)
-===============  ==================  ===============  ===============
+====================  ================  ===============  ===============
+ports                 arc               SS ps            FF ps
+====================  ================  ===============  ===============
+``est_*``             setup, worst      -252.3           -159.4
+``est_*``             hold, worst       373.3            211.3
+``rpt_*``             clock to output   602.6 to 722.2   326.4 to 374.2
+``ring_in_*``         setup, worst      595.8            272.9
+``ring_in_*``         hold, worst       57.1             34.7
+``ring_out_*``        clock to output   287.0 to 300.0   148.8 to 152.6
+``scan_in[14:0]``     setup, worst      -273.7           -166.3
+``scan_in[14:0]``     hold, worst       373.7            214.4
+``scan_out[14:0]``    clock to output   626.7 to 713.8   332.5 to 369.6
+====================  ================  ===============  ===============
 
 The worst setup is at ``est_tdata[2]`` and the worst hold at ``est_tvalid`` at
 both corners. The arcs count from the edge at the ``clk`` pin, so they contain
-the block's insertion delay. OpenSTA reads them so with propagated clocks.
-With ideal clocks it moves the block's checks back by the
+the block's insertion delay. OpenSTA reads them that way with propagated
+clocks, and with ideal clocks it moves the checks back by the
 ``min_clock_tree_path``.
 
-Moved to the pin with the ideal-edge mean, the budgets promise ``est_*`` data
-stable from 74.4 ps before to 466.8 ps after the capturing edge at SS. The
-Liberty asks for stable data from 252.3 to 373.3 ps after it. At FF the budget
-gives 280.3 ps before to 260.9 ps after, against 159.4 to 211.3 ps after. On the
-outputs the budgets allow a clock-to-output from 466.8 to 938.0 ps at SS and
-from 260.9 to 732.1 ps at FF, which holds the ranges of the table.
+Moved to the pin with the ideal-edge mean, and before the parent's uncertainty,
+the budgets promise ``est_*`` data stable from 74.4 ps before to 466.8 ps after
+the capturing edge at SS. The Liberty asks for stable data from 252.3 to 373.3
+ps after that edge. At FF the budgets give 280.3 ps before to 260.9 ps after,
+against 159.4 to 211.3 ps after. On the outputs the budgets allow a
+clock-to-output from 466.8 to 938.0 ps at SS and from 260.9 to 732.1 ps at FF,
+which holds the ranges of the table.
 
 The views carry one delay for each arc, without the early and late spread that
-the SDC's 5% derates give the block's own analysis. We measured the difference
-by timing the vt-3 database with zero port delays at the pin, drivers held
-back, and comparing each port with its arc. The ``est_*`` constraints of the
-views are 27 to 30 ps looser at SS and 14 to 16 ps at FF. The ``rpt_*``
+the SDC's 5% derates give the block's own analysis. We measured the gap by
+timing the vt-3 database with zero port delays at the pin, drivers held back,
+and comparing each port with its arc. The ``est_*`` setup and hold constraints
+of the views are 27 to 30 ps looser at SS and 14 to 17 ps at FF. The ``rpt_*``
 clock-to-output is up to 34 ps shorter than the block's late figure and up to
 69 ps longer than its early one at SS (18 and 35 ps at FF). The parent must
 therefore derate the block's arcs, delays and checks alike, as it derates its
-own cells, or time the ports flat on the netlist and SPEF.
+cells, or time the ports flat on the netlist and SPEF.
 
-In function mode ``scan_en`` must be held at 0. Sign-off holds it by case
-analysis. The function SDC of the views leaves it free with a 5 ns bound, as
-the flow does, and the views were written that way. Their ``scan_en`` arc
-(setup 1264.1 ps to ``clk`` at SS) cannot be met in a core period, so the
-chip's function constraints must set the pin constant. ``rst_n`` and
-``ring_rst_n`` carry only a setup arc (at SS -380.4 ps and -68.2 ps) and must
-stay asynchronous in the parent's constraints.
+In function mode ``scan_en`` must be held at 0, as ``bpa_func.sdc`` does by
+case analysis. The views still carry its arcs from the flow's 5 ns bound, and
+the setup arc (1264.1 ps to ``clk`` at SS) cannot be met in a core period, so
+the parent's function constraints must hold the pin constant too. ``rst_n`` and
+``ring_rst_n`` carry only a setup arc (-380.4 and -68.2 ps at SS) and must stay
+asynchronous in the parent's constraints.
+
+The views state no slew or capacitance limit at the ports. The budgets assume
+4 fF on each output, and at the largest load of the tables (92.16 fF) the
+output slew reaches 657.7 ps at SS, so the parent should buffer the outputs
+close to the pins.
 
 Resets
 ------
 
 Each reset passes a two-flop synchronizer in its own domain, and the core
 registers reset synchronously, so both clocks must run while a reset is
-asserted. The section Resets of ``interface.rst`` gives the edges.
+asserted. The edges are given in the section Resets of ``interface.rst``.
 
 - Core reset alone. The estimate port stays closed for 64 edges, so the first
-  beat accepted is the one at edge ``r + 64``, and beats before it are dropped
+  beat accepted is the one at edge ``r + 64``, and beats before it are ignored
   without being counted. ``rpt_tvalid`` is low from edge ``a + 3`` until the
   first report after the reset. The ring goes on forwarding and answering, and
   its registers keep their values. The counters are cleared, and the copy that
   the ring reads follows them within 200 ns, since the copy handshake has no
   reset (``rtl/bpa_ring.sv``).
 - Ring reset alone. The ring registers return to their reset values, the
-  first byte accepted is at ring edge ``r + 2`` and ``ring_out_valid`` is low
-  from ring edge ``a + 3`` until a byte is forwarded. The core, its tables and
-  its traffic go on, and its copy of the configuration follows within 200 ns.
+  first byte accepted is the one at ring edge ``r + 2``, and ``ring_out_valid``
+  is low from ring edge ``a + 3`` until a byte is forwarded. The core, its
+  tables and its traffic go on, and its copy of the configuration follows the
+  reset values within 200 ns.
 
-The two copies can be reset together or apart. Nothing in one copy depends on
-the other.
+The copies are reset apart or together. When the ring runs through both, bytes
+for the second copy are lost while the first is in ring reset, because the
+first forwards nothing until its first accepted byte.
 
 Power
 -----
 
-The block's supply pins are its M8 and M9 straps (``flow/pdn.tcl``). They are
-1.6 um wide, in VSS and VDD pairs with 1.6 um between the two, on a pitch of
-16.2 um. The first VSS strap is centred 4.0 um from the core origin, at 6.16 um.
-Coordinates below are the strap edges from ``bpa.lef``, with ``k`` counting
-from 0.
+The supply pins of the block are its M8 and M9 straps (``flow/pdn.tcl``). They
+are 1.6 um wide, in VSS and VDD pairs with 1.6 um between the two, on a pitch
+of 16.2 um. The first VSS strap is centred 4.0 um from the core origin, at 6.16
+um. The coordinates below are the strap edges in ``bpa.lef``, with ``k``
+counted from 0.
 
-======  ==========  ======  ==============================  ==================
-layer   direction   rail    strap                           extent
-======  ==========  ======  ==============================  ==================
-M9      vertical    VSS     x 5.36 + 16.2k, k to 18         y 2.151 to 150.129
-M9      vertical    VDD     x 8.56 + 16.2k, k to 18         y 2.151 to 150.129
-M8      horizontal  VSS     y 5.36 + 16.2k, k to 8          x 2.16 to 302.40
-M8      horizontal  VDD     y 8.56 + 16.2k, k to 8          x 2.16 to 302.40
-======  ==========  ======  ==============================  ==================
+======  ==========  ======  ==========================  ====================
+layer   direction   rail    strap                       extent
+======  ==========  ======  ==========================  ====================
+M9      vertical    VSS     x 5.36 + 16.2k, k to 18     y 2.151 to 150.129
+M9      vertical    VDD     x 8.56 + 16.2k, k to 18     y 2.151 to 150.129
+M8      horizontal  VSS     y 5.36 + 16.2k, k to 8      x 2.16 to 302.40
+M8      horizontal  VDD     y 8.56 + 16.2k, k to 8      x 2.16 to 302.40
+======  ==========  ======  ==========================  ====================
 
 Inside the block, M5 straps 0.12 um wide on a 5.4 um pitch (2.7 um over the
 SRAMs) reach the M1 and M2 rails of the rows and the M4 supply pins of the
 SRAMs. M6 and M7 carry only the via stacks to M8.
 
 Sign-off's static IR drop took each rail's 19 M9 straps as ideal sources over
-their whole shape, at TT 0.7 V with 76.8 mW on the workload (signoff-6). Every
+their whole shape, at TT 0.7 V with 76.8 mW on the workload (signoff-6). Each
 SRAM counts as 3.5 mW (``signoff/bpa.limits.toml``), 28 mW of the total.
 
-=====  ==============  ==============  ========================
-rail   block drop      signoff-vt-3    left to the parent at 3%
-=====  ==============  ==============  ========================
-VDD    0.74% (5.16 mV) 0.74%           2.26% (15.8 mV)
-VSS    1.06% (7.45 mV) 1.06%           1.94% (13.6 mV)
-=====  ==============  ==============  ========================
+=====  =================  ============  ========================
+rail   block, signoff-6   signoff-vt-3  left to the parent at 3%
+=====  =================  ============  ========================
+VDD    0.74% (5.16 mV)    0.74%         2.26% (15.8 mV)
+VSS    1.06% (7.45 mV)    1.06%         1.94% (13.6 mV)
+=====  =================  ============  ========================
 
-The drop figures are from signoff-6. Drops add down a hierarchy, so the
-requirement of at most 3% per rail leaves the parent's grid the last column,
-measured at the M9 straps of both copies. The parent must connect every M9
-strap along its length, since the block's figure assumes the whole strap at
-the supply. The M8 straps are pins too, and can take further connections from
-the east and west.
+Drops add down a hierarchy, so the requirement of at most 3% per rail leaves
+the parent's grid the last column, measured at the M9 straps of both copies.
+The parent must connect every M9 strap along its length, since the block's
+figure assumes the whole strap at the supply. The abstract obstructs M1 to M9
+everywhere else, M8 included, but leaves the Pad layer above M9 open, so the
+parent can cross the copies on Pad and drop V9 cuts onto the M9 straps.
 
 Placing the two copies
 ----------------------
 
-The kit's layers alternate, M1 vertical, M2 horizontal and so on up to M9
-vertical. M4 and M5 have a 48 nm pitch and M8 and M9 an 80 nm one
-(``asap7_tech_1x_201209.lef``). A copy may be placed in N, MX or MY. It must
-not be rotated by 90 degrees, because every layer of the block would then run
-across its preferred direction, and the west and east M4 pins would face a
-vertical approach.
+The kit's routing layers alternate from M1 vertical to M9 vertical. M4 and M5
+have a 48 nm pitch and M8 and M9 an 80 nm one (``asap7_tech_1x_201209.lef``). A
+copy may be placed in N, MX or MY. It must not be rotated by 90 degrees,
+because every layer of the block would then run across its preferred direction
+and the M4 pins would need a vertical approach.
 
-============  =========================================  ===================
-orientation   what moves                                 grid for the origin
-============  =========================================  ===================
-N             nothing                                    x 0.432k, y 2.16k
-MX            north pins to the south edge, M8 pairs     x 0.432k, y 2.16k
-              swap order, pin order reversed on west
-              and east
-MY            est stream to the east, rpt to the west,   x 0.216 + 0.432k,
-              north pin order reversed, M9 pairs swap    y 2.16k
-              order
-============  =========================================  ===================
+============  ====================================  ==========================
+orientation   what moves                            origin grid (um)
+============  ====================================  ==========================
+N             nothing                               x 0.432k, y 2.16k
+MX            north pins to the south edge          x 0.432k, y 2.16k
+MY            est stream east, rpt stream west      x 0.216 + 0.432k, y 2.16k
+============  ====================================  ==========================
 
-The grid keeps every pin on the parent's tracks, assuming the parent's M4 and
-M5 tracks also start at 0.012 um from its origin. For N and MX the origin must
-lie on a multiple of 0.048 um in x and y. For MY it must lie 0.024 um off that
-grid in x, because the 304.56 um width is a whole number of M5 pitches while the
-first track sits 0.012 um in. The 152.28 um height is 3,172.5 M4 pitches, so
-MX needs no offset in y. Combining this with the site width (0.054 um) and two
-rows (0.54 um), so that the parent's rows stay whole and keep their rail order
-around the copy, gives the grid of the table. The block's own rows start 2.16
-um inside its edge and connect to nothing outside, so they do not limit the
-choice.
+MX also reverses the pin order on the west and east edges and the order within
+each M8 pair. MY reverses the pin order on the north edge and the order within
+each M9 pair.
 
-A flip reverses the order within each VSS and VDD pair of the flipped layer,
-and no shift restores it. An MY copy therefore needs its own set of parent M9
-straps, whereas an MX copy keeps the M9 straps of an N copy at the same x. A
-floorplan that stacks the copies can place the upper one in MX, so that both
-north edges face the channel between them. Clocks, resets, scan and the ring
-(``ring_out`` of one copy to ``ring_in`` of the next) then share that channel,
-and both copies use one pattern of M9 straps.
+The grid keeps the pins on the parent's tracks, assuming that the parent's M4
+and M5 tracks also start 0.012 um from its origin. For N and MX the origin must
+lie on a multiple of 0.048 um in x and y (the 152.28 um height is 3,172.5 M4
+pitches, so MX needs no offset in y). For MY it must lie 0.024 um off that grid
+in x, because the 304.56 um width is a whole number of M5 pitches while the
+first track sits 0.012 um in. The table's grid adds the site width (0.054 um)
+and two rows (0.54 um), so that the parent's rows stay whole and keep their
+rail order around the copy. The rows of the block start 2.16 um inside its edge
+and connect to nothing outside.
+
+No shift restores the order of a reversed pair, so an MY copy needs a
+separate set of parent M9 straps, while an MX copy keeps the M9 straps of an N
+copy at the same x. A floorplan that stacks the copies can place the upper one
+in MX, so that both north edges face the channel between them. Clocks, resets,
+scan and the ring (``ring_out`` of one copy to ``ring_in`` of the next) then
+share that channel, and one pattern of M9 straps serves both copies.
 
 ``bpa.lef`` declares no ``SYMMETRY``, so a tool that checks it will accept the
-copy only in N. A mirrored copy needs ``SYMMETRY X`` or ``SYMMETRY Y`` added to
-the abstract. No flipped placement was tried in any tool.
+copy in N only. A mirrored copy needs ``SYMMETRY X`` or ``SYMMETRY Y`` added to
+the abstract.
 
 Scan
 ----
 
-The block has full scan in 16 chains. Chains 0 to 14 run on ``clk`` and chain 15
-on ``ring_clk``, so no chain mixes domains. The SRAMs are not scanned. The
-flops are ``SDFH`` cells, which have a QN output only, and each link takes QN to
-the next SI. A chain therefore inverts once per flop, and the tester sees the
-pattern inverted at ``scan_out`` when the chain length is odd. Each
-``scan_out`` is driven by its own ``BUFx2_ASAP7_75t_R`` beside the pin.
+The block has full scan in 16 chains. Chains 0 to 14 run on ``clk`` and chain
+15 on ``ring_clk``, so no chain mixes domains. The SRAMs are not scanned. The
+flops are ``SDFH`` cells, which have a QN output only, and each link takes QN
+to the next SI. A chain therefore inverts once per flop, and the tester sees
+the pattern inverted at ``scan_out`` when the chain length is odd. Each
+``scan_out`` is driven by a ``BUFx2_ASAP7_75t_R`` beside the pin.
 
-=======  ========  =====  ===========  ============  ============
-chain    clock     flops  scan_in x    scan_out x    at scan_out
-=======  ========  =====  ===========  ============  ============
-0        clk       899    12.204       13.212        inverted
-1        clk       899    29.292       30.300        inverted
-2        clk       899    46.380       47.388        inverted
-3        clk       899    63.468       64.428        inverted
-4        clk       899    80.556       81.516        inverted
-5        clk       899    97.596       98.604        inverted
-6        clk       899    114.684      115.692       inverted
-7        clk       898    131.772      132.780       as shifted in
-8        clk       898    188.844      189.852       as shifted in
-9        clk       898    205.932      206.940       as shifted in
-10       clk       898    223.020      224.028       as shifted in
-11       clk       898    240.108      241.116       as shifted in
-12       clk       898    257.196      258.204       as shifted in
-13       clk       898    274.284      275.292       as shifted in
-14       clk       898    291.372      292.380       as shifted in
-15       ring_clk  429    182.268      183.276       inverted
-=======  ========  =====  ===========  ============  ============
+=======  ========  =====  ==========  ===========  =============
+chain    clock     flops  scan_in x   scan_out x   at scan_out
+=======  ========  =====  ==========  ===========  =============
+0        clk       899    12.204      13.212       inverted
+1        clk       899    29.292      30.300       inverted
+2        clk       899    46.380      47.388       inverted
+3        clk       899    63.468      64.428       inverted
+4        clk       899    80.556      81.516       inverted
+5        clk       899    97.596      98.604       inverted
+6        clk       899    114.684     115.692      inverted
+7        clk       898    131.772     132.780      as shifted in
+8        clk       898    188.844     189.852      as shifted in
+9        clk       898    205.932     206.940      as shifted in
+10       clk       898    223.020     224.028      as shifted in
+11       clk       898    240.108     241.116      as shifted in
+12       clk       898    257.196     258.204      as shifted in
+13       clk       898    274.284     275.292      as shifted in
+14       clk       898    291.372     292.380      as shifted in
+15       ring_clk  429    182.268     183.276      inverted
+=======  ========  =====  ==========  ===========  =============
 
 Lengths and polarity come from ``scan_chains_cts.txt`` and from the scan shift
 simulation of route-4 (``make scan-sim`` on the closed design's routed netlist,
@@ -390,45 +390,42 @@ simulation of route-4 (``make scan-sim`` on the closed design's routed netlist,
 
 In shift, ``scan_en`` is high, the clock gates are open (their ``SE`` is on
 ``scan_en``) and both clocks run at 200 MHz (5000 ps) from separate sources.
-The shift SDC gives every port 0 to 2000 ps about the mean arrival of its
-clock. The Liberty views hold the scan arcs, since ``scan_en`` was free when
-they were written, and the arcs do not depend on the period. In function mode
-``scan_en`` is held at 0 (see Port timing).
+The shift budgets are in the table of Port timing. The scan arcs of the views
+do not depend on the period, so they serve shift as well as function.
 
 Margins left to the parent
 --------------------------
 
 Hold at the block alone is +21.0 ps at SS, +10.6 ps at TT and +6.3 ps at FF
-(signoff-6), and the same in signoff-vt-3. The worst hold at FF and TT is a
-port path, ``scan_in[7]`` into the SI pin of
-``ingest.tracker.commit_user[4]``, timed against the 0 ps minimum of its
-budget. The worst register-to-register hold at FF is +8.7 ps
-(``g_table[86].count[5]`` to ``g_table[30].count[5]``). The flow repairs hold to
-10 ps in the tree stage for the parent's sake, but the last closure round keeps
-only 3 ps at FF, so no more than the 6.3 ps above is left. A parent's flat
-timing uses its own edge at the pin, its own derates and its own pessimism
-removal, and may read hold inside a block a few ps worse than the block alone.
-Setup at SS is +5.9 ps for ``bpa`` (signoff-6) and +5.6 ps for ``bpa_vt``
-(signoff-vt-3).
+(signoff-6), the same in signoff-vt-3. The worst hold at FF and TT is a port
+path, ``scan_in[7]`` into the SI pin of ``ingest.tracker.commit_user[4]``,
+timed against the 0 ps minimum of its budget. The worst register-to-register
+hold at FF is +8.7 ps (``g_table[86].count[5]`` to ``g_table[30].count[5]``).
+The flow repairs hold with a 10 ps margin after the clock trees
+(``HOLD_SLACK_MARGIN``), meant for the slack a parent sees, but the closure
+rounds on the routed wires repair to 10 and 4 ps and then keep a floor of 3 ps
+at FF. What is left is the 6.3 ps above. A parent's flat timing brings its edge
+at the pin, its derates and its pessimism removal, and may read hold inside the
+block a few ps worse than the block alone. Setup at SS is +5.9 ps for ``bpa``
+(signoff-6) and +5.6 ps for ``bpa_vt`` (signoff-vt-3).
 
-``fakeram_256x128`` has a typical Liberty view only, which serves both corners.
-The SDC derates its cell delays by 0.90 early and 1.10 late. The figures that
-rest on that model are:
+``fakeram_256x128`` has a typical Liberty view only, which serves both corners,
+and the SDC derates its cell delays by 0.90 early and 1.10 late. The figures
+that rest on that model are:
 
-- the SRAM paths of ``bpa_vt`` (computed, vt-3 database): write setup
+- The SRAM paths of ``bpa_vt``, computed on the vt-3 database. Write setup is
   +59.2 ps and read setup +518.2 ps at SS, write hold +9.9 ps and read hold
-  +121.2 ps at FF;
-- the SRAM leakage, 1,031.2 uW of the 1,065.4 uW of ``bpa_vt`` at TT (vt-3);
-- the power, 76.8 mW at TT (signoff-6) and 76.7 mW (signoff-vt-3);
-- the IR drop, with each SRAM taken as 3.5 mW.
+  +121.2 ps at FF.
+- The SRAM leakage, 1,031.2 uW of the 1,065.4 uW of ``bpa_vt`` at TT (vt-3).
+- The power, 76.8 mW at TT (signoff-6) and 76.7 mW (signoff-vt-3).
+- The IR drop, with each SRAM taken as 3.5 mW.
 
 Not checked
 -----------
 
-- The hand-off set has not been read into a parent design, and no copy was
-  placed flipped.
-- The IR drop of the parent grid down to the M9 straps was not measured.
-- No TT Liberty view is delivered, and no shift-mode view was written apart from
-  the function-mode arcs.
-- The difference between the views and the block's own timing was measured on
-  the port arcs of ``est_*`` and ``rpt_*`` at SS and FF only.
+- The set has not been read into a parent design, and no copy was placed
+  flipped in any tool.
+- The IR drop of the parent grid down to the M9 straps was not measured, and
+  no TT Liberty view is delivered.
+- The gap between the views and the block's derated timing was measured on the
+  ``est_*`` and ``rpt_*`` arcs only.

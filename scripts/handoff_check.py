@@ -229,9 +229,9 @@ def check_layout(args):
 
 
 # LIBERTY
-def port_slacks(libraries, netlist, top, spef, derate, out):
+def port_slacks(libraries, netlist, top, spef, out):
     env = dict(os.environ, HANDOFF_LIBS=" ".join(libraries), HANDOFF_NETLIST=netlist,
-               HANDOFF_TOP=top, HANDOFF_DERATE="1" if derate else "0", HANDOFF_OUT=out)
+               HANDOFF_TOP=top, HANDOFF_OUT=out)
     if spef:
         env["HANDOFF_SPEF"] = spef
     else:
@@ -274,11 +274,11 @@ def write_wrapper(netlist, path):
 def check_timing(args, corner, libraries):
     folder = args.work
     flat = port_slacks(libraries, args.netlist, "bpa", os.path.join(args.set, f"bpa_{corner}.spef"),
-                       False, os.path.join(folder, f"ports_netlist_{corner}.txt"))
+                       os.path.join(folder, f"ports_netlist_{corner}.txt"))
     wrapper = os.path.join(folder, "handoff_top.v")
     write_wrapper(args.netlist, wrapper)
     model = port_slacks([os.path.join(args.set, f"bpa_{corner}.lib")], wrapper, "handoff_top", None,
-                        False, os.path.join(folder, f"ports_model_{corner}.txt"))
+                        os.path.join(folder, f"ports_model_{corner}.txt"))
     groups = {}
     problems = []
     for port in sorted(set(flat) | set(model)):

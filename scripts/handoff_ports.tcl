@@ -34,15 +34,9 @@ set_output_delay -clock ring_clk -max 4000 $ring_outputs
 set_output_delay -clock ring_clk -min 0 $ring_outputs
 set_load 4 [all_outputs]
 
-# The views were written under the SDC's derates, so only the netlist gets them.
-if {$::env(HANDOFF_DERATE)} {
-  set_timing_derate -early 0.95 -cell_delay
-  set_timing_derate -late 1.05 -cell_delay
-  set_timing_derate -early 0.95 -net_delay
-  set_timing_derate -late 1.05 -net_delay
-  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
-}
+# No derate in either session: write_timing_model leaves set_timing_derate
+# out of the arcs it writes, so the views are nominal and the parent applies
+# its own on-chip variation to them.
 
 # WORST SLACK AT EACH PORT
 proc worst_slack {direction port side} {
