@@ -63,9 +63,15 @@ their LEF pins (signoff-6, signoff-vt-3).
 ``make handoff-check`` reads the set back. It compares the LEF and GDS outline
 and pins with the port table of ``interface.rst``, and the port slack of each
 Liberty view with that of the extracted netlist at the same corner, both in
-OpenSTA without derates.
-
-HANDOFF-CHECK FIGURES: to be filled in from ``make handoff-check``.
+OpenSTA without derates. It then reads each mode SDC alone onto the netlist
+and SPEF of each corner. On the set of release 1.0 (handoff-1) every pin and
+supply strap agreed, and the input arcs of both views equalled the netlist's
+to 0.1 ps. The clock-to-output arcs read 10 to 15 ps later than the netlist's
+latest arrival at SS and 5 to 7 ps at FF. A view holds one clock-to-output
+table, which serves hold as well, so the view puts the earliest change of an
+output up to 38 ps later than the netlist at SS and 18 ps at FF. That is
+optimistic for hold at the parent (see Port timing). The function SDC alone
+gave +5.6 ps setup and +21.0 ps hold at SS, as sign-off did (signoff-vt-3).
 
 Outline and pins
 ----------------

@@ -48,8 +48,9 @@ handoff-check-closed: handoff-closed
 	set -o pipefail; $(call HANDOFF_READ_BACK,$(HANDOFF_DIR)/bpa,$(HANDOFF_DIR)/check/bpa) \
 		| tee $(HANDOFF_DIR)/check/bpa.txt
 
-# A fast view written with the slow corner loaded as well, and a LEF with one
-# pin moved to the wrong layer, must each fail.
+# A fast view written with the slow corner loaded as well, a LEF with one pin
+# moved to the wrong layer and an SDC that names a missing register must each
+# fail.
 HANDOFF_BAD = $(HANDOFF_DIR)/bad
 handoff-check-test: handoff
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/work
@@ -68,4 +69,12 @@ handoff-check-test: handoff
 		cat $(HANDOFF_BAD)/pin_layer.txt; echo "LEF with a pin on the wrong layer passed the check"; exit 1; fi
 	cat $(HANDOFF_BAD)/pin_layer.txt
 	grep -q '^Hand-off check: FAIL, .* layout differences' $(HANDOFF_BAD)/pin_layer.txt
-	@echo "handoff-check-test: PASS, both bad sets failed"
+	cp -r $(HANDOFF_DIR)/bpa_vt $(HANDOFF_BAD)/sdc_pin
+	sed -i '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_pins {no_such_register\/CLK}]/' \
+		$(HANDOFF_BAD)/sdc_pin/bpa_func.sdc
+	grep -q 'no_such_register' $(HANDOFF_BAD)/sdc_pin/bpa_func.sdc
+	if $(call HANDOFF_READ_BACK,$(HANDOFF_BAD)/sdc_pin,$(HANDOFF_BAD)/check_sdc_pin) > $(HANDOFF_BAD)/sdc_pin.txt 2>&1; then \
+		cat $(HANDOFF_BAD)/sdc_pin.txt; echo "SDC naming a missing pin passed the check"; exit 1; fi
+	tail -3 $(HANDOFF_BAD)/sdc_pin.txt
+	grep -q '^Hand-off check: FAIL, bpa_func.sdc did not read cleanly' $(HANDOFF_BAD)/sdc_pin.txt
+	@echo "handoff-check-test: PASS, all three bad sets failed"

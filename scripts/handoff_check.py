@@ -1,5 +1,6 @@
-"""Reads a hand-off set back: outline and pins of LEF and GDS, and each
-Liberty view's port timing against the block's own extracted timing."""
+"""Reads a hand-off set back: outline and pins of LEF and GDS, each Liberty
+view's port timing against the block's own extracted timing, and each mode's
+SDC alone on the netlist."""
 import argparse
 import os
 import re
@@ -321,6 +322,30 @@ def check_timing(args, corner, libraries):
         fail(f"{len(problems)} port timing differences at {corner}")
 
 
+# MODE CONSTRAINTS
+def check_sdc(args, corner, libraries):
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_sdc_read.tcl")
+    for mode in ("func", "shift"):
+        log = os.path.join(args.work, f"sdc_{mode}_{corner}.log")
+        env = dict(os.environ, HANDOFF_LIBS=" ".join(libraries), HANDOFF_NETLIST=args.netlist,
+                   HANDOFF_SPEF=os.path.join(args.set, f"bpa_{corner}.spef"),
+                   HANDOFF_SDC=os.path.join(args.set, f"bpa_{mode}.sdc"))
+        with open(log, "w") as handle:
+            result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", script],
+                                    env=env, stdout=handle, stderr=subprocess.STDOUT)
+        lines = open(log).read().splitlines()
+        complaints = [line for line in lines if re.match(r"(Error|Warning)", line)
+                      and not line.startswith("Warning 1212")]
+        figures = [re.fullmatch(r"worst setup (-?[\d.]+) ps, worst hold (-?[\d.]+) ps", line) for line in lines]
+        figures = [match for match in figures if match]
+        if result.returncode != 0 or complaints or len(figures) != 1:
+            fail(f"bpa_{mode}.sdc did not read cleanly at {corner}: {complaints[:1] or 'no result'} ({log})")
+        setup, hold = (float(value) for value in figures[0].groups())
+        print(f"SDC {mode} at {corner}, netlist with SPEF: worst setup {setup:.1f} ps, worst hold {hold:.1f} ps")
+        if setup < 0 or hold < 0:
+            fail(f"bpa_{mode}.sdc gives negative slack at {corner}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("set", help="hand-off folder")
@@ -340,6 +365,8 @@ def main():
     check_layout(args)
     check_timing(args, "slow", args.slow_libs.split())
     check_timing(args, "fast", args.fast_libs.split())
+    check_sdc(args, "slow", args.slow_libs.split())
+    check_sdc(args, "fast", args.fast_libs.split())
     print(f"Hand-off check: PASS ({args.set})")
 
 
