@@ -180,15 +180,18 @@ stage-stamp-test:
 # DRC COVERAGE
 # sign-off's drc checks a sample of the die's windows. Further draws of the
 # released GDS of both designs, each in its own folder, and the share of
-# windows that all draws checked together, the sign-off runs' own included.
-DRC_SEEDS = 1 2 3 4
+# windows that the draws checked together, the sign-off runs' own included.
+# A seed draws the same windows in both designs, and the two share every
+# layer above the cells, so the closed design's later draws take other
+# seeds than the delivered design's.
+DRC_SEEDS_bpa_vt = 1 2 3 4 5 6 7 8
+DRC_SEEDS_bpa = 1 2 3 4 9 10 11 12
 DRC_SEED_DIR = $(BUILD)/drc-seeds
 DRC_SEED_JOBS = 2
-DRC_FOLDERS = $(SIGNOFF_OUT)/drc $(BUILD)/signoff-vt/drc \
-	$(foreach seed,$(DRC_SEEDS),$(DRC_SEED_DIR)/bpa-$(seed)/drc $(DRC_SEED_DIR)/bpa_vt-$(seed)/drc)
-DIE_SIZE = --width 304.56 --height 152.28
-
-DRC_SEED_LOGS = $(foreach seed,$(DRC_SEEDS),$(DRC_SEED_DIR)/bpa-$(seed).log $(DRC_SEED_DIR)/bpa_vt-$(seed).log)
+DRC_SEED_LOGS = $(foreach design,bpa bpa_vt,$(foreach seed,$(DRC_SEEDS_$(design)),$(DRC_SEED_DIR)/$(design)-$(seed).log))
+DRC_FOLDERS_bpa = $(SIGNOFF_OUT)/drc $(foreach seed,$(DRC_SEEDS_bpa),$(DRC_SEED_DIR)/bpa-$(seed)/drc)
+DRC_FOLDERS_bpa_vt = $(BUILD)/signoff-vt/drc $(foreach seed,$(DRC_SEEDS_bpa_vt),$(DRC_SEED_DIR)/bpa_vt-$(seed)/drc)
+DRC_COVERAGE = $(or $(PYTHON_EXE),python3) scripts/drc_coverage.py --width 304.56 --height 152.28
 
 # Run with make -j to draw side by side.
 drc-seeds: $(DRC_SEED_LOGS)
@@ -203,13 +206,18 @@ $(DRC_SEED_DIR)/%.log:
 	mv $@.part $@
 
 drc-coverage:
-	$(or $(PYTHON_EXE),python3) scripts/drc_coverage.py $(DIE_SIZE) $(DRC_FOLDERS) | tee $(CHECK_DIR)/drc_coverage.txt
+	mkdir -p $(CHECK_DIR)
+	set -eo pipefail; { \
+		echo "bpa"; $(DRC_COVERAGE) $(DRC_FOLDERS_bpa); \
+		echo "bpa_vt"; $(DRC_COVERAGE) $(DRC_FOLDERS_bpa_vt); \
+		echo "both, on the layers they share"; $(DRC_COVERAGE) $(DRC_FOLDERS_bpa_vt) $(DRC_FOLDERS_bpa) | tail -n 1; \
+	} | tee $(CHECK_DIR)/drc_coverage.txt
 
 # A window file that covers the whole die lies on no window.
 drc-coverage-test:
 	rm -rf $(CHECK_DIR)/drc_coverage_case && mkdir -p $(CHECK_DIR)/drc_coverage_case
 	cp $(VT_VIEWS_GDS) $(CHECK_DIR)/drc_coverage_case/window0.gds
-	! $(or $(PYTHON_EXE),python3) scripts/drc_coverage.py $(DIE_SIZE) $(CHECK_DIR)/drc_coverage_case \
+	! $(DRC_COVERAGE) $(CHECK_DIR)/drc_coverage_case \
 		> $(CHECK_DIR)/drc_coverage_case.txt 2>&1
 	cat $(CHECK_DIR)/drc_coverage_case.txt
 	grep -q '^DRC coverage: FAIL, .* lies on no window' $(CHECK_DIR)/drc_coverage_case.txt

@@ -326,12 +326,34 @@ extraction.
      - not counted
      - 115,073
      - 95.4 / 3.5 / 1.1 %
+   * - ``release-1``, ``release-vt-1``
+     - checkout of 1cbd2f0, on the results of ``route-4`` and ``vt-3``
+     - ``signoff run --release`` of both designs, SIGNOFF PASS, 29 and 30 checks, nothing open; Vt report of the release (record ``release-1.rst``, ``release-1.txt``, ``release-vt-1.txt``, ``vt-report-1.txt``)
+     - +5.9 / +5.6
+     - 0
+     - +6.3 ps at FF
+     - 0
+     - pass (100 of 496 windows; further draws in ``release-1.rst``)
+     - 15,081 (bpa)
+     - 115,073
+     - 87.9 / 10.8 / 1.3 % and 95.4 / 3.5 / 1.1 %
+   * - ``handoff-1``
+     - bbfcea2, on the databases of ``route-4`` and ``vt-3``
+     - hand-off sets of both designs built by ``make handoff`` and read back by ``make handoff-check``, PASS; the check failed on three bad sets (record ``handoff-1.rst``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - not counted
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``place-4.rst``,
 ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``cts-trial-sram-lead.rst``, ``route-1.rst``,
-``route-trial-1.rst``, ``route-trial-2.rst``, ``cts-3.rst``, ``route-2.rst``, ``route-trial-3.rst``, ``route-3.rst``, ``vt-1.rst``, ``vt-2.rst``, ``route-4.rst``, ``vt-3.rst``, and the sign-off
-excerpts ``signoff-1.txt`` to ``signoff-6.txt`` and ``signoff-vt-1.txt`` to ``signoff-vt-3.txt``. ``signoff.csv`` holds the
+``route-trial-1.rst``, ``route-trial-2.rst``, ``cts-3.rst``, ``route-2.rst``, ``route-trial-3.rst``, ``route-3.rst``, ``vt-1.rst``, ``vt-2.rst``, ``route-4.rst``, ``vt-3.rst``, ``release-1.rst``, ``handoff-1.rst``, and the sign-off
+excerpts ``signoff-1.txt`` to ``signoff-6.txt``, ``signoff-vt-1.txt`` to ``signoff-vt-3.txt``, ``release-1.txt`` and ``release-vt-1.txt``, with the Vt report ``vt-report-1.txt``. ``signoff.csv`` holds the
 main figures of ``signoff-6`` and ``signoff-vt-3``, written by ``signoff run --record``, against
 which later runs' record check compares. The routed pictures are ``route-2.png`` and ``route-3.png`` (route-4 drew the same picture, byte for byte);
 the placed pictures

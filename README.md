@@ -7,12 +7,14 @@ user and subband, and sends the weight calculator one report per ready user (64
 assembled beam powers and the eight strongest beam indices). It is one flat macro
 in ASAP7 at 1.0625 GHz. The radio unit carries two instances, one per carrier.
 
-![routed cells before the closure ECO, runs route-3 and route-4 (the same picture)](runs/route-3.png)
+![routed cells of release 1.0 before the closure ECO (route-4, byte for byte the picture of route-3)](runs/route-3.png)
 
-The specification is [doc/interface.rst](doc/interface.rst) (ports, formats,
+The specification is [doc/interface.rst](doc/interface.rst) (ports and pins, formats,
 timing constants, registers, resets) and [doc/plan.rst](doc/plan.rst) (units,
 pipeline, floorplan, clocking, power, scan, Vt plan). The review findings and the
-tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
+tests that cover them are in [doc/design_review.rst](doc/design_review.rst), and
+the notes for the chip team that places the two copies in
+[doc/integration.rst](doc/integration.rst).
 
 ## Status
 
@@ -20,38 +22,46 @@ The RTL is frozen at commit 4163978. After the freeze, an RTL change needs a
 reason from a report, a review finding or a failing test. doc/plan.rst derives
 the outline from that synthesis.
 
-**The block is signed off from an empty build folder**: `make signoff` on a
-clean checkout, as one command, 12 threads a stage, rebuilt the design from
-synthesis to GDS (`route-4`), and its whole sign-off run `signoff-6`
-(`signoff run signoff/bpa.toml --record`) ended SIGNOFF PASS, with 28 checks
-passed and an empty `signoff/pending`. `route-4` runs synthesis, placement,
-clock trees, global and detailed routing (no overflow, no routing
-violation), then the closure ECO in three rounds on the extracted, routed
-database: repair and a new detailed route of every net; repair of what the
-first round's route moved, with only the changed nets and their neighbours'
-nets routed again (the route stopped once with DRT-1231 and was retried by
-the flow's own script, with no name typed in); and Vt swaps alone for the
-setup that the second route moved. Fill, the final database, GDS and the
-hand-off views follow.
+**Release 1.0.** The delivered design is `bpa_vt`, the Vt recovery of the
+closed design `bpa`, as an ECO on its routed database. Both were built by one
+`make signoff SIGNOFF_RECORD=--record` on a clean checkout with an empty build
+folder, 12 threads a stage (`route-4`, flow of 4d60cd1 on the RTL of 4163978,
+2026-12-23 20:44 to 2026-12-24 01:24 UTC), which ended `make signoff: PASS,
+all 23 steps`. On its results both release runs ended SIGNOFF PASS with
+nothing open ([runs/release-1.rst](runs/release-1.rst)):
 
-The same `make signoff` then ran the Vt-recovery ECO on that database
-(`vt-3`): RVT from 87.9% to 95.4% of cells, setup +5.6 ps at SS, no pin over
-a slew or capacitance limit. Its whole sign-off run `signoff-vt-3`
-(`signoff run signoff/bpa_vt.toml --record`) ended SIGNOFF PASS with 29
-checks passed, among them frozen (no change to ports, logic, clock tree,
-placement, pins or any layer M1 to M9) and the goals of no cell added,
-removed or moved and no net rerouted. Every own check passed in the same
-command, which ended `make signoff: PASS, all 23 steps` after 4 hours and
-40 minutes (2026-12-23 20:44 to 2026-12-24 01:24 UTC). Every run is
-recorded in `runs/`.
+- `release-1`: `signoff run signoff/bpa.toml --release`, 29 checks passed;
+- `release-vt-1`: `signoff run signoff/bpa_vt.toml --release`, 30 checks
+  passed, frozen (24 of 24) and goals (10 of 10) among them.
 
-Figures come from `route-4`, `signoff-6` and `vt-3` (flow of 4d60cd1 on the
-RTL of 4163978, sign-off 1.6d), unless a row names another run; the command
-was `make signoff SIGNOFF_RECORD=--record`. The earlier step-by-step closure
-(`route-3`, `signoff-5`, `vt-2`, `signoff-vt-2`) gave the same slack within
-0.1 ps at SS and FF for the closed design and within 0.9 ps for the
-recovered one, except the closed design's TT setup (+262.6 ps there,
-+257.0 ps here).
+The release runs ran on a checkout of 1cbd2f0. No commit after 4d60cd1
+changes a file that a flow stage or a sign-off run reads: the stage stamps of
+this commit equal route-4's (`make -n views vt-views` has nothing to do), and
+`signoff/`, `rtl/`, `tb/`, the SDCs and `design.json` are unchanged. The later
+commits add the hand-off set and its check, the integration notes
+([doc/integration.rst](doc/integration.rst)), the DRC coverage and the run
+records. The hand-off set of release 1.0 is what `make handoff` builds from
+this commit on route-4's databases (`handoff-1`).
+
+`route-4` runs synthesis, placement, clock trees, global and detailed routing
+(no overflow, no routing violation), then the closure ECO in three rounds on
+the extracted, routed database: repair and a new detailed route of every net;
+repair of what the first round's route moved, with only the changed nets and
+their neighbours' nets routed again (the route stopped once with DRT-1231 and
+was retried by the flow's own script, with no name typed in); and Vt swaps
+alone for the setup that the second route moved. Fill, the final database,
+GDS and the views follow. The same `make signoff` then ran the Vt recovery
+(`vt-3`: RVT from 87.9% to 95.4% of cells), both sign-off runs with
+`--record` (`signoff-6`, SIGNOFF PASS, 28 checks; `signoff-vt-3`, SIGNOFF
+PASS, 29 checks) and every own check of that time. Every run is recorded in
+`runs/`.
+
+Figures come from `route-4`, `signoff-6` and `vt-3`, unless a row names
+another run; the release runs gave the same figures (`release-1.txt`,
+`release-vt-1.txt`). The earlier step-by-step closure (`route-3`,
+`signoff-5`, `vt-2`, `signoff-vt-2`) gave the same slack within 0.1 ps at SS
+and FF for the closed design and within 0.9 ps for the recovered one, except
+the closed design's TT setup (+262.6 ps there, +257.0 ps here).
 
 | target | specification | measured | status | source |
 |---|---|---|---|---|
@@ -71,7 +81,8 @@ recovered one, except the closed design's TT setup (+262.6 ps there,
 | placed instances | about 50,000 (estimate) | 115,073 routed, without fill (102,896 at global placement) | over the estimate | make vt-mix-final, route-4 |
 | SLVT share | at most 35% of cells | 1.3% routed | met | make vt-mix-final, route-4 |
 | RVT share after recovery | at least 30% of cells, setup and hold met | 95.4% RVT (87.9% closed); setup +5.6 ps at SS (TT +229.6 ps, FF +350.6 ps), hold +6.3 ps at FF | met | make vt-report, vt-3; signoff-vt-3 |
-| TT leakage before and after the recovery | reported | standard cells 42.4 to 33.6 uW; with the SRAMs' Liberty 1,074.0 to 1,065.4 uW | recorded | make vt-report, vt-3 |
+| TT leakage before and after the recovery | reported | standard cells 42.4 to 33.6 uW; with the SRAMs' Liberty 1,074.0 to 1,065.4 uW | recorded | make vt-report, vt-3 (runs/vt-report-1.txt) |
+| hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC by mode | built by `make handoff`; read back by `make handoff-check`, PASS | met | handoff-1 |
 | static IR drop | at most 3% per rail | VSS 1.06% (7.45 mV), VDD 0.74% | met | signoff-6 |
 | power | recorded | 76.8 mW at TT on the workload | recorded | signoff-6 |
 | DRC | no class beyond a stock block's | none, in 100 of 496 windows | met | signoff-6 |
@@ -84,8 +95,34 @@ recovered one, except the closed design's TT setup (+262.6 ps there,
 The block is one flat level, so there is no flat timing across a hierarchy to
 check.
 
-Known weaknesses:
+Closed in release 1.0:
 
+- setup and hold at SS and FF in both modes (`func`, `shift`), every other
+  sign-off check and the goals, for the closed and the delivered design, in
+  the sign-off runs and the release runs alike;
+- the Vt targets, with setup and hold met after the recovery;
+- the hand-off set of both designs, built by make and read back by
+  `make handoff-check` (runs/handoff-1.rst), and the integration notes;
+- every own check, in route-4's `make signoff` and in handoff-1.
+
+Open items and known weaknesses:
+
+- DRC is sampled. DRC_COVERAGE_LINE
+- The Liberty views are nominal: `write_timing_model` writes no derate, and
+  one clock-to-output table serves setup and hold. At an output the views
+  put the earliest change up to 38 ps later at SS (18 ps at FF) than the
+  extracted netlist does, which is optimistic for hold at the parent, and
+  the latest change 10 to 15 ps later (handoff-1). doc/integration.rst says
+  how the parent must allow for it; the views' input arcs agree to 0.1 ps.
+- The function SDC of the hand-off set names the register at the mean clock
+  arrival at SS as the budgets' reference pin. At FF that register's clock
+  arrives 8.0 ps after the mean.
+- `bpa.lef` declares no `SYMMETRY`, so a mirrored copy needs it added in the
+  parent's copy of the abstract (doc/integration.rst).
+- The own port-register bar of 30 ps holds with the SDC's BUFx4 at the clock
+  pin. With an ideal edge there, the worst port register is at -30.9 ps (vt-3
+  database, doc/integration.rst); sign-off's limit is 47.1 ps.
+- No part of the hand-off set has been read into a parent design.
 - Setup at SS passes by 5.9 ps and hold at FF by 6.3 ps: the margins are
   thin, and a parent's flat timing may read hold a few ps worse.
 - The closure ECO's first round routes every net again in detail, which
@@ -175,7 +212,12 @@ models.
     make clock-check  # clock tree skew, insertion and port registers (clock-check-final on the views' SPEF)
     make vt-recovery  # Vt-recovery ECO of the closed design, in build/bpa-vt, with its GDS
     make vt-views     # hand-off views of the recovered design
-    make vt-report    # Vt mix and TT leakage before and after the recovery
+    make vt-report    # Vt mix, TT leakage before and after the recovery, slack after it
+    make handoff      # hand-off set of the delivered design in build/handoff/bpa_vt
+    make handoff-closed   # the same for the closed design, in build/handoff/bpa
+    make handoff-check    # reads the set back (handoff-check-closed for the closed design)
+    make -j8 drc-seeds    # four more DRC draws of each design's GDS, side by side
+    make drc-coverage # windows that all DRC draws checked together
     make signoff      # rebuild what changed, both sign-off runs, every own check
                       #   (SIGNOFF_RECORD=--record writes their figures to runs/signoff.csv)
     make ci           # what CI runs
@@ -228,6 +270,8 @@ each has a make target `NAME-test` on a case that must fail:
 | clock-check | skew and insertion of each clock, port registers within 30 ps of the mean |
 | drt-access-pins-test | the ECO route's DRT-1231 list: one stop adds the pin's instance once, a repeat or another stop fails |
 | stage-stamp-test | a stage stamp keeps its date on a date change alone, changes on content or settings, and names a missing input |
+| handoff-check | LEF and GDS outline and every pin's edge and layer against doc/interface.rst; each Liberty view's port slack against the extracted netlist at its corner, within the tolerances stated in the script; each mode SDC read alone at both corners |
+| drc-coverage | which of the die's windows the sign-off runs and further DRC draws checked together |
 
 Latency, ingest rate and report interval are measured by the sign-off's goals
 from the bench's figures, so they have no own script. `make signoff` rebuilds
@@ -239,6 +283,9 @@ any step fails. In the `make signoff` of route-4 every step passed
 `xprop`, `xprop-test`, `utilization-check` (59.6%),
 `utilization-check-test`, `vt-mix-final`, `vt-mix-test`, `vt-report` and
 `vt-recovery-test`. `drt-access-pins-test` and `stage-stamp-test` run in CI.
+`handoff-check`, `handoff-check-closed` and `handoff-check-test` joined
+`make signoff` after route-4 (26 steps now); they were run on route-4's
+databases on their own (`handoff-1`).
 
 ## Layout of the repository
 
@@ -250,6 +297,6 @@ any step fails. In the `make signoff` of route-4 every step passed
 | flow/ | ORFS configuration, SDC by mode, floorplan, pins, macros, power grid, scan swap |
 | scripts/ | own checks and the layout picture |
 | signoff/ | sign-off configuration and the locked limits |
-| doc/ | specification, plan, design review |
+| doc/ | specification, plan, design review, integration notes |
 | runs/ | run table, run records, pictures and report excerpts |
 | tests/ | the coefficient test, simulation models for local runs, check cases |
