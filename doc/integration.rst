@@ -18,19 +18,21 @@ Hand-off set
 ``make handoff-closed`` the set of ``bpa`` in ``build/handoff/bpa/``. The
 abstract of the two designs is the same file byte for byte.
 
-=================  ==========================================================
-file               contents
-=================  ==========================================================
-``bpa.gds``        layout, a copy of the final GDS
-``bpa.lef``        abstract with outline, pins, supply straps, obstructions
-``bpa_slow.lib``   timing model at SS (0.63 V, 100 C)
-``bpa_fast.lib``   timing model at FF (0.77 V, 0 C)
-``bpa.v``          netlist without physical-only cells
-``bpa_slow.spef``  parasitics, extracted in the SS session
-``bpa_fast.spef``  parasitics, extracted in the FF session
-``bpa_func.sdc``   function mode, resolved on the final design
-``bpa_shift.sdc``  shift mode, resolved on the final design
-=================  ==========================================================
+======================  =====================================================
+file                    contents
+======================  =====================================================
+``bpa.gds``             layout, a copy of the final GDS
+``bpa.lef``             abstract with outline, pins, supply straps, obstructions
+``bpa_slow.lib``        timing model at SS (0.63 V, 100 C)
+``bpa_fast.lib``        timing model at FF (0.77 V, 0 C)
+``bpa.v``               netlist without physical-only cells
+``bpa_slow.spef``       parasitics, extracted in the SS session
+``bpa_fast.spef``       parasitics, extracted in the FF session
+``bpa_func_slow.sdc``   function mode at SS, resolved on the final design
+``bpa_func_fast.sdc``   function mode at FF
+``bpa_shift_slow.sdc``  shift mode at SS
+``bpa_shift_fast.sdc``  shift mode at FF
+======================  =====================================================
 
 All but the SDCs are copies of the views (``make vt-views``, or ``make views``
 for ``bpa``). ``flow/views.tcl`` writes them in one OpenROAD session for each
@@ -44,17 +46,28 @@ model would otherwise count the driving cell of the clock port into each arc.
 arcs.
 
 The mode SDCs are ``flow/bpa_func.sdc`` and ``flow/bpa_shift.sdc`` as OpenSTA's
-``write_sdc`` resolves them on ``bpa.v`` and ``bpa_slow.spef`` at SS
-(``flow/handoff_sdc.tcl``), with each mode's case analysis on ``scan_en``. The
-port budgets come from ``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``
-(``signoff help timing``), so they appear as ``set_input_delay`` and
+``write_sdc`` resolves them on ``bpa.v`` and the SPEF of one corner, in a
+session with only that corner's libraries (``flow/handoff_sdc.tcl``), with each
+mode's case analysis on ``scan_en``. The port budgets count from the mean clock
+arrival at the registers (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``, see
+``signoff help timing``), so they appear as ``set_input_delay`` and
 ``set_output_delay`` with ``-reference_pin`` on a register whose clock arrives
-at the mean. In ``bpa_func.sdc`` that register is
+at the mean. That register differs between corners and modes, so each mode
+has one file for each corner, and a parent must read the file of the corner
+it analyzes. In ``bpa_func_slow.sdc`` the registers are
 ``ingest.tracker.g_flight[18].slot[11]`` for ``clk`` and
-``ring.ring_out_data[4]`` for ``ring_clk``. Note that the pin is chosen at SS.
-At FF the ``clk`` reference arrives 8.0 ps after the mean and the ``ring_clk``
-one 0.8 ps after it (computed on the vt-3 database with
+``ring.ring_out_data[4]`` for ``ring_clk``. At FF the first arrives 8.0 ps
+after the mean (computed on the vt-3 database with
 ``scripts/clock_check.tcl``).
+
+Note that OpenSTA passes no rising edge through a clock gate whose ``SE`` is
+held at 1, so in shift mode it leaves the registers behind the clock gates
+untimed. ``flow/handoff_sdc.tcl`` therefore sets the budgets before it applies
+the case analysis on ``scan_en``. Resolved the other way round, the shift-mode
+mean left those registers out, the reference moved 14 ps early, and hold at
+``scan_in[7]`` read -6.7 ps at FF against the +6.3 ps of sign-off (first
+attempt of handoff-1). A parent that times shift mode in OpenSTA sees the same
+gap in its own registers' coverage.
 
 The GDS holds the eight ``fakeram_256x128`` instances as empty cells, because
 the kit has no layout for them. LVS in sign-off took them as black boxes with
@@ -70,8 +83,13 @@ to 0.1 ps. The clock-to-output arcs read 10 to 15 ps later than the netlist's
 latest arrival at SS and 5 to 7 ps at FF. A view holds one clock-to-output
 table, which serves hold as well, so the view puts the earliest change of an
 output up to 38 ps later than the netlist at SS and 18 ps at FF. That is
-optimistic for hold at the parent (see Port timing). The function SDC alone
-gave +5.6 ps setup and +21.0 ps hold at SS, as sign-off did (signoff-vt-3).
+optimistic for hold at the parent (see Port timing). The function SDCs alone
+gave +5.6 ps setup and +21.0 ps hold at SS and +6.3 ps hold at FF, as
+sign-off did (signoff-vt-3). Setup at FF read +332.0 ps against sign-off's
++350.6 ps, which extracts its own parasitics. The shift SDCs read better hold
+than sign-off (+26.1 ps at SS, +9.8 ps at FF). OpenSTA leaves the registers
+behind clock gates untimed in that mode (see below), which we take to be the
+cause without having traced the paths.
 
 Outline and pins
 ----------------
@@ -241,7 +259,7 @@ clock-to-output is up to 34 ps shorter than the block's late figure and up to
 therefore derate the block's arcs, delays and checks alike, as it derates its
 cells, or time the ports flat on the netlist and SPEF.
 
-In function mode ``scan_en`` must be held at 0, as ``bpa_func.sdc`` does by
+In function mode ``scan_en`` must be held at 0, as the function-mode SDCs do by
 case analysis. The views still carry its arcs from the flow's 5 ns bound, and
 the setup arc (1264.1 ps to ``clk`` at SS) cannot be met in a core period, so
 the parent's function constraints must hold the pin constant too. ``rst_n`` and

@@ -1,6 +1,6 @@
 # HAND-OFF SET
 # The views of one database in one folder, with the SDC of each mode
-# resolved by write_sdc at the slow corner. The delivered design is the
+# resolved by write_sdc at each corner. The delivered design is the
 # Vt-recovered one. Views are built, never committed.
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_FILES = bpa.gds bpa.lef bpa_slow.lib bpa_fast.lib bpa.v bpa_slow.spef bpa_fast.spef
@@ -16,13 +16,16 @@ FLOW_LIBS = $$($(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(absp
 define HANDOFF_SET
 	rm -rf $(2) $(2).files && mkdir -p $(2) $(HANDOFF_DIR)/logs
 	cp $(addprefix $(1)/results/,$(HANDOFF_FILES)) $(2)/
-	slow_libs="$(call FLOW_LIBS,SLOW_LIB_FILES)"; test -n "$$slow_libs"; \
-	for mode in func shift; do \
-		HANDOFF_LIBS="$$slow_libs" HANDOFF_NETLIST=$(2)/bpa.v HANDOFF_SPEF=$(2)/bpa_slow.spef \
-		HANDOFF_MODE=$$mode HANDOFF_SDC=flow/bpa_$$mode.sdc HANDOFF_OUT=$(2)/bpa_$$mode.sdc \
-		sta -no_init -no_splash -exit flow/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/$(notdir $(2))_$$mode.log 2>&1 \
-		&& test -s $(2)/bpa_$$mode.sdc || exit 1; \
-		! grep -q '^Error' $(HANDOFF_DIR)/logs/$(notdir $(2))_$$mode.log || exit 1; \
+	for corner in slow fast; do \
+		if [ $$corner = slow ]; then libs="$(call FLOW_LIBS,SLOW_LIB_FILES)"; else libs="$(call FLOW_LIBS,FAST_LIB_FILES)"; fi; \
+		test -n "$$libs" || exit 1; \
+		for mode in func shift; do \
+			HANDOFF_LIBS="$$libs" HANDOFF_NETLIST=$(2)/bpa.v HANDOFF_SPEF=$(2)/bpa_$$corner.spef \
+			HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC=flow/bpa_$$mode.sdc HANDOFF_OUT=$(2)/bpa_$${mode}_$$corner.sdc \
+			sta -no_init -no_splash -exit flow/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/$(notdir $(2))_$${mode}_$$corner.log 2>&1 \
+			&& test -s $(2)/bpa_$${mode}_$$corner.sdc || exit 1; \
+			! grep -q '^Error' $(HANDOFF_DIR)/logs/$(notdir $(2))_$${mode}_$$corner.log || exit 1; \
+		done; \
 	done
 	cd $(2) && ls -l --time-style=+ | awk 'NR > 1 {printf "%-16s %12d\n", $$NF, $$5}' > ../$(notdir $(2)).files
 	cat $(2).files
@@ -71,10 +74,10 @@ handoff-check-test: handoff
 	grep -q '^Hand-off check: FAIL, .* layout differences' $(HANDOFF_BAD)/pin_layer.txt
 	cp -r $(HANDOFF_DIR)/bpa_vt $(HANDOFF_BAD)/sdc_pin
 	sed -i '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_pins {no_such_register\/CLK}]/' \
-		$(HANDOFF_BAD)/sdc_pin/bpa_func.sdc
-	grep -q 'no_such_register' $(HANDOFF_BAD)/sdc_pin/bpa_func.sdc
+		$(HANDOFF_BAD)/sdc_pin/bpa_func_slow.sdc
+	grep -q 'no_such_register' $(HANDOFF_BAD)/sdc_pin/bpa_func_slow.sdc
 	if $(call HANDOFF_READ_BACK,$(HANDOFF_BAD)/sdc_pin,$(HANDOFF_BAD)/check_sdc_pin) > $(HANDOFF_BAD)/sdc_pin.txt 2>&1; then \
 		cat $(HANDOFF_BAD)/sdc_pin.txt; echo "SDC naming a missing pin passed the check"; exit 1; fi
 	tail -3 $(HANDOFF_BAD)/sdc_pin.txt
-	grep -q '^Hand-off check: FAIL, bpa_func.sdc did not read cleanly' $(HANDOFF_BAD)/sdc_pin.txt
+	grep -q '^Hand-off check: FAIL, bpa_func_slow.sdc did not read cleanly' $(HANDOFF_BAD)/sdc_pin.txt
 	@echo "handoff-check-test: PASS, all three bad sets failed"

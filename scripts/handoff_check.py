@@ -329,7 +329,7 @@ def check_sdc(args, corner, libraries):
         log = os.path.join(args.work, f"sdc_{mode}_{corner}.log")
         env = dict(os.environ, HANDOFF_LIBS=" ".join(libraries), HANDOFF_NETLIST=args.netlist,
                    HANDOFF_SPEF=os.path.join(args.set, f"bpa_{corner}.spef"),
-                   HANDOFF_SDC=os.path.join(args.set, f"bpa_{mode}.sdc"))
+                   HANDOFF_SDC=os.path.join(args.set, f"bpa_{mode}_{corner}.sdc"))
         with open(log, "w") as handle:
             result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", script],
                                     env=env, stdout=handle, stderr=subprocess.STDOUT)
@@ -339,11 +339,11 @@ def check_sdc(args, corner, libraries):
         figures = [re.fullmatch(r"worst setup (-?[\d.]+) ps, worst hold (-?[\d.]+) ps", line) for line in lines]
         figures = [match for match in figures if match]
         if result.returncode != 0 or complaints or len(figures) != 1:
-            fail(f"bpa_{mode}.sdc did not read cleanly at {corner}: {complaints[:1] or 'no result'} ({log})")
+            fail(f"bpa_{mode}_{corner}.sdc did not read cleanly: {complaints[:1] or 'no result'} ({log})")
         setup, hold = (float(value) for value in figures[0].groups())
-        print(f"SDC {mode} at {corner}, netlist with SPEF: worst setup {setup:.1f} ps, worst hold {hold:.1f} ps")
+        print(f"bpa_{mode}_{corner}.sdc alone, netlist with SPEF: worst setup {setup:.1f} ps, worst hold {hold:.1f} ps")
         if setup < 0 or hold < 0:
-            fail(f"bpa_{mode}.sdc gives negative slack at {corner}")
+            fail(f"bpa_{mode}_{corner}.sdc gives negative slack")
 
 
 def main():
@@ -359,7 +359,8 @@ def main():
     args.netlist = os.path.join(args.set, "bpa.v")
     os.makedirs(args.work, exist_ok=True)
     for name in ("bpa.lef", "bpa.gds", "bpa.v", "bpa_slow.lib", "bpa_fast.lib", "bpa_slow.spef",
-                 "bpa_fast.spef", "bpa_func.sdc", "bpa_shift.sdc"):
+                 "bpa_fast.spef", "bpa_func_slow.sdc", "bpa_func_fast.sdc", "bpa_shift_slow.sdc",
+                 "bpa_shift_fast.sdc"):
         if not os.path.isfile(os.path.join(args.set, name)):
             fail(f"{name} is missing from {args.set}")
     check_layout(args)

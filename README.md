@@ -114,9 +114,16 @@ Open items and known weaknesses:
   extracted netlist does, which is optimistic for hold at the parent, and
   the latest change 10 to 15 ps later (handoff-1). doc/integration.rst says
   how the parent must allow for it; the views' input arcs agree to 0.1 ps.
-- The function SDC of the hand-off set names the register at the mean clock
-  arrival at SS as the budgets' reference pin. At FF that register's clock
-  arrives 8.0 ps after the mean.
+- The port budgets count from the mean clock arrival, which write_sdc can
+  only name as one register's clock pin, and that register differs between
+  corners (the one nearest the SS mean is 8 ps late at FF). The hand-off set
+  therefore has one SDC for each mode and corner, and a parent flow that
+  reads one SDC for all corners loses that accuracy.
+- OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
+  so a parent timing shift mode in OpenSTA leaves the gated registers
+  untimed. The hand-off shift SDCs set their budgets before the case
+  analysis; written the other way round they put hold at `scan_in[7]` at
+  -6.7 ps at FF (handoff-1).
 - `bpa.lef` declares no `SYMMETRY`, so a mirrored copy needs it added in the
   parent's copy of the abstract (doc/integration.rst).
 - The own port-register bar of 30 ps holds with the SDC's BUFx4 at the clock
