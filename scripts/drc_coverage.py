@@ -29,7 +29,7 @@ def window_cell(path, columns, rows, width, height):
             covered = sum(1 for box in boxes if (box & cell).area() > 0.3 * cell.area())
             scores.append((covered, column, row))
     scores.sort(reverse=True)
-    if scores[0][0] < 5 or scores[0][0] == scores[1][0]:
+    if scores[0][0] < 3 or scores[0][0] == scores[1][0]:
         return None
     return scores[0][1], scores[0][2]
 

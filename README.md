@@ -85,7 +85,7 @@ the closed design's TT setup (+262.6 ps there, +257.0 ps here).
 | hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC by mode | built by `make handoff`; read back by `make handoff-check`, PASS | met | handoff-1 |
 | static IR drop | at most 3% per rail | VSS 1.06% (7.45 mV), VDD 0.74% | met | signoff-6 |
 | power | recorded | 76.8 mW at TT on the workload | recorded | signoff-6 |
-| DRC | no class beyond a stock block's | none, in 100 of 496 windows | met | signoff-6 |
+| DRC | no class beyond a stock block's | none, in every draw; 333 of 496 windows checked in nine draws of the delivered design, 327 in nine of the closed one, 354 of the shared layers together | met where checked | signoff-6, release-1 |
 | LVS, routing, antennas | clean | LVS and routing clean; the kit has no antenna rules | met | signoff-6 |
 | signal layers | M1 to M7, M8 and M9 for power | M2 to M7 | met | signoff-6 |
 | equivalence, gate-level bench | pass | both pass on the final netlist | met | signoff-6 |
@@ -107,7 +107,11 @@ Closed in release 1.0:
 
 Open items and known weaknesses:
 
-- DRC is sampled. DRC_COVERAGE_LINE
+- DRC is sampled. sign-off's drc checks 100 of the die's 496 windows a run.
+  With eight more draws, 333 windows (67.1%) of the delivered design's GDS
+  and 327 (65.9%) of the closed design's were checked, 354 (71.4%) of the
+  layers they share together; the rest was never checked
+  (runs/release-1.rst).
 - The Liberty views are nominal: `write_timing_model` writes no derate, and
   one clock-to-output table serves setup and hold. At an output the views
   put the earliest change up to 38 ps later at SS (18 ps at FF) than the
@@ -154,8 +158,6 @@ Open items and known weaknesses:
   try costs about 24 minutes.
 - The port registers pass the own 30 ps bar by 1.0 ps (est_tdata input
   registers at -29.0 ps).
-- sign-off's DRC ran its deck on 100 of the die's 496 windows, so the clean
-  result is a sample.
 - The third port-register pass of flow/cts_post.tcl can leave the worst port
   register worse than the second does (cts-3; in cts-4 18.7 ps against
   15.9 ps).
@@ -193,6 +195,24 @@ Open items and known weaknesses:
 - route-4's checkout moved from 84754f0 to 4d60cd1 two minutes after the
   start, during synthesis; the commits differ only in what later stages
   read (the third round's hold floor), a test and documents.
+
+## Hand-off
+
+`make handoff` builds the hand-off set of release 1.0 from route-4's
+delivered database into `build/handoff/bpa_vt/` (`make handoff-closed` the
+closed design's into `build/handoff/bpa/`), and `make handoff-check` reads it
+back. doc/integration.rst describes each file, how it was written and how a
+parent must use it. Sizes are those of handoff-1.
+
+| file | contents | bytes |
+|---|---|---|
+| bpa.gds | layout, SRAMs as empty cells | 152,202,762 |
+| bpa.lef | abstract: outline, pins on M4 and M5, M8 and M9 supply straps | 59,869 |
+| bpa_slow.lib, bpa_fast.lib | timing models at SS and FF, each written with one corner loaded and no port driver | 300,928 and 300,226 |
+| bpa.v | netlist without physical-only cells | 13,985,768 |
+| bpa_slow.spef, bpa_fast.spef | parasitics of each corner's session | 183,937,526 each |
+| bpa_func_slow.sdc, bpa_func_fast.sdc, bpa_shift_slow.sdc, bpa_shift_fast.sdc | each mode's constraints with the port budgets the block was closed to, resolved at each corner | 160,947 to 162,773 |
+| Vt mix report | `make vt-report` | runs/vt-report-1.txt |
 
 ## Tools
 
@@ -258,9 +278,9 @@ CI runs `.ci/run`, which installs what it uses and calls `make ci`:
   fail;
 - the tests of the ECO route's DRT-1231 list and of the stage stamps.
 
-A clean checkout ran `.ci/run` with an empty HOME in 29 minutes (commit
-8a5eb17; the commits after it change only run records and this README),
-most of it synthesis and placement.
+A clean checkout ran `.ci/run` with an empty HOME in 29 minutes alone
+(commit 8a5eb17), and in 41 minutes beside eight DRC runs (commit bbfcea2),
+most of it synthesis and placement. CI_FINAL_LINE
 
 ## Own checks
 
