@@ -8,7 +8,10 @@ of 1cbd2f0, 2026-12-24 02:53 to 03:29 UTC, on the results of ``route-4``: the
 closed design and its Vt recovery ``vt-3``, as one ``make signoff`` built them
 from an empty build folder (flow of 4d60cd1, RTL of 4163978). ``--release``
 applies the release bars, and an open item fails; ``signoff/pending`` was
-empty. Excerpts: ``release-1.txt`` and ``release-vt-1.txt``.
+empty. While they ran, the working tree gained the first hand-off scripts
+and a layer column in doc/interface.rst, none of which a sign-off run reads;
+``signoff/``, ``rtl/``, ``tb/``, the SDCs and ``design.json`` are the same in
+every later commit. Excerpts: ``release-1.txt`` and ``release-vt-1.txt``.
 
 .. code-block:: text
 
