@@ -170,8 +170,9 @@ Open items and known weaknesses:
 - The lane's power saturation cannot be reached from legal inputs and is
   excluded from coverage with that bound (signoff/bpa.common.toml).
 - The nine bench runs take 42 s together in signoff-6 (44 s in
-  signoff-vt-3, where the two sign-off runs shared the machine), over the
-  40 s at which sign-off notes that gatesim and mutants slow down.
+  signoff-vt-3 and 46 s in each release run, where the two runs shared the
+  machine), over the 40 s at which sign-off notes that gatesim and mutants
+  slow down.
 - After the Vt recovery the worst slew at SS is 0.319 ns against the
   0.32 ns limit (signoff-vt-3, `g_table[6].slot[3]/SI`): it passes by 1 ps.
 - The four-state check runs on the RTL as yosys writes it out, because Icarus
