@@ -281,7 +281,8 @@ CI runs `.ci/run`, which installs what it uses and calls `make ci`:
 
 A clean checkout ran `.ci/run` with an empty HOME in 29 minutes alone
 (commit 8a5eb17), and in 41 minutes beside eight DRC runs (commit bbfcea2),
-most of it synthesis and placement. CI_FINAL_LINE
+most of it synthesis and placement. A clean checkout of 86cb214 passed in
+33 minutes alone; the commits after it change only run records and documents.
 
 ## Own checks
 
