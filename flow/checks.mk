@@ -184,7 +184,7 @@ stage-stamp-test:
 # A seed draws the same windows in both designs, and the two share every
 # layer above the cells, so the closed design's later draws take other
 # seeds than the delivered design's.
-DRC_SEEDS_bpa_vt = 1 2 3 4 5 6 7 8
+DRC_SEEDS_bpa_vt = 1 2 3 4 5 6 7 8 13 14 15 16 17 18 19 20
 DRC_SEEDS_bpa = 1 2 3 4 9 10 11 12
 DRC_SEED_DIR = $(BUILD)/drc-seeds
 DRC_SEED_JOBS = 2
@@ -192,6 +192,7 @@ DRC_SEED_LOGS = $(foreach design,bpa bpa_vt,$(foreach seed,$(DRC_SEEDS_$(design)
 DRC_FOLDERS_bpa = $(SIGNOFF_OUT)/drc $(foreach seed,$(DRC_SEEDS_bpa),$(DRC_SEED_DIR)/bpa-$(seed)/drc)
 DRC_FOLDERS_bpa_vt = $(BUILD)/signoff-vt/drc $(foreach seed,$(DRC_SEEDS_bpa_vt),$(DRC_SEED_DIR)/bpa_vt-$(seed)/drc)
 DRC_COVERAGE = $(or $(PYTHON_EXE),python3) scripts/drc_coverage.py --width 304.56 --height 152.28
+SRAM_LEF = --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 
 # Run with make -j to draw side by side.
 drc-seeds: $(DRC_SEED_LOGS)
@@ -208,8 +209,8 @@ $(DRC_SEED_DIR)/%.log:
 drc-coverage:
 	mkdir -p $(CHECK_DIR)
 	set -eo pipefail; { \
-		echo "bpa"; $(DRC_COVERAGE) $(DRC_FOLDERS_bpa); \
-		echo "bpa_vt"; $(DRC_COVERAGE) $(DRC_FOLDERS_bpa_vt); \
+		echo "bpa"; $(DRC_COVERAGE) --def $(FLOW_RESULTS)/6_final.def $(SRAM_LEF) $(DRC_FOLDERS_bpa); \
+		echo "bpa_vt"; $(DRC_COVERAGE) --def $(VT_DIR)/results/6_final.def $(SRAM_LEF) $(DRC_FOLDERS_bpa_vt); \
 		echo "both, on the layers they share"; $(DRC_COVERAGE) $(DRC_FOLDERS_bpa_vt) $(DRC_FOLDERS_bpa) | tail -n 1; \
 	} | tee $(CHECK_DIR)/drc_coverage.txt
 

@@ -78,15 +78,16 @@ sign-off's drc runs the deck on a sample of the die's 496 windows of about
 10 um: 100 in each run, and the same 100 in both designs' runs for one seed.
 ``make -j8 drc-seeds`` drew more on the release GDS, each draw in its own
 ``--out`` (``signoff run ... --only drc --seed N``, two jobs each, eight side
-by side, 40 to 42 minutes a draw): seeds 1 to 8 on the delivered design, and
-1 to 4 and 9 to 12 on the closed one, whose later draws take other seeds
-because the two designs share every layer above the cells. Every draw passed
-(``PASS  drc  3 of 3 items passed``), with its stock markers in 13 to 15 of
-the rules that stock blocks break too.
+by side, 40 to 45 minutes a draw), in three batches: seeds 1 to 8 and 13 to 20
+on the delivered design, and 1 to 4 and 9 to 12 on the closed one, whose
+later draws take other seeds because the two designs share every layer above
+the cells. Every draw passed (``PASS  drc  3 of 3 items passed``), with its
+stock markers in 13 to 15 of the rules that stock blocks break too.
 
 ``make drc-coverage`` (``scripts/drc_coverage.py``) gives each window file the
-window that most of its layers cover, and counts the windows that the draws
-checked together:
+window that most of its layers cover, counts the windows that the draws
+checked together, and places the unchecked ones against the SRAMs of the
+design's DEF:
 
 .. code-block:: text
 
@@ -95,14 +96,20 @@ checked together:
    build/drc-seeds/bpa_vt-1/drc                                   100    69    169 (34.1%)
    build/drc-seeds/bpa_vt-4/drc                                   100    26    275 (55.4%)
    build/drc-seeds/bpa_vt-8/drc                                   100    10    333 (67.1%)
-   DRC coverage: 333 of 496 windows (67.1%)
+   build/drc-seeds/bpa_vt-16/drc                                  100     5    356 (71.8%)
+   build/drc-seeds/bpa_vt-20/drc                                  100     1    368 (74.2%)
+   DRC coverage: 368 of 496 windows (74.2%)
+   Unchecked: 128 windows, 68 wholly and 21 mostly over 8 macros without layout, 39 elsewhere
    bpa
    DRC coverage: 327 of 496 windows (65.9%)
+   Unchecked: 169 windows, 74 wholly and 24 mostly over 8 macros without layout, 71 elsewhere
    both, on the layers they share
-   DRC coverage: 354 of 496 windows (71.4%)
+   DRC coverage: 375 of 496 windows (75.6%)
 
 Each later draw added fewer new windows than independent draws of 100 would
-(10 to 14 from the sixth on), so the draws are not uniform over the die; we
-did not look into how they are made. A third of each design's windows was
-never checked. The window that a file belongs to is inferred from its shapes,
-and a file that fits no window fails the script (``make drc-coverage-test``).
+(one to seven from the tenth on), so the draws are not uniform over the die;
+the windows over the SRAMs, which have no layout, are seldom drawn. We did
+not look into how the draws are made. Of the delivered design, 39 windows
+with cells in most of their area were never checked. The window that a file
+belongs to is inferred from its shapes, and a file that fits no window fails
+the script (``make drc-coverage-test``).

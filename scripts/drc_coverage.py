@@ -7,6 +7,7 @@ import argparse
 import glob
 import math
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -34,10 +35,41 @@ def window_cell(path, columns, rows, width, height):
     return scores[0][1], scores[0][2]
 
 
+def macro_boxes(def_path, lef_paths):
+    sizes = {}
+    for path in lef_paths:
+        name = None
+        for line in open(path):
+            words = line.replace(";", " ").split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif words[:1] == ["SIZE"] and name:
+                sizes[name] = (float(words[1]), float(words[3]))
+    text = open(def_path).read()
+    unit = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    boxes = []
+    for entry in components.split(";"):
+        words = entry.split()
+        if len(words) < 3 or words[0] != "-" or words[2] not in sizes:
+            continue
+        match = re.search(r"(PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        if not match or match.group(4) not in ("N", "S", "FN", "FS"):
+            sys.exit(f"DRC coverage: FAIL, unread placement of {words[1]}")
+        width, height = sizes[words[2]]
+        x, y = int(match.group(2)) / unit, int(match.group(3)) / unit
+        boxes.append(db.DBox(x, y, x + width, y + height))
+    if not boxes:
+        sys.exit(f"DRC coverage: FAIL, no macro of {', '.join(sorted(sizes))} in {def_path}")
+    return boxes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--width", type=float, required=True)
     parser.add_argument("--height", type=float, required=True)
+    parser.add_argument("--def", dest="def_path", help="placed design, to count unchecked windows over macros")
+    parser.add_argument("--macro-lef", action="append", default=[], help="LEF of a macro without layout")
     parser.add_argument("folders", nargs="+", help="drc folders of signoff runs")
     args = parser.parse_args()
     columns, rows = math.ceil(args.width / 10), math.ceil(args.height / 10)
@@ -60,6 +92,20 @@ def main():
         checked |= cells
         print(f"{folder:58} {len(cells):>7} {len(new):>5} {len(checked):>6} ({100 * len(checked) / total:.1f}%)")
     print(f"DRC coverage: {len(checked)} of {total} windows ({100 * len(checked) / total:.1f}%)")
+    if args.def_path:
+        boxes = macro_boxes(args.def_path, args.macro_lef)
+        step_x, step_y = args.width / columns, args.height / rows
+        shares = []
+        for column in range(columns):
+            for row in range(rows):
+                if (column, row) in checked:
+                    continue
+                window = db.DBox(column * step_x, row * step_y, (column + 1) * step_x, (row + 1) * step_y)
+                shares.append(sum((window & box).area() for box in boxes) / window.area())
+        whole = sum(1 for share in shares if share > 0.99)
+        most = sum(1 for share in shares if 0.5 < share <= 0.99)
+        print(f"Unchecked: {len(shares)} windows, {whole} wholly and {most} mostly over "
+              f"{len(boxes)} macros without layout, {len(shares) - whole - most} elsewhere")
 
 
 if __name__ == "__main__":

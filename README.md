@@ -85,7 +85,7 @@ the closed design's TT setup (+262.6 ps there, +257.0 ps here).
 | hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC by mode | built by `make handoff`; read back by `make handoff-check`, PASS | met | handoff-1 |
 | static IR drop | at most 3% per rail | VSS 1.06% (7.45 mV), VDD 0.74% | met | signoff-6 |
 | power | recorded | 76.8 mW at TT on the workload | recorded | signoff-6 |
-| DRC | no class beyond a stock block's | none, in every draw; 333 of 496 windows checked in nine draws of the delivered design, 327 in nine of the closed one, 354 of the shared layers together | met where checked | signoff-6, release-1 |
+| DRC | no class beyond a stock block's | none, in every draw; 368 of 496 windows checked in 17 draws of the delivered design, 327 in nine of the closed one, 375 of the shared layers together | met where checked | signoff-6, release-1 |
 | LVS, routing, antennas | clean | LVS and routing clean; the kit has no antenna rules | met | signoff-6 |
 | signal layers | M1 to M7, M8 and M9 for power | M2 to M7 | met | signoff-6 |
 | equivalence, gate-level bench | pass | both pass on the final netlist | met | signoff-6 |
@@ -108,10 +108,11 @@ Closed in release 1.0:
 Open items and known weaknesses:
 
 - DRC is sampled. sign-off's drc checks 100 of the die's 496 windows a run.
-  With eight more draws, 333 windows (67.1%) of the delivered design's GDS
-  and 327 (65.9%) of the closed design's were checked, 354 (71.4%) of the
-  layers they share together; the rest was never checked
-  (runs/release-1.rst).
+  With 16 more draws, 368 windows (74.2%) of the delivered design's GDS were
+  checked, 327 (65.9%) of the closed design's in eight more, and 375 (75.6%)
+  of the layers they share together. Of the delivered design's 128 unchecked
+  windows, 89 lie wholly or mostly over the SRAMs, which have no layout, and
+  39 elsewhere were never checked (runs/release-1.rst).
 - The Liberty views are nominal: `write_timing_model` writes no derate, and
   one clock-to-output table serves setup and hold. At an output the views
   put the earliest change up to 38 ps later at SS (18 ps at FF) than the
@@ -244,7 +245,7 @@ models.
     make handoff      # hand-off set of the delivered design in build/handoff/bpa_vt
     make handoff-closed   # the same for the closed design, in build/handoff/bpa
     make handoff-check    # reads the set back (handoff-check-closed for the closed design)
-    make -j8 drc-seeds    # four more DRC draws of each design's GDS, side by side
+    make -j8 drc-seeds    # more DRC draws of each design's GDS, side by side
     make drc-coverage # windows that all DRC draws checked together
     make signoff      # rebuild what changed, both sign-off runs, every own check
                       #   (SIGNOFF_RECORD=--record writes their figures to runs/signoff.csv)
