@@ -282,8 +282,9 @@ CI runs `.ci/run`, which installs what it uses and calls `make ci`:
 
 A clean checkout ran `.ci/run` with an empty HOME in 29 minutes alone
 (commit 8a5eb17), and in 41 minutes beside eight DRC runs (commit bbfcea2),
-most of it synthesis and placement. A clean checkout of 86cb214 passed in
-33 minutes alone; the commits after it change only run records and documents.
+most of it synthesis and placement. Clean checkouts of 86cb214 and ce862a9
+passed in 33 and 40 minutes alone; the commits after ce862a9 change only
+this README.
 
 ## Own checks
 
