@@ -243,8 +243,11 @@ in this order. The newest stamp ``N`` has no value after a core reset.
 
 #. A block whose user is above 23 or whose count is 0 is dropped
    (``BLOCKS_DROPPED``) and none of the steps below run.
-#. If the block's stamp is newer than ``N``, or ``N`` has no value, ``N``
-   takes the block's stamp.
+#. If ``N`` has no value, or the block's stamp is behind ``N`` by 17 or more,
+   ``N`` takes the block's stamp. Every newer stamp is behind ``N`` by 8193 or
+   more, and a stamp 17 to 8192 behind can only follow a pause in traffic. The
+   move ``(new N - old N) mod 16384`` adds to the age of every committed record
+   (see Record age and sweep).
 #. Every open hop whose stamp is behind ``N`` by 9 or more is aborted.
 #. The record sweep examines one user-table entry (see below).
 #. If the block's stamp is behind ``N`` by 9 or more, the block is dropped
@@ -275,42 +278,55 @@ Commit
 ~~~~~~
 
 At the committing beat, the hop is compared with the committed record of its
-user and subband, whose stamp is ``c``. The hop is *discarded* when ``c`` exists
-and ``(c - s) mod 16384`` lies in 0 to 8, where ``s`` is the hop's stamp. This
+user and subband, whose stamp is ``c``. The hop is *discarded* when that record
+exists and has not expired, and ``(c - s) mod 16384`` lies in 0 to 8, where
+``s`` is the hop's stamp. This
 covers duplicates and hops up to eight slots older than the committed one.
 Otherwise the hop *commits*: its record, stamp and count become the committed
-entry of the user and subband, and the record it replaces is released. A
+entry of the user and subband, and the record it replaces, expired or not, is
+released. A
 discarded hop releases its own record. Either way its in-flight entry is freed,
 and the outcome counts in ``HOPS_COMMITTED`` or ``HOPS_DISCARDED``.
 
 Commits take effect in the order of their committing beats.
 
 A user that comes back after a long pause is therefore never locked out: a
-hop is judged older only within eight slots of the committed stamp.
+hop is judged older only within eight slots of a committed stamp that has not
+expired.
 
-Record sweep
-~~~~~~~~~~~~
+Record age and sweep
+~~~~~~~~~~~~~~~~~~~~
+
+A committed record's age is ``(N - c) mod 16384`` at its commit, 0 to 8, and
+every move of ``N`` at step 2 adds the move to it. A record whose age passes
+1024 expires at that step. An expired entry is empty for the commit judge and
+for readiness, but keeps its record until the sweep clears it or a commit
+replaces it. A record that old can never be reported, and counting its age
+from the moves, not from its stamp, keeps it expired when the stamps wrap.
 
 A sweep pointer runs over the 96 user-table entries ``4 * user + subband`` in
 increasing order and wraps. It starts at entry 0 after a core reset and
 advances by one at step 4 of every block admission. When the entry it examines
-holds a committed record whose stamp is behind ``N`` by more than 1024, the
-entry is cleared and its record released. A stamp that old can never be
-reported, since it is outside every age window, and clearing it keeps a
-long-idle user's record from looking fresh once the stamp wraps.
+holds an expired record, the entry is cleared and its record released.
+
+A pause of ``P`` slots in traffic acts as one of ``P mod 16384`` slots. For
+``P mod 16384`` from 1025 to 16367, ``N`` takes the first new stamp and every
+older record expires. A pause within 16 slots of a whole number of laps
+(16,384 slots) cannot be told from a short gap, so the records from before it
+stay in force and blocks 9 to 16 behind ``N`` are dropped as stale.
 
 Readiness and reports
 ~~~~~~~~~~~~~~~~~~~~~
 
 Let ``H`` be the hop count (1 to 4) and ``W`` the window (0 to 7) from the
 configuration registers. A user is *ready* when subbands 0 to ``H - 1`` all
-hold committed records and there is a subband ``m`` among them with
+hold committed records that have not expired, and there is a subband ``m`` among them with
 ``(s_m - s_k) mod 16384 <= W`` for every ``k`` in 0 to ``H - 1``. That stamp
 ``s_m`` is the *newest stamp* of the user, and ``a_k = (s_m - s_k) mod 16384``
 is the age of subband ``k``.
 
 A commit makes its user *pending* if the user is ready just after the commit.
-Discards and sweeps do not change the pending set. Pending users are served
+Discards, expiries and sweeps do not change the pending set. Pending users are served
 round-robin: the next user chosen is the first pending user after the last
 chosen one, in increasing user order with wrap. After a core reset the last
 chosen user counts as 23.

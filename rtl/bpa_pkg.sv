@@ -32,7 +32,9 @@ package bpa_pkg;
   // stamp distances
   localparam int STALE_DISTANCE = 9;     // open hops and blocks this far behind N are stale
   localparam int DISCARD_DISTANCE = 8;   // commit window behind the committed stamp
-  localparam int SWEEP_DISTANCE = 1024;  // committed records further behind N are swept
+  localparam int MOVE_DISTANCE = 17;     // blocks this far behind N follow a pause and move N
+  localparam int SWEEP_DISTANCE = 1024;  // committed records aged past this expire
+  localparam int EXPIRY_BITS = 12;       // a live record's age plus a move that keeps it
 
   // estimate sideband
   typedef struct packed {

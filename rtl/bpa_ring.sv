@@ -136,7 +136,7 @@ module bpa_ring
   end
 
   always_ff @(posedge ring_clk) begin
-    if (ring_in_valid) begin
+    if (ring_in_valid && ring_rst_n) begin
       ring_out_data <= forward_byte(position, ring_in_data, taken, rewrites,
                                     {(position == 2'd2) ? ring_in_data : data_high, ring_in_data} & mask,
                                     response);

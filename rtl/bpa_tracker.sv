@@ -177,7 +177,8 @@ module bpa_tracker
   logic [FLIGHT_ENTRIES-1:0][3:0]              flight_age;   // N minus the hop's stamp
 
   // user table, index 4 * user + subband
-  logic [USER_ENTRIES-1:0]                     table_valid;
+  logic [USER_ENTRIES-1:0]                     table_valid;   // committed and not expired
+  logic [USER_ENTRIES-1:0]                     table_holds;   // entry owns its record, expired or not
   logic [USER_ENTRIES-1:0][RECORD_BITS-1:0]    table_record;
   logic [USER_ENTRIES-1:0][STAMP_BITS-1:0]     table_slot;
   logic [USER_ENTRIES-1:0][COUNT_BITS-1:0]     table_count;
@@ -227,13 +228,14 @@ module bpa_tracker
   logic                    d_last;
   logic [STAMP_BITS-1:0]   d_advance;
   logic                    d_found_valid;
+  logic                    d_found_holds;
   logic [STAMP_BITS-1:0]   d_found_slot;
   logic                    commit_found;     // committed entry of the current block exists
   logic [STAMP_BITS-1:0]   commit_distance;  // its stamp minus the block's stamp
 
   logic                    admit;
   logic [STAMP_BITS-1:0]   beat_ahead;
-  logic                    beat_newer;
+  logic                    beat_moves;
   logic [STAMP_BITS-1:0]   lookup_newest;
   logic [STAMP_BITS-1:0]   lookup_advance;
   logic [STAMP_BITS-1:0]   beat_behind;
@@ -247,8 +249,10 @@ module bpa_tracker
   flight_mask_t            lookup_match;
   flight_mask_t            lookup_match_count;
   logic                    found_valid;
+  logic                    found_holds;
   logic [RECORD_BITS-1:0]  found_record;
   logic [STAMP_BITS-1:0]   found_slot;
+  logic                    lookup_far;
   logic                    lookup_swept;
   logic                    lookup_bypass_swept;
   logic                    lookup_bypass;
@@ -257,14 +261,16 @@ module bpa_tracker
   always_comb begin
     admit = beat_start && !beat_dropped && beat_admissible;
 
-    // N as this block leaves it
+    // N as this block leaves it. Every newer stamp lies 8193 or more behind N, and a stamp
+    // 17 or more behind can only come after a pause in traffic, so both move N.
     beat_ahead = stamp_distance(beat_sideband.slot, ahead_newest);
-    beat_newer = !ahead_valid || ((beat_ahead != '0) && !beat_ahead[STAMP_BITS-1]);
-    lookup_newest = beat_newer ? beat_sideband.slot : ahead_newest;
-    lookup_advance = beat_newer ? beat_ahead : '0;
     beat_behind = stamp_distance(ahead_newest, beat_sideband.slot);
-    lookup_self_stale = !beat_newer && (beat_behind >= STAMP_BITS'(STALE_DISTANCE));
-    lookup_self_age = beat_newer ? '0 : beat_behind[3:0];
+    beat_moves = !ahead_valid || (beat_behind >= STAMP_BITS'(MOVE_DISTANCE));
+    lookup_newest = beat_moves ? beat_sideband.slot : ahead_newest;
+    lookup_advance = beat_moves ? beat_ahead : '0;
+    lookup_far = beat_moves && (beat_ahead > STAMP_BITS'(SWEEP_DISTANCE));
+    lookup_self_stale = !beat_moves && (beat_behind >= STAMP_BITS'(STALE_DISTANCE));
+    lookup_self_age = beat_moves ? '0 : beat_behind[3:0];
 
     // advance of N over the registered ages, with or without this block's stamp
     advance_newer = stamp_distance(beat_sideband.slot, newest);
@@ -278,13 +284,13 @@ module bpa_tracker
                      && (flight_slot[i] == beat_sideband.slot);
       lookup_match_count[i] = lookup_match[i] && (flight_count[i] == beat_sideband.count);
     end
-    lookup_stale = beat_newer ? stale_newer : stale_kept;
+    lookup_stale = beat_moves ? stale_newer : stale_kept;
 
-    lookup_swept = beat_newer ? is_swept(beat_sideband.slot, found_slot)
-                              : is_swept(ahead_newest, found_slot);
+    // A live record expires only when N moves, and a move past 1024 expires every record.
+    lookup_swept = lookup_far || (beat_moves && is_swept(beat_sideband.slot, found_slot));
     // The swept entry may be the hop that committed in the cycle before, whose stamp is its
-    // block's age behind N. Only this block's stamp can move N far enough to sweep it.
-    lookup_bypass_swept = beat_newer && ({1'b0, advance_newer} + 15'(block_age) > 15'(SWEEP_DISTANCE));
+    // block's age behind N. Only this block's stamp can move N far enough to expire it.
+    lookup_bypass_swept = beat_moves && ({1'b0, advance_newer} + 15'(block_age) > 15'(SWEEP_DISTANCE));
     lookup_bypass = d_last && (block_index == sweep_ahead);
 
     lookup_discard = commit_found && (commit_distance <= STAMP_BITS'(DISCARD_DISTANCE));
@@ -303,6 +309,7 @@ module bpa_tracker
   flight_mask_t            d_match;
   flight_mask_t            d_match_count;
   logic [RECORD_BITS-1:0]  d_found_record;
+  logic                    d_far;
   logic                    d_swept;
   logic                    d_bypass_swept;
   logic                    d_bypass;
@@ -335,6 +342,8 @@ module bpa_tracker
     d_match <= lookup_match;
     d_match_count <= lookup_match_count;
     d_found_valid <= found_valid;
+    d_found_holds <= found_holds;
+    d_far <= lookup_far;
     d_found_record <= found_record;
     d_swept <= lookup_swept;
     d_bypass_swept <= lookup_bypass_swept;
@@ -397,6 +406,7 @@ module bpa_tracker
   logic [SUBBAND_BITS-1:0] sweep_subband;
   logic                    sweep_from_commit;
   logic                    sweep_valid;
+  logic                    sweep_live;
   logic [RECORD_BITS-1:0]  sweep_record;
   logic                    sweep_clear;
   logic [LEASE_SLOTS-1:0]  sweep_in_lease;
@@ -487,19 +497,20 @@ module bpa_tracker
     sweep_user = sweep_index[6:2];
     sweep_subband = sweep_index[1:0];
     sweep_from_commit = d_bypass && commit_valid;
-    sweep_valid = sweep_from_commit || d_found_valid;
+    sweep_valid = sweep_from_commit || d_found_holds;
+    sweep_live = sweep_from_commit || d_found_valid;
     sweep_record = sweep_from_commit ? block_record : d_found_record;
-    sweep_clear = d_admit && sweep_valid && (sweep_from_commit ? d_bypass_swept : d_swept);
+    sweep_clear = d_admit && sweep_valid && (sweep_from_commit ? d_bypass_swept : (d_swept || !d_found_valid));
 
     // commit or discard at beat 15 of a last block
     commit_event = d_last && block_store && block_last;
     do_commit = commit_event && !d_discard;
     do_discard = commit_event && d_discard;
-    commit_release = do_commit && d_found_valid;
+    commit_release = do_commit && d_found_holds;
 
     // A release is held when it comes from an entry of the lease in force that still holds
-    // its leased record, or in the snapshot cycle when it comes from an entry of the chosen
-    // user that the new lease is about to capture.
+    // its leased record, or in the snapshot cycle when it comes from a live entry of the
+    // chosen user that the new lease is about to capture.
     for (int k = 0; k < LEASE_SLOTS; k++) begin
       sweep_in_lease[k] = lease_valid[k] && !lease_held[k]
                        && (sweep_user == lease_user) && (sweep_subband == SUBBAND_BITS'(k));
@@ -508,8 +519,8 @@ module bpa_tracker
     end
     sweep_lease_hit = |sweep_in_lease;
     commit_lease_hit = |commit_in_lease;
-    sweep_snapshot_hit = snap_valid && (sweep_user == snap_user) && ({1'b0, sweep_subband} < snap_hops);
-    commit_snapshot_hit = snap_valid && (block_user == snap_user) && ({1'b0, block_subband} < snap_hops);
+    sweep_snapshot_hit = snap_valid && sweep_live && (sweep_user == snap_user) && ({1'b0, sweep_subband} < snap_hops);
+    commit_snapshot_hit = snap_valid && d_found_valid && (block_user == snap_user) && ({1'b0, block_subband} < snap_hops);
 
     sweep_free = sweep_clear && (!sweep_lease_hit || lease_ending) && !sweep_snapshot_hit;
     commit_free = commit_release && (!commit_lease_hit || lease_ending) && !commit_snapshot_hit;
@@ -682,16 +693,31 @@ module bpa_tracker
 
   // USER TABLE
 
+  // Expiry compares every stamp with N as the admission leaves it. A live record is at most
+  // 1024 behind the old N and a move of up to 1024 keeps it within 2048 of the new one, so
+  // the low bits of the distance are exact. Larger moves expire every record through d_far.
+  logic [USER_ENTRIES-1:0] expire;
+
+  always_comb begin
+    for (int i = 0; i < USER_ENTRIES; i++) begin
+      expire[i] = d_admit && (d_far || (EXPIRY_BITS'(d_newest - table_slot[i]) > EXPIRY_BITS'(SWEEP_DISTANCE)));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_valid <= '0;
+      table_holds <= '0;
     end
     else begin
+      table_valid <= table_valid & ~expire;
       if (do_commit) begin
         table_valid[block_index] <= 1'b1;
+        table_holds[block_index] <= 1'b1;
       end
       if (sweep_clear) begin
         table_valid[sweep_index] <= 1'b0;
+        table_holds[sweep_index] <= 1'b0;
       end
     end
   end
@@ -756,6 +782,7 @@ module bpa_tracker
   logic                    read_commit;
   logic                    read_cleared;
   logic                    table_found_valid;
+  logic                    table_found_holds;
   logic [RECORD_BITS-1:0]  table_found_record;
   logic [STAMP_BITS-1:0]   table_found_slot;
 
@@ -766,11 +793,13 @@ module bpa_tracker
                               : sweep_ahead_select;
     read_select = next_start ? sweep_next_select : block_index_select;
     table_found_valid = 1'b0;
+    table_found_holds = 1'b0;
     table_found_record = '0;
     table_found_slot = '0;
     for (int i = 0; i < USER_ENTRIES; i++) begin
       if (read_select[i]) begin
         table_found_valid |= table_valid[i];
+        table_found_holds |= table_holds[i];
         table_found_record |= table_record[i];
         table_found_slot |= table_slot[i];
       end
@@ -781,6 +810,7 @@ module bpa_tracker
 
   always_ff @(posedge clk) begin
     found_valid <= read_commit || (table_found_valid && !read_cleared);
+    found_holds <= read_commit || (table_found_holds && !read_cleared);
     found_record <= read_commit ? block_record : table_found_record;
     found_slot <= read_commit ? block_slot : table_found_slot;
   end
@@ -1121,6 +1151,31 @@ module bpa_tracker
 
   a_commit_row: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     !commit_valid || (commit_row == tbl_a_entry) || (tbl_a_user != commit_user));
+
+  a_valid_holds: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
+    (table_valid & ~table_holds) == '0);
+
+  a_commit_not_admit: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
+    !(do_commit && d_admit));
+
+  // The table read and the sweep decision are two cycles apart, and no expiry falls between.
+  logic [1:0] admits_before;
+
+  always_ff @(posedge clk) begin
+    admits_before <= {admits_before[0], d_admit && rst_n};
+  end
+
+  a_admit_spacing: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
+    !d_admit || (admits_before == '0));
+
+  // Live records stay within the expiry distance of N, which the low-bit compare relies on.
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_done) begin
+      for (int i = 0; i < USER_ENTRIES; i++) begin
+        assert (!table_valid[i] || (newest_valid && (stamp_distance(newest, table_slot[i]) <= STAMP_BITS'(SWEEP_DISTANCE))));
+      end
+    end
+  end
 
   // Entries that hold records never share one, and never hold a free one.
   always_ff @(posedge clk) begin
