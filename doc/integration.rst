@@ -276,7 +276,9 @@ Resets
 
 Each reset passes a two-flop synchronizer in its own domain, and the core
 registers reset synchronously, so both clocks must run while a reset is
-asserted. The edges are given in the section Resets of ``interface.rst``.
+asserted. At power-up both resets must be held low together for at least 200
+ns with both clocks running. The edges are given in the section Resets of
+``interface.rst``.
 
 - Core reset alone. The estimate port stays closed for 64 edges, so the first
   beat accepted is the one at edge ``r + 64``, and beats before it are ignored
@@ -289,7 +291,7 @@ asserted. The edges are given in the section Resets of ``interface.rst``.
   first byte accepted is the one at ring edge ``r + 2``, and ``ring_out_valid``
   is low from ring edge ``a + 3`` until a byte is forwarded. The core, its
   tables and its traffic go on, and its copy of the configuration follows the
-  reset values within 200 ns.
+  reset values within 200 ns of ring edge ``a + 2``.
 
 The copies are reset apart or together. When the ring runs through both, bytes
 for the second copy are lost while the first is in ring reset, because the

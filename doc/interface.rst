@@ -83,7 +83,7 @@ Ports
      - clk
      - west
      - M4
-     - sideband, constant over a block
+     - sideband, read at the block start
    * - ``rpt_tvalid``
      - out
      - 1
@@ -200,13 +200,13 @@ Blocks and hops
 
 A block is one PRB group: 16 valid beats carrying beam groups 0 to 15 in
 order, the first with the block-start flag set. Invalid cycles may fall inside
-a block. The sideband of beat 0 holds for the whole block, and the sideband of
-beats 1 to 15 is not read. A hop is named by its user, subband and slot stamp.
-Its first block carries the first-block flag and opens it, and each later block
-continues it. The block that brings the hop's block count to its PRB-group
-count is its last block, and beat 15 of that block is the *committing beat*.
-Blocks of different hops may interleave freely. A hop with a count of 1 opens
-and commits in one block.
+a block. The sideband of beat 0 holds for the whole block, and of beats 1 to 15
+only the block-start flag is read. A hop is named by its user, subband and slot
+stamp. Its first block carries the first-block flag and opens it, and each
+later block continues it. The block that brings the hop's block count to its
+PRB-group count is its last block, and beat 15 of that block is the
+*committing beat*. Blocks of different hops may interleave freely. A hop with a
+count of 1 opens and commits in one block.
 
 Power and accumulation
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -374,10 +374,11 @@ order.
    is made, and ``u`` stops being pending. A commit whose beat entered after
    ``t - F`` can make ``u`` pending again.
 #. The choice is checked again against the user table holding the commits of
-   beats that entered at ``t - V`` or earlier, and the configuration as it
-   stands then. If ``u`` is still ready, the report of ``u`` leaves with its
-   first beat at ``t``. If not, there is no report, and the next choice can
-   give a first beat at ``t + 2`` at the earliest.
+   beats that entered at ``t - V`` or earlier, and the configuration that has
+   reached the core by ``t - V``, which the report then uses throughout. If
+   ``u`` is still ready, the report of ``u`` leaves with its first beat at
+   ``t``. If not, there is no report, and the next choice can give a first
+   beat at ``t + 2`` at the earliest.
 
 A commit that enters at ``e`` with the engine free and no other candidate
 gives a first beat at exactly ``e + F``. While users are pending, reports start
@@ -539,10 +540,12 @@ Registers
      - 0
      - valid beats outside any block
 
-Unmapped addresses read 0 and ignore writes. Writes to read-only registers are
-ignored, and their response carries the register's value. The counters are 16
+Bits outside a register's access range read 0. Unmapped addresses read 0 and
+ignore writes. Writes to read-only registers are ignored, and their response
+carries the register's value at byte 1, as a read does. The counters are 16
 bits wide, saturate, and count in the core domain. A report counts when its
-first beat leaves.
+first beat leaves. Every other event counts at the edge at which its beat
+enters.
 
 The ring reads the counters from a copy that the core refreshes continuously
 over a handshake, so a counter read shows the count of no more than 200 ns
@@ -557,7 +560,8 @@ Resets
 
 Each reset passes a two-flop synchronizer in its own domain. Let ``a`` be the
 first edge that samples the reset low and ``r`` the first that samples it high.
-The domain is in reset from edge ``a + 2`` to edge ``r + 1``.
+The domain is in reset from edge ``a + 2`` to edge ``r + 1``. At power-up both
+resets must be held low together for at least 200 ns with both clocks running.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -565,7 +569,11 @@ Core reset alone
 It clears the framing, the in-flight table, the user table, the free list, the
 pending set, the leases, ``N``, the sweep pointer, the counters, the report
 output and the core's copy of the configuration, which returns to the reset
-values until the next copy. Ring registers are untouched. From edge ``a + 3``
+values until the next copy. Ring registers are untouched.
+
+The report stream follows the synchronized reset. A report in progress still
+leaves beats up to edge ``a + 2`` and is cut there without its selector beat,
+so a receiver that is not reset with the block drops it. From edge ``a + 3``
 until the first report after the reset, ``rpt_tvalid`` is low.
 
 The estimate port stays closed for 64 edges: the first beat accepted is the
@@ -579,8 +587,8 @@ Ring reset alone
 
 It restores the ring registers to their reset values and clears the ring's
 framing. The counters, which live in the core, are not cleared. The core, its
-tables and traffic go on, and the core's copy follows
-the reset values within 200 ns. The first byte accepted is the one at ring
+tables and traffic go on, and the core's copy follows the reset values within
+200 ns of ring edge ``a + 2``. The first byte accepted is the one at ring
 edge ``r + 2``, and ``ring_out_valid`` is low from ring edge ``a + 3`` until a
 byte is forwarded after the reset.
 
