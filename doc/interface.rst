@@ -245,9 +245,9 @@ in this order. The newest stamp ``N`` has no value after a core reset.
    (``BLOCKS_DROPPED``) and none of the steps below run.
 #. If ``N`` has no value, or the block's stamp is behind ``N`` by 17 or more,
    ``N`` takes the block's stamp. Every newer stamp is behind ``N`` by 8193 or
-   more, and a stamp 17 to 8192 behind can only follow a pause in traffic. The
-   move ``(new N - old N) mod 16384`` adds to the age of every committed record
-   (see Record age and sweep).
+   more, and a stamp 17 to 8192 behind can only follow a pause in traffic. A
+   move ``(new N - old N) mod 16384`` of 17 or more expires every committed
+   record (see Record expiry and sweep).
 #. Every open hop whose stamp is behind ``N`` by 9 or more is aborted.
 #. The record sweep examines one user-table entry (see below).
 #. If the block's stamp is behind ``N`` by 9 or more, the block is dropped
@@ -294,23 +294,26 @@ A user that comes back after a long pause is therefore never locked out: a
 hop is judged older only within eight slots of a committed stamp that has not
 expired.
 
-Record age and sweep
-~~~~~~~~~~~~~~~~~~~~
+Record expiry and sweep
+~~~~~~~~~~~~~~~~~~~~~~~
 
-A committed record's age is ``(N - c) mod 16384`` at its commit, 0 to 8, and
-every move of ``N`` at step 2 adds the move to it. A record whose age passes
-1024 expires at that step. An expired entry is empty for the commit judge and
-for readiness, but keeps its record until the sweep clears it or a commit
-replaces it. A record that old can never be reported, and counting its age
-from the moves, not from its stamp, keeps it expired when the stamps wrap.
+An expired entry is empty for the commit judge and for readiness, but keeps its
+record until the sweep clears it or a commit replaces it. A committing hop lies
+within 8 of ``N`` and the window is at most 7, so a record 16 or more behind
+``N`` can no longer join the report of a later commit or make a hop a discard.
+A pending user whose records expire before its report's cutoff fails the check
+of step 4 in Report timing and is not reported.
 
 A sweep pointer runs over the 96 user-table entries ``4 * user + subband`` in
 increasing order and wraps. It starts at entry 0 after a core reset and
 advances by one at step 4 of every block admission. When the entry it examines
-holds an expired record, the entry is cleared and its record released.
+holds an expired record, or one whose stamp is behind ``N`` by more than 1024,
+the entry is cleared and its record released. Moves below 17 take a record at
+most 96 x 16 slots further behind ``N`` between two visits of the sweep, so no
+record goes round the stamp circle and looks fresh again.
 
 A pause of ``P`` slots in traffic acts as one of ``P mod 16384`` slots. For
-``P mod 16384`` from 1025 to 16367, ``N`` takes the first new stamp and every
+``P mod 16384`` from 17 to 16367, ``N`` takes the first new stamp and every
 older record expires. A pause within 16 slots of a whole number of laps
 (16,384 slots) cannot be told from a short gap, so the records from before it
 stay in force and blocks 9 to 16 behind ``N`` are dropped as stale.

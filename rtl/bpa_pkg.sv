@@ -33,8 +33,7 @@ package bpa_pkg;
   localparam int STALE_DISTANCE = 9;     // open hops and blocks this far behind N are stale
   localparam int DISCARD_DISTANCE = 8;   // commit window behind the committed stamp
   localparam int MOVE_DISTANCE = 17;     // blocks this far behind N follow a pause and move N
-  localparam int SWEEP_DISTANCE = 1024;  // committed records aged past this expire
-  localparam int EXPIRY_BITS = 12;       // a live record's age plus a move that keeps it
+  localparam int SWEEP_DISTANCE = 1024;  // committed records further behind N are swept
 
   // estimate sideband
   typedef struct packed {

@@ -268,7 +268,7 @@ module bpa_tracker
     beat_moves = !ahead_valid || (beat_behind >= STAMP_BITS'(MOVE_DISTANCE));
     lookup_newest = beat_moves ? beat_sideband.slot : ahead_newest;
     lookup_advance = beat_moves ? beat_ahead : '0;
-    lookup_far = beat_moves && (beat_ahead > STAMP_BITS'(SWEEP_DISTANCE));
+    lookup_far = ahead_valid && beat_moves && (beat_ahead >= STAMP_BITS'(MOVE_DISTANCE));
     lookup_self_stale = !beat_moves && (beat_behind >= STAMP_BITS'(STALE_DISTANCE));
     lookup_self_age = beat_moves ? '0 : beat_behind[3:0];
 
@@ -286,11 +286,11 @@ module bpa_tracker
     end
     lookup_stale = beat_moves ? stale_newer : stale_kept;
 
-    // A live record expires only when N moves, and a move past 1024 expires every record.
-    lookup_swept = lookup_far || (beat_moves && is_swept(beat_sideband.slot, found_slot));
-    // The swept entry may be the hop that committed in the cycle before, whose stamp is its
-    // block's age behind N. Only this block's stamp can move N far enough to expire it.
-    lookup_bypass_swept = beat_moves && ({1'b0, advance_newer} + 15'(block_age) > 15'(SWEEP_DISTANCE));
+    lookup_swept = lookup_far || (beat_moves ? is_swept(beat_sideband.slot, found_slot)
+                                             : is_swept(ahead_newest, found_slot));
+    // The swept entry may be the hop that committed in the cycle before, at most 8 behind N.
+    // A move of up to 16 leaves it within the sweep distance, so only a far move expires it.
+    lookup_bypass_swept = lookup_far;
     lookup_bypass = d_last && (block_index == sweep_ahead);
 
     lookup_discard = commit_found && (commit_distance <= STAMP_BITS'(DISCARD_DISTANCE));
@@ -693,24 +693,17 @@ module bpa_tracker
 
   // USER TABLE
 
-  // Expiry compares every stamp with N as the admission leaves it. A live record is at most
-  // 1024 behind the old N and a move of up to 1024 keeps it within 2048 of the new one, so
-  // the low bits of the distance are exact. Larger moves expire every record through d_far.
-  logic [USER_ENTRIES-1:0] expire;
-
-  always_comb begin
-    for (int i = 0; i < USER_ENTRIES; i++) begin
-      expire[i] = d_admit && (d_far || (EXPIRY_BITS'(d_newest - table_slot[i]) > EXPIRY_BITS'(SWEEP_DISTANCE)));
-    end
-  end
-
+  // A far move of N expires every record at once. The records stay held until the sweep or
+  // a commit takes each one, since the free list takes one release a cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_valid <= '0;
       table_holds <= '0;
     end
     else begin
-      table_valid <= table_valid & ~expire;
+      if (d_admit && d_far) begin
+        table_valid <= '0;
+      end
       if (do_commit) begin
         table_valid[block_index] <= 1'b1;
         table_holds[block_index] <= 1'b1;
@@ -1168,11 +1161,13 @@ module bpa_tracker
   a_admit_spacing: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     !d_admit || (admits_before == '0));
 
-  // Live records stay within the expiry distance of N, which the low-bit compare relies on.
+  // Between two visits of the sweep, moves of up to 16 take a live record at most 96 x 16
+  // further behind N, so no live record goes round the stamp circle.
   always_ff @(posedge clk) begin
     if (rst_n && reset_done) begin
       for (int i = 0; i < USER_ENTRIES; i++) begin
-        assert (!table_valid[i] || (newest_valid && (stamp_distance(newest, table_slot[i]) <= STAMP_BITS'(SWEEP_DISTANCE))));
+        assert (!table_valid[i] || (newest_valid && (stamp_distance(newest, table_slot[i])
+                                    <= STAMP_BITS'(SWEEP_DISTANCE + USER_ENTRIES * (MOVE_DISTANCE - 1)))));
       end
     end
   end
