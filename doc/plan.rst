@@ -120,6 +120,37 @@ beat of every block that framing accepts, including blocks that admission later
 drops and first blocks, which need no read. Marking them all keeps the busy
 pattern regular: two busy cycles in any six for one bank, as shown below.
 
+Slot stamps
+-----------
+
+Stamps are 14 bits, so they go round once in 16,384 slots (8.192 s at 0.5 ms
+a slot). The estimator sends hops from up to four slots out of order, so in
+normal traffic every block lies within a few slots of ``N``. The tracker's
+limits follow from that spread:
+
+- A hop or block 9 or more behind ``N`` is stale, which is twice the spread.
+- A block 17 or more behind ``N`` cannot be a late block of the traffic in
+  progress, since it lies further back than any stale one. It follows a pause,
+  and ``N`` takes its stamp like that of a newer block. Only blocks 9 to 16
+  behind ``N`` are dropped as stale, so a block a little later than the stale
+  limit never moves ``N``.
+- A committing hop lies within 8 of ``N`` and the window is at most 7, so only
+  records less than 16 behind ``N`` can join a report or make a hop a discard.
+  A move of ``N`` by 17 or more therefore expires every committed record at
+  once, which is one clear of the 96 valid bits.
+- Moves of up to 16 leave records in force, and the sweep clears those more
+  than 1024 behind ``N``, one entry per admission. Between two visits to an
+  entry ``N`` moves at most 96 x 16 = 1,536 slots, so a record is at most
+  2,560 behind ``N`` when the sweep sees it and never goes round the circle.
+
+An expired entry keeps its record until the sweep or a commit takes it, since
+the free list takes one release a cycle and expiry may hit all 96 entries. The
+user table therefore has two bits an entry: ``table_valid`` (live) and
+``table_holds`` (owns a record). The far move is decided in the lookup stage
+with the move of ``N``, so the decision stage only clears the valid bits. The
+stamps cannot tell a pause of ``P`` slots from one of ``P mod 16384``, and
+``interface.rst`` states what the block does near a whole number of laps.
+
 Assembly and the report timing
 ------------------------------
 
@@ -263,8 +294,13 @@ core on whole rows and sites, we get:
      - 46,378.4
 
 The core is 0.24% larger than the target because of the rounding to rows and
-sites, so the starting utilization is 53.87%. ``flow/floorplan_setup.tcl``
-makes the same derivation in the floorplan step and prints these figures.
+sites, so the starting utilization is 53.87%. The outline is fixed in
+``flow/config.mk`` (548 rows of 5,560 sites), and ``flow/floorplan_setup.tcl``
+prints it with the starting utilization of the netlist at hand.
+
+Commit 20ca7b5 changed the tracker (see Slot stamps) and the ring node. Its
+synthesis gives 103,400 standard cells (12,775.3 um2, 14,000 flops), a
+starting utilization of 54.05% in the frozen outline, which we keep.
 
 The SRAM row is 84 um tall and stands on the south core edge, so about 64 um
 of rows remain above it for the tracker tables, the ingest broadcast and the

@@ -31,8 +31,9 @@ export SYNTH_HDL_FRONTEND = slang# packages and interfaces of the RTL need the f
 export SYNTH_MEMORY_MAX_BITS = 16384# the coefficient unit's 512 x 28 table is a constant ROM and maps to gates
 
 # FLOORPLAN
-export BPA_UTILIZATION = 0.54# standard cells plus macros over the core, on the synthesized netlist
-export BPA_ASPECT      = 2.0# die width over die height
+export BPA_UTILIZATION = 0.54# standard cells plus macros over the core, on the frozen synthesis
+export BPA_CORE_ROWS   = 548# 147.960 um, frozen outline (doc/plan.rst)
+export BPA_CORE_SITES  = 5560# 300.240 um
 export BPA_CORE_MARGIN = 2.16# eight rows, forty sites
 export PRE_FLOORPLAN_TCL  = $(BPA_FLOW)/floorplan_setup.tcl
 export FOOTPRINT_TCL      = $(BPA_FLOW)/pins.tcl

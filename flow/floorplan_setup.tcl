@@ -27,23 +27,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The die is exactly twice as wide as tall, and the core sits inside it with the
-# same margin on every side, in whole rows and sites.
+# The outline comes from the frozen synthesis at 54% starting utilization,
+# twice as wide as tall, in whole rows and sites with the same margin on every
+# side. It stays fixed when the RTL changes, since the parent's floorplan holds
+# the abstract and the die area is a sign-off limit.
 set utilization $::env(BPA_UTILIZATION)
-set aspect $::env(BPA_ASPECT)
 set margin $::env(BPA_CORE_MARGIN)
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-
-set a $aspect
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_rows [expr {int(ceil(($die_height - 2.0 * $margin) / $row_height - 1e-9))}]
+set core_rows $::env(BPA_CORE_ROWS)
+set core_sites $::env(BPA_CORE_SITES)
 set core_height [expr {$core_rows * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-set die_width [expr {$aspect * $die_height}]
-set core_sites [expr {int(round(($die_width - 2.0 * $margin) / $site_width))}]
 set core_width [expr {$core_sites * $site_width}]
+set die_height [expr {$core_height + 2.0 * $margin}]
 set die_width [expr {$core_width + 2.0 * $margin}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
@@ -51,7 +45,7 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
 set core_area [expr {$core_width * $core_height}]
-puts "Core size from synthesis"
+puts "Outline and starting utilization"
 puts [format "  standard cells   %8d  %10.1f um2  (%d flops)" $cell_count $cell_area $flop_count]
 puts [format "  macros                     %10.1f um2" $macro_area]
 puts [format "  core             %7.3f x %7.3f um  %10.1f um2  (%d rows)" \
