@@ -8,6 +8,9 @@ package bpa_ref_pkg;
   localparam int RECORDS    = 128;
   localparam int TABLE_SIZE = USERS * SUBBANDS;
   localparam int STAMP_MASK = 16383;
+  localparam int STALE      = 9;
+  localparam int LONG_MOVE  = 17;
+  localparam int SWEEP_AGE  = 1024;
   localparam int F_EDGES    = 19;
   localparam int V_EDGES    = 17;
   localparam real COPY_NS   = 200.0;
@@ -50,8 +53,10 @@ package bpa_ref_pkg;
     int record;
   } hop_t;
 
+  // An expired entry still holds its record until the sweep clears it or a commit replaces it.
   typedef struct {
-    bit valid;
+    bit held;
+    bit expired;
     int stamp;
     int count;
     int record;
@@ -102,11 +107,6 @@ package bpa_ref_pkg;
   // Serial distance: how far stamp a lies behind stamp b.
   function automatic int behind(int b, int a);
     return (b - a) & STAMP_MASK;
-  endfunction
-
-  function automatic bit newer(int a, int b);
-    int d = (a - b) & STAMP_MASK;
-    return d >= 1 && d <= 8191;
   endfunction
 
   function automatic int unsigned beam_power(logic [31:0] iq);
@@ -347,7 +347,10 @@ package bpa_ref_pkg;
       guard_last = 0;
       port_open = e + 63;
       foreach (hops[i]) hops[i].valid = 1'b0;
-      foreach (table_entry[i]) table_entry[i].valid = 1'b0;
+      foreach (table_entry[i]) begin
+        table_entry[i].held = 1'b0;
+        table_entry[i].expired = 1'b0;
+      end
       foreach (rec_state[i]) begin
         rec_state[i] = R_FREE;
         rec_release[i] = 0;
@@ -432,11 +435,16 @@ package bpa_ref_pkg;
 
     // READINESS
 
+    // A committed record that has not expired, the only kind the judge and readiness see.
+    function bit live(int index);
+      return table_entry[index].held && !table_entry[index].expired;
+    endfunction
+
     function bit ready_under(int user, config_t cfg, output int stamp);
       int h = int'(cfg.hop_count) + 1;
       stamp = 0;
       for (int k = 0; k < h; k++)
-        if (!table_entry[4 * user + k].valid) return 1'b0;
+        if (!live(4 * user + k)) return 1'b0;
       for (int m = 0; m < h; m++) begin
         bit ok = 1'b1;
         for (int k = 0; k < h; k++)
@@ -485,21 +493,25 @@ package bpa_ref_pkg;
         bump(C_DROPPED);
         return;
       end
-      if (!n_valid || newer(stamp, newest)) begin
+      if (!n_valid || behind(newest, stamp) >= LONG_MOVE) begin
+        if (n_valid && behind(stamp, newest) >= LONG_MOVE)
+          foreach (table_entry[i]) table_entry[i].expired = table_entry[i].held;
         newest = stamp;
         n_valid = 1'b1;
       end
       foreach (hops[i])
-        if (hops[i].valid && behind(newest, hops[i].stamp) >= 9) abort_hop(i);
+        if (hops[i].valid && behind(newest, hops[i].stamp) >= STALE) abort_hop(i);
 
       entry = sweep;
-      if (table_entry[entry].valid && behind(newest, table_entry[entry].stamp) > 1024) begin
+      if (table_entry[entry].held &&
+          (table_entry[entry].expired || behind(newest, table_entry[entry].stamp) > SWEEP_AGE)) begin
         release_record(table_entry[entry].record, e);
-        table_entry[entry].valid = 1'b0;
+        table_entry[entry].held = 1'b0;
+        table_entry[entry].expired = 1'b0;
       end
       sweep = (sweep + 1) % TABLE_SIZE;
 
-      if (behind(newest, stamp) >= 9) begin
+      if (behind(newest, stamp) >= STALE) begin
         bump(C_DROPPED);
         return;
       end
@@ -545,12 +557,13 @@ package bpa_ref_pkg;
       int index = 4 * user + hops[h].subband;
       int s;
       int hops_used;
-      if (table_entry[index].valid && behind(table_entry[index].stamp, hops[h].stamp) <= 8) begin
+      if (live(index) && behind(table_entry[index].stamp, hops[h].stamp) <= 8) begin
         rec_state[hops[h].record] = R_FREE;
         bump(C_DISCARDED);
       end else begin
-        if (table_entry[index].valid) release_record(table_entry[index].record, e);
-        table_entry[index].valid = 1'b1;
+        if (table_entry[index].held) release_record(table_entry[index].record, e);
+        table_entry[index].held = 1'b1;
+        table_entry[index].expired = 1'b0;
         table_entry[index].stamp = hops[h].stamp;
         table_entry[index].count = hops[h].count;
         table_entry[index].record = hops[h].record;

@@ -255,8 +255,12 @@ module bpa_tb;
       return 1'b0;
     endfunction
 
-    task quiesce();
+    task settle();
       do @(core_tick); while (core_q.size() > 0 || engine_busy());
+    endtask
+
+    task quiesce();
+      settle();
       ring_drain();
       #(300.0);
     endtask
@@ -488,6 +492,8 @@ module bpa_tb;
                          choices[0]));
       end else if (ring_out_valid === 1'b0) begin
         if (expected && !model.ring_settling(k)) fail({"ring_out_valid low on ", ring_byte(pos, taken, data)});
+        else if (ring_out_data !== 8'h00)
+          fail($sformatf("ring_out_data %h while ring_out_valid is low", ring_out_data));
       end else fail("ring_out_valid unknown");
     endtask
 
@@ -648,14 +654,144 @@ module bpa_tb;
       end
     endtask
 
+    // PAUSES AND LAPS
+
+    // Four one-beat blocks without the first-block flag, 8 edges apart, take N once round the stamp
+    // circle from about 1000 to 1001. Each is dropped, so only its admission steps act.
+    function void push_lap();
+      int stamps [4] = '{6000, 11000, 16000, 16385};
+      foreach (stamps[i]) begin
+        push_block(sideband(20, 0, stamps[i], 1, 1'b0), make_block(0), 1);
+        push_idle(7);
+      end
+    endfunction
+
+    // At H = 4, user 20 commits all subbands at 1000 before the lap and subband 0 at 1001 after it.
+    // The records of subbands 1 to 3 expired on the way round, so the user is not ready until they
+    // are committed again.
+    task lap_case();
+      int committed;
+      int dropped;
+      longint start;
+      core_reset_to(3, 64);
+      start = next_edge();
+      $display("BENCH %s: lap at H = 4 from edge %0d", test_name, start);
+      commit_user(20, 1000, SUBBANDS);
+      quiesce();
+      if (last_of[20].t < start) fail("stimulus: user 20 not reported before the lap");
+
+      committed = model.count[C_COMMITTED];
+      dropped = model.count[C_DROPPED];
+      start = next_edge();
+      push_lap();
+      push_hop_block(20, 0, 1001, 1, 1'b1, 0);
+      quiesce();
+      expect_count(C_COMMITTED, committed + 1, "hop after the lap");
+      expect_count(C_DROPPED, dropped + 4, "blocks of the lap");
+      if (last_of[20].t >= start) fail("stimulus: user 20 reported with records from before the lap");
+
+      start = next_edge();
+      for (int k = 1; k < SUBBANDS; k++) push_hop_block(20, k, 1001, 1, 1'b1, 0);
+      quiesce();
+      if (last_of[20].t < start || last_of[20].stamp != 1001)
+        fail("stimulus: user 20 not reported after the expired subbands were refilled");
+      read_counters();
+      ring_drain();
+    endtask
+
+    // At H = 1, users 0 to 8 commit at 1001 + d, which after the lap lies d slots ahead of their new
+    // hops at 1001. A record still in force would make each of them a discard.
+    task lap_discard_case();
+      int committed;
+      int discarded;
+      longint start;
+      core_reset_to(3, 64);
+      $display("BENCH %s: lap ahead of a discard from edge %0d", test_name, next_edge());
+      for (int d = 0; d <= 8; d++) push_hop_block(d, 0, 1001 + d, 1, 1'b1, 0);
+      quiesce();
+
+      committed = model.count[C_COMMITTED];
+      discarded = model.count[C_DISCARDED];
+      start = next_edge();
+      push_lap();
+      for (int d = 0; d <= 8; d++) push_hop_block(d, 0, 1001, 1, 1'b1, 0);
+      quiesce();
+      expect_count(C_COMMITTED, committed + 9, "hops after the lap");
+      expect_count(C_DISCARDED, discarded, "no discards after the lap");
+      for (int d = 0; d <= 8; d++)
+        if (last_of[d].t < start || last_of[d].stamp != 1001)
+          fail($sformatf("stimulus: user %0d not reported after the lap", d));
+      read_counters();
+      ring_drain();
+    endtask
+
+    // At H = 1, user 0 commits at stamp 100 after a core reset. After a pause of the given length,
+    // users 1 to 3 send one-block hops in six slots two apart. Where the old record stays in force
+    // and its stamp is within reach, a duplicate of it must be discarded.
+    task pause_case(int pause, int commits, bit kept);
+      int committed;
+      int discarded;
+      longint start;
+      core_reset_to(3, 64);
+      start = next_edge();
+      $display("BENCH %s: pause of %0d slots from edge %0d", test_name, pause, start);
+      push_hop_block(0, 0, 100, 1, 1'b1, 0);
+      quiesce();
+      if (last_of[0].t < start) fail("stimulus: user 0 not reported before the pause");
+
+      committed = model.count[C_COMMITTED];
+      start = next_edge();
+      for (int slot = 0; slot < 6; slot++)
+        for (int u = 1; u <= 3; u++) begin
+          push_hop_block(u, 0, 100 + pause + 2 * slot, 1, 1'b1, 0);
+          push_idle(1 + below(5));
+        end
+      quiesce();
+      expect_count(C_COMMITTED, committed + commits, $sformatf("hops after a pause of %0d slots", pause));
+      for (int u = 1; u <= 3; u++)
+        if (last_of[u].t < start)
+          fail($sformatf("stimulus: user %0d not reported after a pause of %0d slots", u, pause));
+      if (model.live(0) != kept)
+        fail($sformatf("stimulus: record of user 0 after a pause of %0d slots is live %0d", pause, model.live(0)));
+
+      if (kept && behind(model.newest, 100) <= 8) begin
+        discarded = model.count[C_DISCARDED];
+        push_hop_block(0, 0, 100, 1, 1'b1, 0);
+        quiesce();
+        expect_count(C_DISCARDED, discarded + 1, "duplicate of the record from before the pause");
+      end
+      read_counters();
+      ring_drain();
+    endtask
+
+    // At H = 1, user 5 commits and a block of user 6 moves N by the given amount on the next edge,
+    // ahead of user 5's cutoff. A move of 17 or more expires the record, so there is no report.
+    task expiry_case(int move);
+      int stamp;
+      longint start;
+      drain();
+      stamp = (model.newest + 1) & STAMP_MASK;
+      start = next_edge();
+      $display("BENCH %s: move of %0d ahead of a cutoff from edge %0d", test_name, move, start);
+      push_hop_block(5, 0, stamp, 1, 1'b1, 0);
+      push_hop_block(6, 0, stamp + move, 1, 1'b1, 0);
+      quiesce();
+      if ((last_of[5].t >= start) != (move < LONG_MOVE) || last_of[6].t < start)
+        fail($sformatf("stimulus: move of %0d ahead of a cutoff missed its case", move));
+    endtask
+
     task test_slots();
       int slot0 = 16300;
       int period [USERS];
       int offset [USERS];
       int pause_user = 14;
+      int pauses [7]        = '{10000, 8192, 13000, 16367, 16368, 16375, 16384};
+      int pause_commits [7] = '{18, 18, 18, 18, 6, 15, 18};
+      bit pause_kept [7]    = '{0, 0, 0, 0, 1, 1, 1};
       int committed;
+      int last_slot = 0;
       longint returned = 0;
-      watchdog_edges = 100000;
+      watchdog_edges = 150000;
       configure(2, 1);
 
       // Periodic users across the 14-bit wrap, with disorder injected around their occasions
@@ -669,6 +805,11 @@ module bpa_tb;
         int stamp = (slot0 + s) & STAMP_MASK;
         for (int u = 0; u < USERS; u++) begin
           if (period[u] == 0 || s < offset[u] || (s - offset[u]) % period[u] != 0) continue;
+
+          // Slots are far apart in time, so the reports of one occasion leave before N moves on by
+          // 17 or more, which would expire their records.
+          if (s - last_slot >= 17) settle();
+          last_slot = s;
           if (u == pause_user) begin
             returned = next_edge();
             commit_user(u, stamp, 2);
@@ -711,9 +852,10 @@ module bpa_tb;
       quiesce();
       if (last_of[pause_user].t < returned) fail("stimulus: no report for the returning user");
 
-      // A pause of one full stamp cycle, so the old records alias the new stamps unless swept.
-      // Every user but the one that moves N commits all four subbands first, so the sweep must
-      // clear the table at every position except the mover's four.
+      // A lap of the stamps in moves of 4000, so the old records would alias the new stamps had they
+      // not expired. Every user but the one that moves N commits all four subbands first. Users still
+      // pending at the first move find their records expired, and the sweep then clears the table at
+      // every position except the mover's four.
       begin
         int mover = 16;
         int base = (model.newest + 1) & STAMP_MASK;
@@ -739,6 +881,15 @@ module bpa_tb;
       // Age window across carries in the stamp, at two windows
       carry_pass(2);
       carry_pass(5);
+
+      // Laps of N in four blocks, and pauses around the stale band and a whole lap
+      configure(3, 3);
+      lap_case();
+      configure(3, 0);
+      lap_discard_case();
+      foreach (pauses[i]) pause_case(pauses[i], pause_commits[i], pause_kept[i]);
+      expiry_case(16);
+      expiry_case(17);
       finish_run();
     endtask
 
@@ -873,20 +1024,35 @@ module bpa_tb;
       close_fillers(stamp + 1);
     endtask
 
-    // The block start one edge after the cutoff sweeps a record of the report. The block is the last
-    // of a hop that then replaces the report's other record.
+    // Dropped one-beat blocks that leave the sweep pointer at the given entry and carry N to the
+    // target in moves of at most 16, so that no record expires on the way. Each is truncated, so the
+    // next block start waits 8 edges.
+    function void creep(int entry, int target);
+      int pad = (entry - model.sweep + 2 * TABLE_SIZE) % TABLE_SIZE;
+      int left = behind(target, model.newest);
+      int stamp = model.newest;
+      if (pad < (left + 15) / 16) pad += TABLE_SIZE;
+      repeat (pad) begin
+        int step = left < 16 ? left : 16;
+        stamp += step;
+        left -= step;
+        push_block(sideband(22, 3, stamp, 1, 1'b0), make_block(4), 1);
+        push_idle(7);
+      end
+    endfunction
+
+    // The block start one edge after the cutoff sweeps a record of the report, which lies 1028
+    // behind N. The block is the last of a hop that then replaces the report's other record.
     task lease_sweep(int last_offset, ref int stamp);
       int u = 9;
       int jump;
-      int pad;
       longint t;
       stamp += 20;
       jump = stamp + 1028;
       lease_table(stamp + 10, u, stamp);
 
       // Sweep pointer to 4u - 34, so the 35th admission from here examines entry 4u
-      pad = (4 * u - 34 - model.sweep + 2 * TABLE_SIZE) % TABLE_SIZE;
-      repeat (pad) push_hop_block(22, 3, stamp + 10, 1, 1'b0, 4);
+      creep(4 * u - 34, stamp + 1020);
       lease_fill(jump);
       push_hop_block(20, 2, jump, 1, 1'b1, 0);
       push_hop_block(u, 2, jump, 1, 1'b1, 0);
@@ -895,11 +1061,94 @@ module bpa_tb;
       pad_to(t - V_EDGES + 1);
       push_hop_block(u, 1, jump, 2, 1'b0, 0);
       while (core_now < t - V_EDGES + 1) @(core_tick);
-      if (model.sweep != 4 * u + 1 || model.table_entry[4 * u].valid)
+      if (model.sweep != 4 * u + 1 || model.table_entry[4 * u].held)
         fail($sformatf("stimulus: sweep at edge %0d reached entry %0d", core_now, model.sweep - 1));
       open_until(t, t + last_offset, t + LEASE, jump);
       if (!reported(u, t)) fail($sformatf("stimulus: report of user %0d not at edge %0d", u, t));
       close_fillers(jump);
+    endtask
+
+    // With all 96 entries held and no hop open, 32 fillers must take exactly the last 32 records,
+    // so a record that a commit or the sweep failed to release shows as a refused opening.
+    task fill_last_records(int stamp);
+      int refused = model.count[C_REFUSED];
+      int committed;
+      open_fillers(0, 32, stamp);
+      drain();
+      expect_count(C_REFUSED, refused, "openings on the last 32 records");
+      if (model.free_records(core_now) != 0 || model.free_entries() != 0)
+        fail($sformatf("stimulus: %0d records and %0d entries free after the fill",
+                       model.free_records(core_now), model.free_entries()));
+      committed = model.count[C_COMMITTED];
+      for (int i = 0; i < 32; i++) push_hop_block(i / 4, i % 4, stamp, 2, 1'b0, 0);
+      quiesce();
+      expect_count(C_COMMITTED, committed + 32, "fillers on the last 32 records closed");
+      read_counters();
+      ring_drain();
+    endtask
+
+    // Every user-table entry releases a record in three ways: a commit that replaces a live record,
+    // the sweep of a record more than 1024 behind N, and after a far move, a commit or the sweep
+    // of an expired record. At H = 2, subband 1 of every user lies 1025 behind N at the first sweep
+    // pass and subband 0 only 1022, so no user may be ready after a commit in subband 2.
+    task sweep_table(ref int stamp);
+      int first;
+      longint start;
+      stamp += 20;
+      core_reset_to(3, 64);
+      for (int u = 0; u < USERS; u++) begin
+        push_hop_block(u, 1, stamp, 1, 1'b1, 0);
+        push_hop_block(u, 0, stamp + 1, 1, 1'b1, 0);
+        push_hop_block(u, 0, stamp + 3, 1, 1'b1, 0);
+        for (int k = 2; k < SUBBANDS; k++) begin
+          push_hop_block(u, k, stamp + 3, 1, 1'b1, 0);
+          push_hop_block(u, k, stamp + 4, 1, 1'b1, 0);
+        end
+      end
+      quiesce();
+
+      // Sweep pass 1025 slots on
+      creep(0, stamp + 1025);
+      repeat (TABLE_SIZE) begin
+        push_block(sideband(22, 3, stamp + 1025, 1, 1'b0), make_block(4), 1);
+        push_idle(7);
+      end
+      start = next_edge();
+      for (int u = 0; u < USERS; u++) push_hop_block(u, 2, stamp + 1025, 1, 1'b1, 0);
+      quiesce();
+      for (int u = 0; u < USERS; u++)
+        if (model.table_entry[4 * u + 1].held || last_of[u].t >= start)
+          fail($sformatf("stimulus: subband 1 of user %0d not swept", u));
+      for (int u = 0; u < USERS; u++) push_hop_block(u, 1, stamp + 1025, 1, 1'b1, 0);
+      quiesce();
+      stamp += 1026;
+      fill_last_records(stamp);
+
+      // Commits into expired entries after a far move. They run one entry ahead of the sweep
+      // pointer, which then finds only live entries except at the first admission.
+      stamp += 100;
+      first = model.sweep + 1;
+      for (int i = 0; i < TABLE_SIZE; i++) begin
+        int entry = (first + i) % TABLE_SIZE;
+        push_hop_block(entry / 4, entry % 4, stamp, 1, 1'b1, 0);
+      end
+      quiesce();
+      stamp++;
+      fill_last_records(stamp);
+
+      // Sweep pass over expired entries after a far move, then the table refilled
+      stamp += 100;
+      repeat (TABLE_SIZE) begin
+        push_block(sideband(22, 3, stamp, 1, 1'b0), make_block(4), 1);
+        push_idle(7);
+      end
+      drain();
+      foreach (model.table_entry[i])
+        if (model.table_entry[i].held) fail($sformatf("stimulus: expired entry %0d not swept", i));
+      for (int i = 0; i < TABLE_SIZE; i++) push_hop_block(i / 4, i % 4, stamp, 1, 1'b1, 0);
+      quiesce();
+      stamp++;
+      fill_last_records(stamp);
     endtask
 
     // At H = 4, the block start one edge after the cutoff sweeps subband k of user 9, which the
@@ -911,7 +1160,6 @@ module bpa_tb;
       int v = 20;
       int swept = 9;
       int jump;
-      int pad;
       longint t;
       longint t_next;
       stamp += 20;
@@ -919,15 +1167,14 @@ module bpa_tb;
       lease_table(stamp + 10, swept, stamp, 4'(1 << subband));
 
       // Sweep pointer to 4 * swept + subband - 35, so the 36th admission from here examines it
-      pad = (4 * swept + subband - 35 - model.sweep + 2 * TABLE_SIZE) % TABLE_SIZE;
-      repeat (pad) push_hop_block(22, 3, stamp + 10, 1, 1'b0, 4);
+      creep(4 * swept + subband - 35, stamp + 1020);
       lease_fill(jump);
       commit_user(u, jump, SUBBANDS);
       t = report_edge(u);
       pad_to(t - V_EDGES + 1);
       push_hop_block(swept, subband, jump, 1, 1'b1, 0);
       while (core_now < t - V_EDGES + 1) @(core_tick);
-      if (model.sweep != 4 * swept + subband + 1 || model.table_entry[4 * swept + subband].valid)
+      if (model.sweep != 4 * swept + subband + 1 || model.table_entry[4 * swept + subband].held)
         fail($sformatf("stimulus: sweep at edge %0d reached entry %0d", core_now, model.sweep - 1));
       commit_user(v, jump, SUBBANDS);
       t_next = report_edge(v);
@@ -988,7 +1235,7 @@ module bpa_tb;
       int aborted;
       int committed;
       block_t data;
-      watchdog_edges = 100000;
+      watchdog_edges = 150000;
       configure(1, 3);
 
       // Full user table
@@ -1081,6 +1328,10 @@ module bpa_tb;
       // Sweeps of another user's record while a lease is taken
       configure(3, 3);
       for (int k = 0; k < SUBBANDS; k++) lease_sweep_other(k, stamp);
+
+      // Releases by commits and by the sweep in every user-table entry
+      configure(3, 1);
+      sweep_table(stamp);
       finish_run();
     endtask
 
@@ -1265,11 +1516,11 @@ module bpa_tb;
       bit done = 1'b1;
       for (int u = 0; u < USERS; u++) begin
         if (coef_phase[u] == 0 && coef_sent[u] == coef_count[u]) begin
-          if (model.table_entry[4 * u].valid && model.table_entry[4 * u].stamp == coef_stamp &&
+          if (model.live(4 * u) && model.table_entry[4 * u].stamp == coef_stamp &&
               model.table_entry[4 * u].count == coef_count[u]) coef_phase[u] = 1;
         end else if (coef_waiting[u]) begin
           if (model.table_entry[4 * u + 1].stamp == ((coef_stamp + coef_phase[u] - 1) & STAMP_MASK) &&
-              model.table_entry[4 * u + 1].valid && !model.is_pending(u)) begin
+              model.live(4 * u + 1) && !model.is_pending(u)) begin
             coef_waiting[u] = 1'b0;
             coef_phase[u]++;
           end
@@ -1379,6 +1630,12 @@ module bpa_tb;
       for (int a = 0; a < 10; a++) ring_read(a);
       ring_drain();
 
+      // Valid bytes on every edge through a ring reset, none of which may show on ring_out_data
+      for (int i = 0; i < 17; i++) ring_push(1'b1, 8'h67 + 8'(17 * i), i < 3 || i >= 11);
+      ring_push(1'b0, 8'h00);
+      for (int a = 0; a < 10; a++) ring_read(a);
+      ring_drain();
+
       // Ring reset after one and after two writes: reports return to the reset values
       for (int writes = 1; writes <= 2; writes++) begin
         ring_write(2, 16'h0123);
@@ -1417,6 +1674,20 @@ module bpa_tb;
       quiesce();
       expect_count(C_COMMITTED, 1, "hop at the port opening");
       if (last_of[17].t != opening + 15 + F_EDGES) fail("stimulus: hop at the opening not reported");
+
+      // N has no value after a core reset, so a first block 12 behind the N from before the reset,
+      // or 12 behind stamp 0, still commits
+      for (int i = 0; i < 2; i++) begin
+        longint start;
+        stamp = i == 0 ? (model.newest - 12) & STAMP_MASK : 16372;
+        core_reset_to(3, 64);
+        start = next_edge();
+        push_hop_block(18, 0, stamp, 1, 1'b1, 0);
+        quiesce();
+        expect_count(C_COMMITTED, 1, "first hop after a core reset");
+        if (last_of[18].t < start) fail($sformatf("stimulus: first hop at stamp %0d not reported", stamp));
+        read_counters();
+      end
       finish_run();
     endtask
 
@@ -1486,7 +1757,7 @@ module bpa_tb;
       for (int i = 0; i < users; i++) begin
         int u = (first + i) % USERS;
         entry_t other = model.table_entry[4 * u + 1];
-        if (other.valid && behind(stamp, other.stamp) <= 3) push_hop_block(u, 0, stamp, 1, 1'b1, 0);
+        if (model.live(4 * u + 1) && behind(stamp, other.stamp) <= 3) push_hop_block(u, 0, stamp, 1, 1'b1, 0);
         else commit_user(u, stamp, 2);
       end
     endfunction
