@@ -298,11 +298,10 @@ Record expiry and sweep
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 An expired entry is empty for the commit judge and for readiness, but keeps its
-record until the sweep clears it or a commit replaces it. A committing hop lies
-within 8 of ``N`` and the window is at most 7, so a record 16 or more behind
-``N`` can no longer join the report of a later commit or make a hop a discard.
-A pending user whose records expire before its report's cutoff fails the check
-of step 4 in Report timing and is not reported.
+record until the sweep clears it or a commit replaces it. A pending user whose
+records expire before its report's cutoff fails the check of step 4 in Report
+timing and is not reported. Records that have not expired count for readiness
+until the sweep clears them, however far behind ``N`` they lie.
 
 A sweep pointer runs over the 96 user-table entries ``4 * user + subband`` in
 increasing order and wraps. It starts at entry 0 after a core reset and

@@ -134,10 +134,12 @@ limits follow from that spread:
   and ``N`` takes its stamp like that of a newer block. Only blocks 9 to 16
   behind ``N`` are dropped as stale, so a block a little later than the stale
   limit never moves ``N``.
-- A committing hop lies within 8 of ``N`` and the window is at most 7, so only
-  records less than 16 behind ``N`` can join a report or make a hop a discard.
-  A move of ``N`` by 17 or more therefore expires every committed record at
-  once, which is one clear of the 96 valid bits.
+- A committing hop lies within 8 of ``N`` and the window is at most 7, so a
+  record 16 or more behind ``N`` can make no hop a discard, and it joins a
+  report only when a commit on a subband at or above the hop count makes its
+  user pending. A move of ``N`` by 17 or more therefore expires every
+  committed record at once, which costs one clear of the 96 valid bits and no
+  report in steady traffic.
 - Moves of up to 16 leave records in force, and the sweep clears those more
   than 1024 behind ``N``, one entry per admission. Between two visits to an
   entry ``N`` moves at most 96 x 16 = 1,536 slots, so a record is at most
