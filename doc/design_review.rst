@@ -120,9 +120,16 @@ second.
        slots a stale record of another subband looks fresh.
      - serious
      - A hop is discarded only when the committed stamp is equal or up to 8
-       slots newer. A sweep clears committed records more than 1,024 slots
-       behind the newest stamp.
-     - ``slots``: a user that returns after 9,000 slots, and the wrap.
+       slots newer. A block 17 or more behind the newest stamp moves it, and
+       a move of 17 or more expires every committed record. A sweep clears
+       expired records and those more than 1,024 slots behind the newest
+       stamp.
+     - ``slots``: a user that returns after 9,000 slots, and the wrap;
+       pauses of the whole block's traffic of 8,192 to 16,384 slots
+       (``pause_case``), the newest stamp round the circle in four
+       admissions (``lap_case``, ``lap_discard_case``) and moves of 16 and
+       17 after a commit (``expiry_case``). ``limits``: every release path
+       of every entry (``sweep_table``). Both protocol models.
    * - DR12
      - A first block arrives for a hop that is already open. Taken as a second
        entry, continuations match two entries and an AND-OR read gives a third
