@@ -314,26 +314,42 @@ selector and report.
 Protocol models
 ---------------
 
-The record protocol is model-checked with rumur (``make model``, about five
-minutes on two threads). The message-level model runs every admission step,
-commit, discard, sweep and lease atomically in beat order, on 2 users x 1
-subband and on 1 user x 2 subbands, with 3 in-flight entries, 4 records and
-stamps scaled to 6 values with the stale and sweep limits kept in order. It
-checks that every record is in exactly one place (free, one open hop, one
-user-table entry or held by a lease), that an assembly reads only the complete
+The record protocol is model-checked with rumur (``make model``, about ten
+minutes on two threads, half of it compiling the 18 verifiers). The
+message-level model runs every admission step, commit, discard, sweep and
+lease atomically in beat order, on 2 users x 1 subband and on 1 user x 2
+subbands, with 3 in-flight entries and 4 records. Stamps are scaled to 9
+values with stale, move and sweep limits of 2, 3 and 4, and 9 is the smallest
+circle on which no record can go round before the sweep returns to it
+(4 + 2 x 2 < 9). It checks that every record is in exactly one place (free,
+one open hop, one user-table entry, live or expired, or held by a lease), that
+an entry stays live until the next far move, that a live record is at most 6
+behind ``N`` (2,544 at full size) with an exact stamp, that a hop is discarded
+only for a record as new as itself, that an assembly reads only the complete
 data of the hop committed at its snapshot, and that every record can be freed
 again. It leaves out the age window, the pending set and round-robin choice,
-the coefficients and core resets.
+the coefficients and core resets. The shortest far move stands for all of
+them, and a record's stamp is followed only while the record is open or live.
 
 The pipeline model runs the tracker cycle by cycle (lookup in ``e+1``,
 decision in ``e+2``, bank write of the last beat, snapshot in ``C0``, lease
-end at ``C0 + I``) against an in-order reference tracker. It passes with the
-bypasses stated above plus one the plan did not state: the decision drops a
-lookup hit whose entry the previous decision freed. Removing any bypass in turn
-gives a counterexample, and ``make model`` checks that each such variant is
-caught. For its state space it uses one subband, stale stamps one slot behind
-the newest, a short interval and a short block, and follows only the last
-write of a hop.
+end at ``C0 + I``) against an in-order reference tracker. The reference
+expires and sweeps each record by the moves of ``N`` since its commit, while
+the pipeline uses the far flag of the lookup, the table read of the cycle
+before and the stamp compare. It passes with the bypasses stated above plus
+one the plan did not state: the decision drops a lookup hit whose entry the
+previous decision freed. Removing any bypass in turn gives a counterexample,
+as do dropping the expiry, holding the release of an expired entry in the
+snapshot cycle, admitting blocks two cycles apart, comparing stamps in the
+sweep only when ``N`` moves, and a stamp circle one slot short. ``make model``
+checks that each such variant is caught. Admissions two cycles apart leak a
+record because the table read misses a far clear in the cycle it is taken, so
+the sweep relies on framing, which keeps admissions eight cycles apart (the
+RTL asserts at least three). For its state space the model uses one subband,
+stale stamps one slot behind the newest, a sweep limit equal to the move limit
+(2 of 5 stamps), one far move, a short interval and a short block. It follows
+only the last write of a hop and judges a commit on the table as it stands,
+not on the reads of the cycles before.
 
 Clocks and resets
 -----------------

@@ -15,8 +15,12 @@ MODEL_SIZE_ONE_USER := USERS=1
 
 # Code mutants, each a sed command that replaces one line of a model.
 MODEL_NO_DEFER := 's/^  if leased\[r\] then/  if false then/'
-MODEL_NO_SWEEP := 's/^  if table\[sweep\]\.valid & table\[sweep\]\.age > SWEEP then/  if false then/'
+MODEL_NO_SWEEP := 's/^  if table\[sweep\]\.holds & (!table\[sweep\]\.valid | table\[sweep\]\.age > SWEEP) then/  if false then/'
+MODEL_SWEEP_EXPIRED_ONLY := 's/^  if table\[sweep\]\.holds & (!table\[sweep\]\.valid | table\[sweep\]\.age > SWEEP) then/  if table[sweep].holds \& !table[sweep].valid then/'
 MODEL_NO_LEASE := 's/^  defer := t\.leased\[r\];/  defer := false;/'
+MODEL_NO_EXPIRY := 's/^    if table\[k\]\.valid & offset >= MOVE then/    if false then/'
+MODEL_NO_TRACKER_EXPIRY := 's/^        if expire then/        if false then/'
+MODEL_SWEEP_ON_MOVES := 's/^      if !found\.valid | incoming\.far | Shift(found\.age, distance) > SWEEP then/      if !found.valid | incoming.far | (moves \& Shift(found.age, distance) > SWEEP) then/'
 
 model_name  = $(word 1,$(subst =, ,$1))
 model_value = $(word 2,$(subst =, ,$1))
@@ -74,9 +78,17 @@ model:
 	$(call model_pass,record_protocol_subbands,record_protocol,$(MODEL_SIZE_SUBBANDS))
 	$(call model_pass,tracker_pipeline,tracker_pipeline,)
 	$(call model_catch,record_protocol_no_defer,record_protocol,$(MODEL_SIZE_SMALL),$(MODEL_NO_DEFER),release of a leased record)
-	$(call model_catch,record_protocol_no_sweep,record_protocol,$(MODEL_SIZE_SMALL),$(MODEL_NO_SWEEP),liveness property .every record free again. violated)
+	$(call model_catch,record_protocol_no_sweep,record_protocol,$(MODEL_SIZE_SMALL),$(MODEL_NO_SWEEP),no live record goes round the stamp circle. failed)
+	$(call model_catch,record_protocol_no_expiry,record_protocol,$(MODEL_SIZE_SMALL),$(MODEL_NO_EXPIRY),an expired record never joins a report or makes a hop a discard. failed)
+	$(call model_catch,record_protocol_sweep_expired_only,record_protocol,$(MODEL_SIZE_SMALL),$(MODEL_SWEEP_EXPIRED_ONLY),no live record goes round the stamp circle. failed)
+	$(call model_catch,record_protocol_short_circle,record_protocol,$(MODEL_SIZE_USERS) SLOTS=8,,no live record goes round the stamp circle. failed)
 	$(call model_catch,tracker_pipeline_no_lookup_bypass,tracker_pipeline,$(MODEL_SIZE_ONE_USER) LOOKUP_BYPASS=false,,decision acts on an entry freed after its lookup)
 	$(call model_catch,tracker_pipeline_no_snapshot_defer,tracker_pipeline,$(MODEL_SIZE_ONE_USER) SNAPSHOT_DEFER=false,,pipeline tables differ from the in-order reference)
 	$(call model_catch,tracker_pipeline_no_lease_free_bypass,tracker_pipeline,$(MODEL_SIZE_ONE_USER) LEASE_FREE_BYPASS=false,,pipeline tables differ from the in-order reference)
 	$(call model_catch,tracker_pipeline_early_read,tracker_pipeline,$(MODEL_SIZE_ONE_USER) LATE_READ=3,,assembly read of beam group 15 misses the committed data)
 	$(call model_catch,tracker_pipeline_no_lease,tracker_pipeline,$(MODEL_SIZE_ONE_USER) SNAPSHOT_DEFER=false,$(MODEL_NO_LEASE),assembly reads a record that was allocated again)
+	$(call model_catch,tracker_pipeline_no_expiry,tracker_pipeline,$(MODEL_SIZE_USERS),$(MODEL_NO_TRACKER_EXPIRY),an expired record never joins a report or makes a hop a discard. failed)
+	$(call model_catch,tracker_pipeline_snapshot_expired,tracker_pipeline,$(MODEL_SIZE_USERS) SNAPSHOT_LIVE=false,,pipeline tables differ from the in-order reference)
+	$(call model_catch,tracker_pipeline_close_admits,tracker_pipeline,$(MODEL_SIZE_USERS) ADMIT_GAP=2,,pipeline tables differ from the in-order reference)
+	$(call model_catch,tracker_pipeline_sweep_on_moves,tracker_pipeline,$(MODEL_SIZE_USERS),$(MODEL_SWEEP_ON_MOVES),pipeline tables differ from the in-order reference)
+	$(call model_catch,tracker_pipeline_short_circle,tracker_pipeline,$(MODEL_SIZE_USERS) SLOTS=4,,pipeline tables differ from the in-order reference)

@@ -7,14 +7,19 @@ const
   RECORDS: 4;
   COUNT_MAX: 2;
 
-  -- Slot stamps are scaled down from 14 bits. The rules depend only on the order
-  -- STALE (9) <= SWEEP (1024) < HALF (8192) = SLOTS / 2, which is kept.
-  SLOTS: 6;
-  HALF: 3;
+  -- Slot stamps are scaled down from 14 bits, keeping STALE (9) < MOVE (17) <
+  -- SWEEP (1024). Blocks MOVE or more behind N move it, and a move of MOVE or
+  -- more expires every record. Smaller moves age the records, which the sweep
+  -- clears past SWEEP. SLOTS is the least that keeps a record from going round
+  -- the circle before the sweep comes back to it with two entries
+  -- (SWEEP + KEYS * (MOVE - 1) < SLOTS).
+  SLOTS: 9;
   STALE: 2;
-  SWEEP: 2;
+  MOVE: 3;
+  SWEEP: 4;
 
   KEYS: USERS * SUBBANDS;
+  REACH: SWEEP + (KEYS - 1) * (MOVE - 1);   -- oldest live record (2544)
 
 -- TYPES
 
@@ -34,6 +39,9 @@ type
   Age: 0..SLOTS-1;
   Offset: 0..SLOTS-1;
 
+  -- moves of N since the commit, SLOTS standing for a lap or more
+  Lifetime: 0..SLOTS;
+
   Hop: record
     valid: boolean;
     user: User;
@@ -47,7 +55,8 @@ type
   -- The count of a committed hop matters only for its coefficient, so it is left
   -- out here. The commit checks that the record holds every block.
   Committed: record
-    valid: boolean;
+    valid: boolean;                     -- live
+    holds: boolean;                     -- owns its record, expired or not
     rec: RecordId;
     age: Age;
   end;
@@ -59,6 +68,8 @@ type
     age: Age;
     blocks: Blocks;
     complete: boolean;
+    lifetime: Lifetime;                 -- from its commit while in the table
+    expired: boolean;                   -- N moved by MOVE or more since
   end;
 
   Place: enum { FREE, OPEN, COMMITTED, DEFERRED };
@@ -130,6 +141,8 @@ begin
     place[r] := COMMITTED;
     undefine data[r].blocks;
     data[r].complete := true;
+    data[r].lifetime := data[r].age;
+    data[r].expired := false;
 
   case RELEASE:
     assert place[r] = OPEN | place[r] = COMMITTED "release of a free record";
@@ -140,6 +153,14 @@ begin
   case DEFER:
     assert place[r] = COMMITTED & leased[r] "deferral of a record not leased";
     place[r] := DEFERRED;
+    undefine data[r].age;
+    undefine data[r].lifetime;
+    undefine data[r].expired;
+    for s: Subband do
+      if lease_valid[s] & lease_rec[s] = r then
+        undefine lease_age[s];
+      end;
+    end;
 
   case LEASE:
     assert place[r] = COMMITTED & !leased[r] "lease of a record not committed";
@@ -162,12 +183,13 @@ begin
   return user * SUBBANDS + subband;
 end;
 
-function Newer(offset: Offset): boolean;
+function Moves(offset: Offset): boolean;
 begin
-  return offset >= 1 & offset <= HALF - 1;
+  return offset >= 1 & offset <= SLOTS - MOVE;
 end;
 
--- N moves forward, so every held stamp falls further behind
+-- N moves forward, so every held stamp falls further behind. A far move
+-- expires every live entry, which keeps its record.
 procedure Advance(offset: Offset);
 begin
   for e: Entry do
@@ -176,18 +198,40 @@ begin
     end;
   end;
   for k: Key do
-    if table[k].valid then
+    if table[k].valid & offset >= MOVE then
+      table[k].valid := false;
+      undefine table[k].age;
+    elsif table[k].valid then
       table[k].age := (table[k].age + offset) % SLOTS;
     end;
   end;
+
+  -- Record side. The stamp of a record is followed only while it is open or
+  -- live, since nothing reads it later and a stamp left to run round the
+  -- circle would multiply the states.
   for r: RecordId do
     if !isundefined(data[r].age) then
       data[r].age := (data[r].age + offset) % SLOTS;
     end;
+    if !isundefined(data[r].lifetime) then
+      if offset >= MOVE then
+        data[r].expired := true;
+        undefine data[r].lifetime;
+        undefine data[r].age;
+      elsif data[r].lifetime + offset >= SLOTS then
+        data[r].lifetime := SLOTS;
+      else
+        data[r].lifetime := data[r].lifetime + offset;
+      end;
+    end;
   end;
   for k: Subband do
-    if phase != IDLE & lease_valid[k] then
-      lease_age[k] := (lease_age[k] + offset) % SLOTS;
+    if phase != IDLE & lease_valid[k] & !isundefined(lease_age[k]) then
+      if offset >= MOVE then
+        undefine lease_age[k];
+      else
+        lease_age[k] := (lease_age[k] + offset) % SLOTS;
+      end;
     end;
   end;
 end;
@@ -220,6 +264,7 @@ end;
 procedure ClearEntry(k: Key);
 begin
   table[k].valid := false;
+  table[k].holds := false;
   undefine table[k].rec;
   undefine table[k].age;
 end;
@@ -235,7 +280,7 @@ end;
 
 procedure Sweep();
 begin
-  if table[sweep].valid & table[sweep].age > SWEEP then
+  if table[sweep].holds & (!table[sweep].valid | table[sweep].age > SWEEP) then
     Release(table[sweep].rec);
     ClearEntry(sweep);
   end;
@@ -256,7 +301,7 @@ begin
   if !n_valid then
     n_valid := true;
     age := 0;
-  elsif Newer(offset) then
+  elsif Moves(offset) then
     Advance(offset);
     age := 0;
   else
@@ -357,10 +402,11 @@ begin
       Abort(e);
     else
       Send(flight[e].rec, COMMIT, 0, 0, 0);
-      if table[k].valid then
+      if table[k].holds then
         Release(table[k].rec);
       end;
       table[k].valid := true;
+      table[k].holds := true;
       table[k].rec := flight[e].rec;
       table[k].age := flight[e].age;
       undefine flight[e];
@@ -403,6 +449,7 @@ begin
   for k: Key do
     undefine table[k];
     table[k].valid := false;
+    table[k].holds := false;
   end;
   for r: RecordId do
     free[r] := true;
@@ -424,10 +471,12 @@ end;
 -- STREAM
 
 -- The offset is the block's stamp minus N. One stale block stands for all of
--- them, because a stale block is dropped whatever its stamp and name.
+-- them, because a stale block is dropped whatever its stamp and name. A far
+-- move leaves no open hop and no live entry, and the stamps it shifts are only
+-- compared among themselves, so the shortest one stands for all of them.
 ruleset user: User; subband: Subband; offset: Offset; count: Count; first: boolean do
   rule "block start"
-    (offset = 0 | Newer(offset) | (SLOTS - offset) < STALE
+    (offset = 0 | (Moves(offset) & offset <= MOVE) | (SLOTS - offset) < STALE
      | ((SLOTS - offset) = STALE & user = 0 & subband = 0 & count = 1 & !first))
     & (n_valid | offset = 0)
   ==>
@@ -517,7 +566,7 @@ begin
     if flight[e].valid & flight[e].rec = r then n := n + 1; end;
   end;
   for k: Key do
-    if table[k].valid & table[k].rec = r then n := n + 1; end;
+    if table[k].holds & table[k].rec = r then n := n + 1; end;
   end;
   return n;
 end;
@@ -530,7 +579,7 @@ invariant "record side agrees with the tables"
     ((place[r] = FREE) = free[r])
     & ((place[r] = DEFERRED) = deferred[r])
     & ((place[r] = OPEN) = exists e: Entry do flight[e].valid & flight[e].rec = r end)
-    & ((place[r] = COMMITTED) = exists k: Key do table[k].valid & table[k].rec = r end)
+    & ((place[r] = COMMITTED) = exists k: Key do table[k].holds & table[k].rec = r end)
   end;
 
 invariant "block in progress holds an open hop"
@@ -567,17 +616,45 @@ invariant "assembly reads the data of the hop committed there"
       s < lease_hops ->
         (place[lease_rec[s]] != FREE & place[lease_rec[s]] != OPEN
          & data[lease_rec[s]].complete & data[lease_rec[s]].user = lease_user
-         & data[lease_rec[s]].subband = s & data[lease_rec[s]].age = lease_age[s])
+         & data[lease_rec[s]].subband = s
+         & isundefined(data[lease_rec[s]].age) = isundefined(lease_age[s])
+         & (!isundefined(lease_age[s]) -> data[lease_rec[s]].age = lease_age[s]))
     end;
 
 invariant "committed records hold their hop's data"
   forall u: User do forall s: Subband do
-    table[KeyOf(u, s)].valid ->
+    table[KeyOf(u, s)].holds ->
       (data[table[KeyOf(u, s)].rec].user = u
        & data[table[KeyOf(u, s)].rec].subband = s
-       & data[table[KeyOf(u, s)].rec].age = table[KeyOf(u, s)].age
-       & data[table[KeyOf(u, s)].rec].complete)
+       & data[table[KeyOf(u, s)].rec].complete
+       & ((table[KeyOf(u, s)].valid & !data[table[KeyOf(u, s)].rec].expired)
+          -> data[table[KeyOf(u, s)].rec].age = table[KeyOf(u, s)].age))
   end end;
+
+-- The commit rule and the snapshot look at live entries only, and an entry
+-- stays live exactly until N moves by MOVE or more.
+invariant "an expired record never joins a report or makes a hop a discard"
+  forall k: Key do
+    table[k].holds -> (table[k].valid = !data[table[k].rec].expired)
+  end;
+
+-- The sweep finds every record past SWEEP by its stamp before the stamp wraps.
+invariant "no live record goes round the stamp circle"
+  forall k: Key do
+    (table[k].valid & !data[table[k].rec].expired) ->
+      (data[table[k].rec].lifetime <= REACH & data[table[k].rec].lifetime = table[k].age)
+  end;
+
+-- A record that the sweep is due to clear is older than every open hop, so
+-- it can never look like a newer commit of the same hop.
+invariant "a hop is discarded only for a record as new as the hop"
+  forall e: Entry do
+    (flight[e].valid
+     & table[KeyOf(flight[e].user, flight[e].subband)].valid
+     & !data[table[KeyOf(flight[e].user, flight[e].subband)].rec].expired
+     & (flight[e].age + SLOTS - table[KeyOf(flight[e].user, flight[e].subband)].age) % SLOTS < STALE)
+    -> data[table[KeyOf(flight[e].user, flight[e].subband)].rec].lifetime <= flight[e].age
+  end;
 
 liveness "every record free again"
   phase = IDLE & forall r: RecordId do free[r] end;

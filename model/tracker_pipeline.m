@@ -9,13 +9,19 @@ const
 
   -- Slot stamps are scaled down further than in the message-level model. A hop
   -- one slot behind N is stale, so every open hop sits at N and the commit rule
-  -- discards duplicates only. Hops out of order are left to that model.
-  SLOTS: 4;
-  HALF: 2;
+  -- discards duplicates only. Hops out of order are left to that model. Blocks
+  -- MOVE or more behind move N, a move of MOVE or more expires every record,
+  -- and a block one slot ahead ages the records by one. SWEEP is cut to MOVE
+  -- for the run time. SLOTS is the least that keeps a record from going round
+  -- the circle before the sweep comes back to it with two entries
+  -- (SWEEP + KEYS * (MOVE - 1) < SLOTS).
+  SLOTS: 5;
   STALE: 1;
-  SWEEP: 1;
+  MOVE: 2;
+  SWEEP: 2;
 
   KEYS: USERS * SUBBANDS;
+  REACH: SWEEP + (KEYS - 1) * (MOVE - 1);   -- oldest live record
 
   -- A rule is one clock cycle. A beat is looked up in the cycle it reaches the
   -- tracker (e + 1) and decided in the next one. Its write is on the bank pins
@@ -26,11 +32,13 @@ const
   LEASE_CYCLES: 5;      -- lease_end in C0 + I
   LATE_READ: 4;         -- earliest read of beam group 15
   END_GAP: 3;           -- beat 15 at least this many edges after beat 0 (15)
+  ADMIT_GAP: 3;         -- admitted starts at least this many edges apart (8)
 
   -- hazard handling under test
   LOOKUP_BYPASS: true;
   SNAPSHOT_DEFER: true;
   LEASE_FREE_BYPASS: true;
+  SNAPSHOT_LIVE: true;
 
 -- TYPES
 
@@ -46,9 +54,11 @@ type
 
   -- distance behind N, as in the message-level model
   Age: 0..SLOTS-1;
+  Lifetime: 0..SLOTS;                   -- SLOTS stands for a lap or more
 
   Stage: 1..WRITE_DELAY;
   GapCycle: 1..END_GAP;
+  AdmitCycle: 1..ADMIT_GAP-1;
   LeaseCycle: 1..LEASE_CYCLES;
 
   Kind: enum { NO_EVENT, BEAT_0, BEAT_15 };
@@ -63,8 +73,12 @@ type
     age: Age;
     count: Count;
     first: boolean;
-    hit: boolean;             -- lookup result, valid in the decision stage
+    hit: boolean;             -- lookup results, valid in the decision stage
     entry: Entry;
+    far: boolean;             -- the move expires every record
+    sweep_clear: boolean;
+    sweep_rec: RecordId;
+    sweep_live: boolean;
   end;
 
   Hop: record
@@ -77,10 +91,22 @@ type
     rec: RecordId;
   end;
 
+  -- The reference expires and sweeps a record by the moves of N since its
+  -- commit, the pipeline by the lookup and the record's stamp.
   Committed: record
-    valid: boolean;
+    valid: boolean;           -- live
+    holds: boolean;           -- owns its record, expired or not
     rec: RecordId;
     age: Age;
+    lifetime: Lifetime;       -- sum of the moves since the commit
+    expired: boolean;         -- one of them was MOVE or more
+  end;
+
+  Change: record
+    commit: boolean;
+    commit_key: Key;
+    swept: boolean;
+    swept_key: Key;
   end;
 
   Tracker: record
@@ -113,12 +139,14 @@ var
   -- stream
   framing: Framing;
   framing_age: GapCycle;      -- edges since the block start, saturating
+  admit_age: AdmitCycle;      -- edges since the last admitted start, while too close
   decision_stage: Event;
 
   -- tracker and its in-order reference
   n_valid: boolean;
   pipe: Tracker;
   spec: Tracker;
+  found: Committed;           -- table read for the sweep of the next block start
 
   -- banks
   writes: array[Stage] of Write;
@@ -139,14 +167,33 @@ begin
   return user * SUBBANDS + subband;
 end;
 
-function Newer(age: Age): boolean;
-begin
-  return age != 0 & SLOTS - age <= HALF - 1;
-end;
-
 function Shift(age: Age; distance: Age): Age;
 begin
   return (age + distance) % SLOTS;
+end;
+
+procedure ShiftEntry(var c: Committed; distance: Age);
+begin
+  if c.valid then
+    c.age := Shift(c.age, distance);
+  end;
+  if c.holds & !c.expired then
+    if distance >= MOVE then
+      c.expired := true;
+      undefine c.lifetime;
+    elsif c.lifetime + distance >= SLOTS then
+      c.lifetime := SLOTS;
+    else
+      c.lifetime := c.lifetime + distance;
+    end;
+  end;
+end;
+
+procedure ClearEntry(var c: Committed);
+begin
+  undefine c;
+  c.valid := false;
+  c.holds := false;
 end;
 
 procedure ShiftTracker(var t: Tracker; distance: Age);
@@ -157,9 +204,7 @@ begin
     end;
   end;
   for k: Key do
-    if t.table[k].valid then
-      t.table[k].age := Shift(t.table[k].age, distance);
-    end;
+    ShiftEntry(t.table[k], distance);
   end;
 end;
 
@@ -175,6 +220,9 @@ procedure Advance(distance: Age);
 begin
   ShiftTracker(pipe, distance);
   ShiftTracker(spec, distance);
+  if found.valid then
+    found.age := Shift(found.age, distance);
+  end;
   ShiftEvent(decision_stage, distance);
 end;
 
@@ -197,7 +245,7 @@ end;
 
 -- TRACKER
 
-procedure Release(var t: Tracker; r: RecordId; from_table: boolean; k: Key;
+procedure Release(var t: Tracker; r: RecordId; from_table: boolean; k: Key; live: boolean;
                   pipelined: boolean; snap: boolean; snap_user: User; snap_hops: Hops);
 var
   defer: boolean;
@@ -206,8 +254,9 @@ begin
   defer := t.leased[r];
 
   -- In C0 the lease set is not captured yet, so the pipeline matches the
-  -- released table entry against the snapshot user instead.
-  if pipelined & SNAPSHOT_DEFER & snap & from_table then
+  -- released table entry against the snapshot user instead. The lease only
+  -- takes entries that are live at the start of C0.
+  if pipelined & SNAPSHOT_DEFER & snap & from_table & (live | !SNAPSHOT_LIVE) then
     if k / SUBBANDS = snap_user & k % SUBBANDS < snap_hops then
       defer := true;
     end;
@@ -227,7 +276,7 @@ procedure Abort(var t: Tracker; e: Entry;
                 pipelined: boolean; snap: boolean; snap_user: User; snap_hops: Hops);
 begin
   assert t.flight[e].valid "abort of a free entry";
-  Release(t, t.flight[e].rec, false, 0, pipelined, snap, snap_user, snap_hops);
+  Release(t, t.flight[e].rec, false, 0, false, pipelined, snap, snap_user, snap_hops);
   undefine t.flight[e];
   t.flight[e].valid := false;
 end;
@@ -247,9 +296,10 @@ begin
 end;
 
 -- One decision: beat 0 or beat 15 of the event, with the lease inputs of the
--- cycle. The reference finds the hop by a fresh search and defers by record;
--- the pipeline uses the lookup of the cycle before.
-procedure Decide(var t: Tracker; ev: Event; pipelined: boolean; var w: Write;
+-- cycle. The reference finds the hop by a fresh search, defers by record and
+-- sweeps the entry as it finds it; the pipeline uses the lookup and the table
+-- read of the cycles before.
+procedure Decide(var t: Tracker; ev: Event; pipelined: boolean; var w: Write; var change: Change;
                  snap: boolean; snap_user: User; snap_hops: Hops);
 var
   e: Entry;
@@ -261,10 +311,14 @@ var
   have_record: boolean;
   rec: RecordId;
   discard: boolean;
+  expire: boolean;
   valid: array[Entry] of boolean;
   gone: array[Entry] of boolean;
 begin
   ClearWrite(w);
+  undefine change;
+  change.commit := false;
+  change.swept := false;
   for f: Entry do
     valid[f] := t.flight[f].valid;
     gone[f] := false;
@@ -305,6 +359,21 @@ begin
       end;
     end;
 
+    -- expiry, after N has moved
+    for j: Key do
+      if t.table[j].valid then
+        if pipelined then
+          expire := ev.far;
+        else
+          expire := t.table[j].expired;
+        end;
+        if expire then
+          t.table[j].valid := false;
+          undefine t.table[j].age;
+        end;
+      end;
+    end;
+
     -- stale hops
     for f: Entry do
       if t.flight[f].valid & t.flight[f].age >= STALE then
@@ -318,10 +387,16 @@ begin
 
     -- sweep
     k := t.sweep;
-    if t.table[k].valid & t.table[k].age > SWEEP then
-      Release(t, t.table[k].rec, true, k, pipelined, snap, snap_user, snap_hops);
-      undefine t.table[k];
-      t.table[k].valid := false;
+    if pipelined then
+      if ev.sweep_clear then
+        Release(t, ev.sweep_rec, true, k, ev.sweep_live, pipelined, snap, snap_user, snap_hops);
+        ClearEntry(t.table[k]);
+        change.swept := true;
+        change.swept_key := k;
+      end;
+    elsif t.table[k].holds & (!t.table[k].valid | t.table[k].lifetime > SWEEP) then
+      Release(t, t.table[k].rec, true, k, t.table[k].valid, pipelined, snap, snap_user, snap_hops);
+      ClearEntry(t.table[k]);
     end;
     t.sweep := (k + 1) % KEYS;
 
@@ -398,14 +473,20 @@ begin
         if discard then
           Abort(t, e, pipelined, snap, snap_user, snap_hops);
         else
-          if t.table[k].valid then
-            Release(t, t.table[k].rec, true, k, pipelined, snap, snap_user, snap_hops);
+          if t.table[k].holds then
+            Release(t, t.table[k].rec, true, k, t.table[k].valid,
+                    pipelined, snap, snap_user, snap_hops);
           end;
           t.table[k].valid := true;
+          t.table[k].holds := true;
           t.table[k].rec := t.flight[e].rec;
           t.table[k].age := t.flight[e].age;
+          t.table[k].lifetime := t.flight[e].age;
+          t.table[k].expired := false;
           undefine t.flight[e];
           t.flight[e].valid := false;
+          change.commit := true;
+          change.commit_key := k;
         end;
       end;
     end;
@@ -459,6 +540,10 @@ var
   incoming: Event;
   pipe_write: Write;
   spec_write: Write;
+  pipe_change: Change;
+  spec_change: Change;
+  before: array[Key] of Committed;
+  moves: boolean;
 begin
   -- assembly side at the start of the cycle
   CheckReads();
@@ -470,7 +555,7 @@ begin
     end;
   end;
 
-  -- snapshot through table port B, before this cycle's decision
+  -- snapshot of the live entries through table port B, before this cycle's decision
   for r: RecordId do
     capture[r] := false;
   end;
@@ -502,7 +587,7 @@ begin
 
   -- newest stamp, shared by both trackers
   ev := decision_stage;
-  if ev.kind = BEAT_0 & !ev.dropped & (!n_valid | Newer(ev.age)) then
+  if ev.kind = BEAT_0 & !ev.dropped & (!n_valid | ev.age >= MOVE) then
     distance := (SLOTS - ev.age) % SLOTS;
     n_valid := true;
     Advance(distance);
@@ -511,12 +596,58 @@ begin
   end;
 
   -- decision stage
-  Decide(pipe, ev, true, pipe_write, snap, snap_user, snap_hops);
-  Decide(spec, ev, false, spec_write, snap, snap_user, snap_hops);
+  before := pipe.table;
+  Decide(pipe, ev, true, pipe_write, pipe_change, snap, snap_user, snap_hops);
+  Decide(spec, ev, false, spec_write, spec_change, snap, snap_user, snap_hops);
   assert pipe_write = spec_write "pipeline writes another word than the reference";
   if lease_end & !LEASE_FREE_BYPASS then
     EndLease(pipe, true);
   end;
+
+  -- Sweep lookup, against N as this block leaves it. The read of the swept
+  -- entry is a cycle old, so a commit to it in this decision is taken from
+  -- the commit itself. That hop lies within STALE of N and a move below MOVE
+  -- keeps it within SWEEP, so only a far move clears it.
+  if incoming.kind = BEAT_0 & !incoming.dropped then
+    moves := !n_valid | incoming.age >= MOVE;
+    distance := 0;
+    if moves then
+      distance := (SLOTS - incoming.age) % SLOTS;
+    end;
+    incoming.far := n_valid & distance >= MOVE;
+    incoming.sweep_clear := false;
+    k := pipe.sweep;
+    if pipe_change.commit & pipe_change.commit_key = k then
+      if incoming.far then
+        incoming.sweep_clear := true;
+        incoming.sweep_rec := pipe.table[k].rec;
+        incoming.sweep_live := true;
+      end;
+    elsif found.holds then
+      if !found.valid | incoming.far | Shift(found.age, distance) > SWEEP then
+        incoming.sweep_clear := true;
+      end;
+      if incoming.sweep_clear then
+        incoming.sweep_rec := found.rec;
+        incoming.sweep_live := found.valid;
+      end;
+    end;
+  end;
+
+  -- Table read for the next block start, which sweeps the entry after this
+  -- one's. It takes in this decision's commit and clear but not its expiry.
+  k := pipe.sweep;
+  if incoming.kind = BEAT_0 & !incoming.dropped then
+    k := (k + 1) % KEYS;
+  end;
+  if (pipe_change.commit & pipe_change.commit_key = k)
+     | (pipe_change.swept & pipe_change.swept_key = k) then
+    found := pipe.table[k];
+  else
+    found := before[k];
+  end;
+  undefine found.lifetime;
+  undefine found.expired;
 
   -- lease set for the next cycle
   if snap then
@@ -561,6 +692,7 @@ startstate
 begin
   framing := NO_BLOCK;
   undefine framing_age;
+  undefine admit_age;
   ClearEvent(decision_stage);
   n_valid := false;
   for e: Entry do
@@ -568,9 +700,9 @@ begin
     pipe.flight[e].valid := false;
   end;
   for k: Key do
-    undefine pipe.table[k];
-    pipe.table[k].valid := false;
+    ClearEntry(pipe.table[k]);
   end;
+  ClearEntry(found);
   for r: RecordId do
     pipe.free[r] := true;
     pipe.deferred[r] := false;
@@ -596,63 +728,92 @@ end;
 -- kind 0: no beat, 1: block start, 2: block start with a bad user or count,
 -- 3: block start dropped by framing, 4: beat 15.
 -- lease 0: none, 1: snapshot of a ready user, 2: snapshot that fails its check.
-ruleset kind: 0..4; user: User; subband: Subband; age: Age; count: Count; first: boolean;
-        lease: 0..2; snap_user: User; snap_hops: Hops do
-  rule "cycle"
-    (kind = 1 | (user = 0 & subband = 0 & age = 0 & count = 1 & !first))
-    & (lease != 0 | (snap_user = 0 & snap_hops = 1))
-
+-- Only user 0 is reported, so the snapshot user is always 0.
+function CanClock(kind: 0..4; lease: 0..2; hops: Hops): boolean;
+begin
+  return
     -- framing
-    & (kind != 1 | framing = NO_BLOCK | framing_age > 1)
+    (kind != 1 | framing = NO_BLOCK | framing_age > 1)
     & (kind != 2 | framing = NO_BLOCK | framing_age > 1)
     & (kind != 3 | framing = BLOCK)
     & (kind != 4 | (framing = BLOCK & framing_age = END_GAP))
-    & (kind != 1 | n_valid | age = 0)
-    & (kind != 1 | age <= STALE | Newer(age))
-
-    -- Users above 0 only send one-block hops at the newest stamp and are
-    -- never reported. They compete for entries and records and release
-    -- table records that no lease may hold.
-    & (kind != 1 | user = 0 | (first & count = 1 & age = 0))
-    & (lease = 0 | snap_user = 0)
+    & (kind != 1 | isundefined(admit_age))
 
     -- engine free, and a report only for a user with its records committed
     & (lease = 0 | phase = IDLE | (phase = REPORT & lease_cycle = LEASE_CYCLES))
-    & (lease != 1 | forall s: Subband do
-                      s >= snap_hops | pipe.table[KeyOf(snap_user, s)].valid end)
+    & (lease != 1 | forall s: Subband do s >= hops | pipe.table[KeyOf(0, s)].valid end)
+    & (lease != 0 | hops = 1);
+end;
+
+procedure Clock(kind: 0..4; user: User; subband: Subband; age: Age; count: Count; first: boolean;
+                lease: 0..2; hops: Hops);
+var
+  beat: Event;
+begin
+  undefine beat;
+  beat.kind := NO_EVENT;
+  if kind != 0 & kind != 4 then
+    beat.kind := BEAT_0;
+    beat.truncates := framing != NO_BLOCK;
+    beat.dropped := kind != 1;
+    if kind = 1 then
+      beat.user := user;
+      beat.subband := subband;
+      beat.age := age;
+      beat.count := count;
+      beat.first := first;
+      beat.hit := false;
+    end;
+  elsif kind = 4 then
+    beat.kind := BEAT_15;
+  end;
+
+  Cycle(beat, lease != 0, 0, hops, lease = 1);
+
+  if kind = 3 | kind = 4 then
+    framing := NO_BLOCK;
+    undefine framing_age;
+  elsif kind != 0 then
+    framing := BLOCK;
+    framing_age := 1;
+  elsif framing = BLOCK & framing_age < END_GAP then
+    framing_age := framing_age + 1;
+  end;
+
+  if kind = 1 then
+    admit_age := 1;
+  elsif !isundefined(admit_age) then
+    if admit_age < ADMIT_GAP - 1 then
+      admit_age := admit_age + 1;
+    else
+      undefine admit_age;
+    end;
+  end;
+end;
+
+ruleset kind: 0..4; lease: 0..2; hops: Hops do
+  rule "cycle"
+    kind != 1 & CanClock(kind, lease, hops)
   ==>
-  var
-    beat: Event;
   begin
-    undefine beat;
-    beat.kind := NO_EVENT;
-    if kind != 0 & kind != 4 then
-      beat.kind := BEAT_0;
-      beat.truncates := framing != NO_BLOCK;
-      beat.dropped := kind != 1;
-      if kind = 1 then
-        beat.user := user;
-        beat.subband := subband;
-        beat.age := age;
-        beat.count := count;
-        beat.first := first;
-        beat.hit := false;
-      end;
-    elsif kind = 4 then
-      beat.kind := BEAT_15;
-    end;
+    Clock(kind, 0, 0, 0, 1, false, lease, hops);
+  end;
+end;
 
-    Cycle(beat, lease != 0, snap_user, snap_hops, lease = 1);
-
-    if kind = 3 | kind = 4 then
-      framing := NO_BLOCK;
-      undefine framing_age;
-    elsif kind != 0 then
-      framing := BLOCK;
-      framing_age := 1;
-    elsif framing = BLOCK & framing_age < END_GAP then
-      framing_age := framing_age + 1;
-    end;
+-- Users above 0 only send one-block hops at the newest stamp. They compete for
+-- entries and records and release table records that no lease may hold. A far
+-- move leaves no open hop and no live entry, so the shortest one stands for
+-- all of them.
+ruleset user: User; subband: Subband; age: Age; count: Count; first: boolean;
+        lease: 0..2; hops: Hops do
+  rule "cycle with a block start"
+    CanClock(1, lease, hops)
+    & (n_valid | age = 0)
+    & (age <= STALE | age >= SLOTS - MOVE)
+    & (user = 0 | (first & count = 1 & age = 0))
+  ==>
+  begin
+    Clock(1, user, subband, age, count, first, lease, hops);
   end;
 end;
 
@@ -669,7 +830,7 @@ begin
     if pipe.flight[e].valid & pipe.flight[e].rec = r then n := n + 1; end;
   end;
   for k: Key do
-    if pipe.table[k].valid & pipe.table[k].rec = r then n := n + 1; end;
+    if pipe.table[k].holds & pipe.table[k].rec = r then n := n + 1; end;
   end;
   return n;
 end;
@@ -679,6 +840,20 @@ invariant "every record in exactly one place"
 
 invariant "deferred only under a lease"
   forall r: RecordId do pipe.deferred[r] -> pipe.leased[r] end;
+
+-- The commit rule and the snapshot look at live entries only, and an entry
+-- stays live exactly until N moves by MOVE or more.
+invariant "an expired record never joins a report or makes a hop a discard"
+  forall k: Key do
+    pipe.table[k].holds -> (pipe.table[k].valid = !pipe.table[k].expired)
+  end;
+
+-- The sweep finds every record past SWEEP by its stamp before the stamp wraps.
+invariant "no live record goes round the stamp circle"
+  forall k: Key do
+    (pipe.table[k].valid & !pipe.table[k].expired) ->
+      (pipe.table[k].lifetime <= REACH & pipe.table[k].lifetime = pipe.table[k].age)
+  end;
 
 liveness "every record free again"
   forall r: RecordId do pipe.free[r] end;
