@@ -348,11 +348,22 @@ extraction.
      - not counted
      - not counted
      - not counted
+   * - ``route-5``
+     - 35a1150, RTL of 20ca7b5 (clean checkout, empty build folder, 12 threads a stage)
+     - synthesis to the first ECO round's detailed route; the session ended before the rest (record ``route-5.rst``)
+     - +6.3 (after round 1's repair, before its route)
+     - 0
+     - +10.0 ps at FF, +16.4 ps at SS (same)
+     - 0
+     - not run
+     - not counted
+     - 103,429 at detailed placement
+     - 87.0 / 13.0 / 0 % placed
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``place-4.rst``,
 ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``cts-trial-sram-lead.rst``, ``route-1.rst``,
-``route-trial-1.rst``, ``route-trial-2.rst``, ``cts-3.rst``, ``route-2.rst``, ``route-trial-3.rst``, ``route-3.rst``, ``vt-1.rst``, ``vt-2.rst``, ``route-4.rst``, ``vt-3.rst``, ``release-1.rst``, ``handoff-1.rst``, and the sign-off
+``route-trial-1.rst``, ``route-trial-2.rst``, ``cts-3.rst``, ``route-2.rst``, ``route-trial-3.rst``, ``route-3.rst``, ``vt-1.rst``, ``vt-2.rst``, ``route-4.rst``, ``vt-3.rst``, ``release-1.rst``, ``handoff-1.rst``, ``route-5.rst``, and the sign-off
 excerpts ``signoff-1.txt`` to ``signoff-6.txt``, ``signoff-vt-1.txt`` to ``signoff-vt-3.txt``, ``release-1.txt`` and ``release-vt-1.txt``, with the Vt report ``vt-report-1.txt``. ``signoff.csv`` holds the
 main figures of ``signoff-6`` and ``signoff-vt-3``, written by ``signoff run --record``, against
 which later runs' record check compares. The routed pictures are ``route-2.png`` and ``route-3.png`` (route-4 drew the same picture, byte for byte);

@@ -18,11 +18,60 @@ the notes for the chip team that places the two copies in
 
 ## Status
 
-The RTL is frozen at commit 4163978. After the freeze, an RTL change needs a
-reason from a report, a review finding or a failing test. doc/plan.rst derives
-the outline from that synthesis.
+**This commit is not signed off.** Its RTL differs from release 1.0's:
+commits 10d3b6d and 20ca7b5 changed the record tracker and the ring node for
+two faults that bench cases show. The layout of this RTL, its sign-off
+(`bpa` and `bpa_vt`) and its hand-off views are open. `route-5`, the
+rebuild from an empty build folder on a checkout of 35a1150 (12 threads a
+stage), reached the first ECO round's detailed route, with setup +6.3 ps
+at SS and hold +10.0 ps at FF after that round's repair, and ended with the
+session that ran it ([runs/route-5.rst](runs/route-5.rst)). The next step is
+`make signoff SIGNOFF_RECORD=--record` from an empty build folder. Release 1.0
+below, the targets table and the hand-off table describe the design of the
+RTL of 4163978 (`route-4`), which has neither fix.
 
-**Release 1.0.** The delivered design is `bpa_vt`, the Vt recovery of the
+Faults mended in the RTL of this commit:
+
+- After a pause in SRS traffic of 8,192 to 16,375 slots (modulo 16,384),
+  every block was dropped for up to about 8,200 slots, because the newest
+  stamp `N` moved only to newer stamps. And when `N` went round the stamp
+  circle in fewer than 96 admissions, the one-entry-per-admission sweep
+  missed records a whole lap old, which then joined a report or made a new
+  hop a discard. A block 17 or more behind `N` now moves it, a move of 17 or
+  more expires every committed record at once, and the sweep releases the
+  expired records (doc/interface.rst, Block admission and Record expiry and
+  sweep; doc/plan.rst, Slot stamps). A pause within 16 slots of a whole lap
+  cannot be told from a short gap, and the interface says what happens then.
+- `ring_out_data` carried the byte that entered one edge before while a ring
+  reset held `ring_out_valid` low. It is now 0 there.
+
+What was run on this RTL:
+
+- the bench: the new cases (`slots`: pause_case, lap_case,
+  lap_discard_case, expiry_case; `resets`: bytes across a ring reset;
+  `limits`: sweep_table) fail on the RTL of 49f4580 and pass here, as do all
+  nine runs;
+- `signoff run signoff/bpa.toml --only lock,design,bench,mutants,coverage`
+  (CI's groups): PASS, lines and branches 100%, mutants 29 of 30 (the lane's
+  Booth survivor below), control 20 of 20;
+- `make model`: both protocol models with the new rules, 18 runs including
+  the mutants, pass (doc/plan.rst, Protocol models);
+- synthesis: 103,400 cells (102,572 at freeze), 54.05% starting utilization
+  in the frozen outline. The floorplan used to derive the outline from each
+  synthesis, which would have moved the die off the signed-off area of
+  46,378 um2, so it now takes the outline from flow/config.mk;
+- CI (`.ci/run`) on a clean checkout of e68b2a8: passed in 55 minutes
+  beside route-5.
+
+No ECO script or patch in the tree is specific to route-4's layout. The
+closure ECO and the Vt recovery are flow stages that run on any route, so
+nothing is kept aside for the old layout.
+
+The RTL was frozen at commit 4163978 and changed after the freeze only at
+10d3b6d and 20ca7b5, for the faults above. doc/plan.rst derives the outline
+from the frozen synthesis.
+
+**Release 1.0 (RTL of 4163978).** The delivered design is `bpa_vt`, the Vt recovery of the
 closed design `bpa`, as an ECO on its routed database. Both were built by one
 `make signoff SIGNOFF_RECORD=--record` on a clean checkout with an empty build
 folder, 12 threads a stage (`route-4`, flow of 4d60cd1 on the RTL of 4163978,
@@ -34,14 +83,12 @@ nothing open ([runs/release-1.rst](runs/release-1.rst)):
 - `release-vt-1`: `signoff run signoff/bpa_vt.toml --release`, 30 checks
   passed, frozen (24 of 24) and goals (10 of 10) among them.
 
-The release runs ran on a checkout of 1cbd2f0. No commit after 4d60cd1
-changes a file that a flow stage or a sign-off run reads: the stage stamps of
-this commit equal route-4's (`make -n views vt-views` has nothing to do), and
-`signoff/`, `rtl/`, `tb/`, the SDCs and `design.json` are unchanged. The later
-commits add the hand-off set and its check, the integration notes
+The release runs ran on a checkout of 1cbd2f0. No commit from 4d60cd1 to
+49f4580 changed a file that a flow stage or a sign-off run reads. Those
+commits added the hand-off set and its check, the integration notes
 ([doc/integration.rst](doc/integration.rst)), the DRC coverage and the run
-records. The hand-off set of release 1.0 is what `make handoff` builds from
-this commit on route-4's databases (`handoff-1`).
+records. The hand-off set of release 1.0 is what `make handoff` built at
+49f4580 on route-4's databases (`handoff-1`).
 
 `route-4` runs synthesis, placement, clock trees, global and detailed routing
 (no overflow, no routing violation), then the closure ECO in three rounds on
@@ -107,6 +154,13 @@ Closed in release 1.0:
 
 Open items and known weaknesses:
 
+- The RTL of this commit has no routed database, sign-off run or hand-off
+  set (see the top of this section). The release 1.0 views lack both fixes.
+- After a pause within 16 slots of a whole number of stamp laps the records
+  from before it stay in force, and a pending user whose records expire at
+  a move of 17 or more before its report's cutoff is not reported
+  (doc/interface.rst). Both follow from the 14-bit stamps and are stated,
+  not mended.
 - DRC is sampled. sign-off's drc checks 100 of the die's 496 windows a run.
   With 16 more draws, 368 windows (74.2%) of the delivered design's GDS were
   checked, 327 (65.9%) of the closed design's in eight more, and 375 (75.6%)
@@ -173,7 +227,8 @@ Open items and known weaknesses:
 - The nine bench runs take 42 s together in signoff-6 (44 s in
   signoff-vt-3 and 46 s in each release run, where the two runs shared the
   machine), over the 40 s at which sign-off notes that gatesim and mutants
-  slow down.
+  slow down. The cases added for the slot stamps cost about 3 s more, and
+  in CI beside route-5 the runs took 110 s.
 - After the Vt recovery the worst slew at SS is 0.319 ns against the
   0.32 ns limit (signoff-vt-3, `g_table[6].slot[3]/SI`): it passes by 1 ps.
 - The four-state check runs on the RTL as yosys writes it out, because Icarus
@@ -283,8 +338,8 @@ CI runs `.ci/run`, which installs what it uses and calls `make ci`:
 A clean checkout ran `.ci/run` with an empty HOME in 29 minutes alone
 (commit 8a5eb17), and in 41 minutes beside eight DRC runs (commit bbfcea2),
 most of it synthesis and placement. Clean checkouts of 86cb214 and ce862a9
-passed in 33 and 40 minutes alone; the commits after ce862a9 change only
-this README.
+passed in 33 and 40 minutes alone. A clean checkout of e68b2a8 (the RTL
+of 20ca7b5 with its bench) passed in 55 minutes beside route-5.
 
 ## Own checks
 
