@@ -350,7 +350,7 @@ extraction.
      - not counted
    * - ``route-5``
      - 35a1150, RTL of 20ca7b5 (clean checkout, empty build folder, 12 threads a stage)
-     - synthesis to the first ECO round's detailed route; the session ended before the rest (record ``route-5.rst``)
+     - synthesis to the first ECO round's detailed route; stopped there (record ``route-5.rst``)
      - +6.3 (after round 1's repair, before its route)
      - 0
      - +10.0 ps at FF, +16.4 ps at SS (same)

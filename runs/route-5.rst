@@ -18,7 +18,7 @@ second derived a die of 305.100 x 152.550 um from the new synthesis, off the
 signed-off die area, which led to the fixed outline.
 
 The run had reached the first ECO round's detailed route when this record
-was written, and it ended with the session that ran it. The closed design's
+was written, and it was stopped there. The closed design's
 final database, its views, the Vt recovery, both sign-off runs and the
 hand-off set of this RTL were not built.
 

@@ -24,8 +24,8 @@ two faults that bench cases show. The layout of this RTL, its sign-off
 (`bpa` and `bpa_vt`) and its hand-off views are open. `route-5`, the
 rebuild from an empty build folder on a checkout of 35a1150 (12 threads a
 stage), reached the first ECO round's detailed route, with setup +6.3 ps
-at SS and hold +10.0 ps at FF after that round's repair, and ended with the
-session that ran it ([runs/route-5.rst](runs/route-5.rst)). The next step is
+at SS and hold +10.0 ps at FF after that round's repair, and was stopped there
+([runs/route-5.rst](runs/route-5.rst)). The next step is
 `make signoff SIGNOFF_RECORD=--record` from an empty build folder. Release 1.0
 below, the targets table and the hand-off table describe the design of the
 RTL of 4163978 (`route-4`), which has neither fix.
