@@ -17,8 +17,8 @@ to 110,029 cells; 20ca7b5 replaced them with one clear of the valid bits. The
 second derived a die of 305.100 x 152.550 um from the new synthesis, off the
 signed-off die area, which led to the fixed outline.
 
-The run had reached the first ECO round's detailed route when this record
-was written, and it was stopped there. The closed design's
+The run had reached the second iteration of the first ECO round's detailed
+route when it was stopped, at 22:20 UTC. The closed design's
 final database, its views, the Vt recovery, both sign-off runs and the
 hand-off set of this RTL were not built.
 
@@ -47,6 +47,8 @@ Stages
      before:  slow -24.1 ps setup, -7.2 ps hold;  fast -10.4 ps hold
      23 buffers in 16 nets, 300 hold buffers; 352 new or resized cells
      after:   slow  +6.3 ps setup, 16.4 ps hold;  fast 10.0 ps hold
+     detailed route of every signal net: 16,487 violations after the first
+     iteration, 7,724 at 90% of the second (22:20 UTC), when the run was stopped
 
 Against route-4 (RTL of 4163978) the new RTL places with 529 more cells at
 global placement (103,425 against 102,896) and a detailed-placement WNS of -8.1 ps against +0.3 ps, on the top-8 selector and
