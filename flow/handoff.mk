@@ -10,7 +10,7 @@ HANDOFF_CHECK = $(or $(PYTHON_EXE),python3) scripts/handoff_check.py
 FLOW_LIBS = $$($(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(HANDOFF_DIR))/platform print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: handoff handoff-closed handoff-check handoff-check-closed handoff-check-test
+.PHONY: handoff handoff-closed handoff-check handoff-check-closed handoff-check-test integration-figures
 
 # $(1) work folder, $(2) hand-off folder.
 define HANDOFF_SET
@@ -81,3 +81,18 @@ handoff-check-test: handoff
 	tail -3 $(HANDOFF_BAD)/sdc_pin.txt
 	grep -q '^Hand-off check: FAIL, bpa_func_slow.sdc did not read cleanly' $(HANDOFF_BAD)/sdc_pin.txt
 	@echo "handoff-check-test: PASS, all three bad sets failed"
+
+# FIGURES FOR THE PARENT
+# The layout-dependent figures of doc/integration.rst, recomputed from a
+# hand-off set. It reads the set as it is and builds nothing, so it must run
+# after make handoff. Leave INTEGRATION_CLOCK_REPORTS empty where no
+# clock-check-final reports exist.
+INTEGRATION_SET ?= $(HANDOFF_DIR)/bpa_vt
+INTEGRATION_CHAINS ?= $(FLOW_RESULTS)/scan_chains_cts.txt
+INTEGRATION_CLOCK_REPORTS ?= $(FLOW_DIR)/reports/clock_final
+integration-figures:
+	mkdir -p $(HANDOFF_DIR)/check
+	set -o pipefail; python3 scripts/integration_figures.py $(INTEGRATION_SET) --chains $(INTEGRATION_CHAINS) \
+		--sdc flow/bpa_func.sdc --clock-reports "$(INTEGRATION_CLOCK_REPORTS)" --work $(HANDOFF_DIR)/check/integration_figures \
+		--slow-libs "$(call FLOW_LIBS,SLOW_LIB_FILES)" --fast-libs "$(call FLOW_LIBS,FAST_LIB_FILES)" \
+		| tee $(HANDOFF_DIR)/check/integration_figures.txt
