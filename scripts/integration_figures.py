@@ -344,6 +344,52 @@ def power_straps(pins):
     return lines
 
 
+def port_arcs(views):
+    """Lines of the Liberty figures, and the est_* and rpt_* ports."""
+    lines = []
+    inputs = {name for name, pin in views["slow"].pins.items() if pin["attributes"].get("direction") == "input"}
+    outputs = {name for name, pin in views["slow"].pins.items() if pin["attributes"].get("direction") == "output"}
+
+    def group(pattern, members):
+        found = sorted(name for name in members if re.fullmatch(pattern, name))
+        if not found:
+            fail(f"no port of the views matches {pattern}")
+        return found
+
+    rows = [("est_*", group(r"est_.*", inputs), "clk", "in"),
+            ("rpt_*", group(r"rpt_.*", outputs), "clk", "out"),
+            ("ring_in_*", group(r"ring_in_.*", inputs), "ring_clk", "in"),
+            ("ring_out_*", group(r"ring_out_.*", outputs), "ring_clk", "out"),
+            ("scan_in[14:0]", group(r"scan_in\[(\d|1[0-4])\]", inputs), "clk", "in"),
+            ("scan_out[14:0]", group(r"scan_out\[(\d|1[0-4])\]", outputs), "clk", "out")]
+    lines.append(f"Liberty views, setup and hold the larger of rise and fall, clock to output at {OUTPUT_LOAD_FF:.0f} fF (ps)")
+    lines.append(f"{'ports':16} {'arc':16} {'SS':>16} {'FF':>16}  worst port SS / FF")
+    for label, ports, clock, direction in rows:
+        if direction == "in":
+            for kind, name in (("setup_rising", "setup, worst"), ("hold_rising", "hold, worst")):
+                cells, worst = [], []
+                for corner, _ in CORNERS:
+                    values = {port: views[corner].constraint(port, kind, clock) for port in ports}
+                    port = max(values, key=values.get)
+                    cells.append(f"{values[port]:.1f}")
+                    worst.append(port)
+                lines.append(f"{label:16} {name:16} {cells[0]:>16} {cells[1]:>16}  {' / '.join(worst)} ({len(ports)} ports)")
+        else:
+            cells = []
+            for corner, _ in CORNERS:
+                delays = [views[corner].clock_to_output(port, clock, OUTPUT_LOAD_FF) for port in ports]
+                cells.append(f"{min(low for low, _ in delays):.1f} to {max(high for _, high in delays):.1f}")
+            lines.append(f"{label:16} {'clock to output':16} {cells[0]:>16} {cells[1]:>16}  ({len(ports)} ports)")
+    for port, clock in (("scan_en", "clk"), ("rst_n", "clk"), ("ring_rst_n", "ring_clk")):
+        rise, fall = views["slow"].edges(port, "setup_rising", clock)
+        kinds = sorted({arc["attributes"].get("timing_type") for arc in views["slow"].pin(port)["groups"]
+                        if arc["type"] == "timing"})
+        lines.append(f"{port} setup arc to {clock} at SS: rise {rise:.1f} ps, fall {fall:.1f} ps (arcs: {', '.join(kinds)})")
+    slew, load, port = views["slow"].worst_slew()
+    lines.append(f"worst output slew at the largest load of the tables at SS: {slew:.1f} ps at {load:.2f} fF ({port})")
+    return lines, rows[0][1], rows[1][1]
+
+
 # OPENSTA SESSIONS
 def run_sta(args, corner, part, libraries, reference):
     out = os.path.join(args.work, f"{part}_{corner}.txt")
@@ -405,6 +451,16 @@ def port_limit():
     return float(match.group(1))
 
 
+def port_budgets(path):
+    found = {}
+    for direction in ("input", "output"):
+        match = re.search(rf"^set_{direction}_delay \{{\*\}}\$core_clock -max ([\d.]+)", open(path).read(), re.M)
+        if not match:
+            fail(f"no -max {direction} budget of clk in {path}")
+        found[direction] = float(match.group(1))
+    return found
+
+
 def clock_report(path):
     rows = {}
     for line in open(need(path)):
@@ -458,6 +514,8 @@ def main():
     views = {corner: View(os.path.join(args.set, f"bpa_{corner}.lib")) for corner, _ in CORNERS}
     outline, (width, height), signals, lef_pins = outline_and_pins(os.path.join(args.set, "bpa.lef"))
     straps = power_straps(lef_pins)
+    port_lines, est_ports, rpt_ports = port_arcs(views)
+    budgets = port_budgets(args.sdc)
     reference = reference_pins(os.path.join(args.set, "bpa_func_slow.sdc"))
     chains = {}
     with open(args.chains) as handle:
@@ -471,7 +529,6 @@ def main():
         fail(f"no flops in {args.chains}")
     clocks = {corner: run_sta(args, corner, "clocks", libraries[corner], reference) for corner, _ in CORNERS}
     margins = {corner: run_sta(args, corner, "margins", libraries[corner], reference) for corner, _ in CORNERS}
-    tags = dict(CORNERS)
 
     # HAND-OFF SET
     report.append(f"Integration figures of {os.path.abspath(args.set)}")
@@ -481,7 +538,7 @@ def main():
         line(f"bpa_func_slow.sdc reference register of {clock}: {reference[clock]}")
     for corner, tag in CORNERS:
         for clock in ("clk", "ring_clk"):
-            time, offset = (float(value) for value in one(clocks[corner], "reference", "driven", clock,
+            _, offset = (float(value) for value in one(clocks[corner], "reference", "driven", clock,
                                                           reference[clock]))
             line(f"{clock} reference register from the {clock} mean at {tag} (BUFx4 edge): {signed(offset)} ps")
 
@@ -506,7 +563,7 @@ def main():
                 if edge == "driven":
                     line(f"{clock:9} {tag:6} {sinks:>6.0f} {low:>7.1f} {mean:>7.1f} {high:>7.1f} {high - low:>7.1f}")
     if args.clock_reports:
-        line(f"clock-check-final reports {args.clock_reports}_*.rpt (ps)")
+        line(f"the same from the clock check reports {args.clock_reports}_*.rpt (ps)")
         for corner, tag in CORNERS:
             rows = clock_report(f"{args.clock_reports}_{corner}.rpt")
             for clock in ("clk", "ring_clk"):
@@ -561,53 +618,15 @@ def main():
 
     # PORT TIMING
     heading("Port timing")
-    inputs = {name for name, pin in views["slow"].pins.items() if pin["attributes"].get("direction") == "input"}
-    outputs = {name for name, pin in views["slow"].pins.items() if pin["attributes"].get("direction") == "output"}
-
-    def group(pattern, members):
-        found = sorted(name for name in members if re.fullmatch(pattern, name))
-        if not found:
-            fail(f"no port of the views matches {pattern}")
-        return found
-
-    rows = [("est_*", group(r"est_.*", inputs), "clk", "in"),
-            ("rpt_*", group(r"rpt_.*", outputs), "clk", "out"),
-            ("ring_in_*", group(r"ring_in_.*", inputs), "ring_clk", "in"),
-            ("ring_out_*", group(r"ring_out_.*", outputs), "ring_clk", "out"),
-            ("scan_in[14:0]", group(r"scan_in\[(\d|1[0-4])\]", inputs), "clk", "in"),
-            ("scan_out[14:0]", group(r"scan_out\[(\d|1[0-4])\]", outputs), "clk", "out")]
-    line(f"Liberty views, setup and hold the larger of rise and fall, clock to output at {OUTPUT_LOAD_FF:.0f} fF (ps)")
-    line(f"{'ports':16} {'arc':16} {'SS':>16} {'FF':>16}  worst port SS / FF")
-    for label, ports, clock, direction in rows:
-        if direction == "in":
-            for kind, name in (("setup_rising", "setup, worst"), ("hold_rising", "hold, worst")):
-                cells, worst = [], []
-                for corner, _ in CORNERS:
-                    values = {port: views[corner].constraint(port, kind, clock) for port in ports}
-                    port = max(values, key=values.get)
-                    cells.append(f"{values[port]:.1f}")
-                    worst.append(port)
-                line(f"{label:16} {name:16} {cells[0]:>16} {cells[1]:>16}  {' / '.join(worst)} ({len(ports)} ports)")
-        else:
-            cells = []
-            for corner, _ in CORNERS:
-                delays = [views[corner].clock_to_output(port, clock, OUTPUT_LOAD_FF) for port in ports]
-                cells.append(f"{min(low for low, _ in delays):.1f} to {max(high for _, high in delays):.1f}")
-            line(f"{label:16} {'clock to output':16} {cells[0]:>16} {cells[1]:>16}  ({len(ports)} ports)")
-    for port, clock in (("scan_en", "clk"), ("rst_n", "clk"), ("ring_rst_n", "ring_clk")):
-        rise, fall = views["slow"].edges(port, "setup_rising", clock)
-        kinds = sorted({group["attributes"].get("timing_type") for group in views["slow"].pin(port)["groups"]
-                        if group["type"] == "timing"})
-        line(f"{port} setup arc to {clock} at SS: rise {rise:.1f} ps, fall {fall:.1f} ps (arcs: {', '.join(kinds)})")
-    slew, load, port = views["slow"].worst_slew()
-    line(f"worst output slew at the largest load of the tables at SS: {slew:.1f} ps at {load:.2f} fF ({port})")
+    for text in port_lines:
+        line(text)
 
     line("budgets moved to the pin with the ideal-edge clk mean, before uncertainty (ps)")
     for corner, tag in CORNERS:
         mean = means[("clk", corner, "ideal")]
         period = float(one(clocks[corner], "period", "clk")[0])
-        line(f"{tag}: est_* stable from {period - 400 - mean:.1f} before to {mean:.1f} after the edge, "
-             f"rpt_* clock to output allowed from {mean:.1f} to {mean + period - 470:.1f}")
+        line(f"{tag}: est_* stable from {period - budgets['input'] - mean:.1f} before to {mean:.1f} after the edge, "
+             f"rpt_* clock to output allowed from {mean:.1f} to {mean + period - budgets['output']:.1f}")
 
     line("views against the block's own derated timing, zero port delays at the pin, no drivers (ps)")
     for corner, tag in CORNERS:
@@ -622,7 +641,7 @@ def main():
             low, high = view.clock_to_output(port, "clk", OUTPUT_LOAD_FF)
             late.append(period - float(late_slack) - high)
             early.append(low - float(early_slack))
-        if len(setup) != len(group(r"est_.*", inputs)) or len(late) != len(group(r"rpt_.*", outputs)):
+        if len(setup) != len(est_ports) or len(late) != len(rpt_ports):
             fail(f"{len(setup)} est_* and {len(late)} rpt_* ports timed in the block at {corner}")
         line(f"{tag}: est_* view setup looser by {min(setup):.1f} to {max(setup):.1f}, "
              f"hold looser by {min(hold):.1f} to {max(hold):.1f}")
@@ -637,13 +656,15 @@ def main():
     for chain in sorted(chains):
         if len(clock_of.get(chain, [])) != 1:
             fail(f"chain {chain} runs on {clock_of.get(chain) or 'no clock'}")
+        if not driver_of.get(chain):
+            fail(f"no cell drives scan_out[{chain}]")
         pins = [f"scan_in[{chain}]", f"scan_out[{chain}]"]
         for pin in pins:
             if pin not in signals:
                 fail(f"no pin {pin} in the LEF")
         x_in, x_out = (centre(signals[pin][1])[0] for pin in pins)
         line(f"{chain:>5}  {clock_of[chain][0]:9} {chains[chain]:>6} {x_in:>10.3f} {x_out:>11.3f}  "
-             f"{'inverted' if chains[chain] % 2 else 'as shifted in':14} {'/'.join(driver_of.get(chain, ['none']))}")
+             f"{'inverted' if chains[chain] % 2 else 'as shifted in':14} {'/'.join(driver_of[chain])}")
     line(f"{sum(chains.values()):,} flops in {len(chains)} chains")
 
     # MARGINS
