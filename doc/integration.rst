@@ -91,6 +91,15 @@ than sign-off (+26.1 ps at SS, +9.8 ps at FF). OpenSTA leaves the registers
 behind clock gates untimed in that mode (see below), which we take to be the
 cause without having traced the paths.
 
+The figures of this note that depend on the layout were taken by hand on the
+vt-3 database and its views. ``make integration-figures`` recomputes them from
+a hand-off set (``INTEGRATION_SET``, by default ``build/handoff/bpa_vt``), the
+scan chain file and ``flow/bpa_func.sdc``, and writes them under the headings
+of this note to ``build/handoff/check/integration_figures.txt``. Each OpenSTA
+session reads the netlist and the SPEF of one corner. The script stops with a
+FAIL line on a missing file, Liberty group or port rather than print a figure
+it could not compute.
+
 Outline and pins
 ----------------
 

@@ -259,7 +259,8 @@ Open items and known weaknesses:
 delivered database into `build/handoff/bpa_vt/` (`make handoff-closed` the
 closed design's into `build/handoff/bpa/`), and `make handoff-check` reads it
 back. doc/integration.rst describes each file, how it was written and how a
-parent must use it. Sizes are those of handoff-1.
+parent must use it, and `make integration-figures` recomputes its layout
+figures from a set. Sizes are those of handoff-1.
 
 | file | contents | bytes |
 |---|---|---|
@@ -300,6 +301,7 @@ models.
     make handoff      # hand-off set of the delivered design in build/handoff/bpa_vt
     make handoff-closed   # the same for the closed design, in build/handoff/bpa
     make handoff-check    # reads the set back (handoff-check-closed for the closed design)
+    make integration-figures  # figures of doc/integration.rst from a hand-off set (INTEGRATION_SET)
     make -j8 drc-seeds    # more DRC draws of each design's GDS, side by side
     make drc-coverage # windows that all DRC draws checked together
     make signoff      # rebuild what changed, both sign-off runs, every own check
