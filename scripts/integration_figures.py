@@ -563,7 +563,7 @@ def main():
                 if edge == "driven":
                     line(f"{clock:9} {tag:6} {sinks:>6.0f} {low:>7.1f} {mean:>7.1f} {high:>7.1f} {high - low:>7.1f}")
     if args.clock_reports:
-        line(f"the same from the clock check reports {args.clock_reports}_*.rpt (ps)")
+        line(f"from the clock check reports {args.clock_reports}_*.rpt (ps)")
         for corner, tag in CORNERS:
             rows = clock_report(f"{args.clock_reports}_{corner}.rpt")
             for clock in ("clk", "ring_clk"):
