@@ -359,11 +359,22 @@ extraction.
      - not counted
      - 103,429 at detailed placement
      - 87.0 / 13.0 / 0 % placed
+   * - ``figures-1``
+     - 103acd9, on a stand-in hand-off set from ``route-5``'s fill database
+     - ``make integration-figures`` read the set end to end in 778 s on 2 threads; every figure of the document's order (record ``figures-1.rst``)
+     - -24.1 (no closure ECO)
+     - not counted
+     - -10.4 ps at FF
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - not counted
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``place-4.rst``,
 ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``cts-trial-sram-lead.rst``, ``route-1.rst``,
-``route-trial-1.rst``, ``route-trial-2.rst``, ``cts-3.rst``, ``route-2.rst``, ``route-trial-3.rst``, ``route-3.rst``, ``vt-1.rst``, ``vt-2.rst``, ``route-4.rst``, ``vt-3.rst``, ``release-1.rst``, ``handoff-1.rst``, ``route-5.rst``, and the sign-off
+``route-trial-1.rst``, ``route-trial-2.rst``, ``cts-3.rst``, ``route-2.rst``, ``route-trial-3.rst``, ``route-3.rst``, ``vt-1.rst``, ``vt-2.rst``, ``route-4.rst``, ``vt-3.rst``, ``release-1.rst``, ``handoff-1.rst``, ``route-5.rst``, ``figures-1.rst``, and the sign-off
 excerpts ``signoff-1.txt`` to ``signoff-6.txt``, ``signoff-vt-1.txt`` to ``signoff-vt-3.txt``, ``release-1.txt`` and ``release-vt-1.txt``, with the Vt report ``vt-report-1.txt``. ``signoff.csv`` holds the
 main figures of ``signoff-6`` and ``signoff-vt-3``, written by ``signoff run --record``, against
 which later runs' record check compares. The routed pictures are ``route-2.png`` and ``route-3.png`` (route-4 drew the same picture, byte for byte);
