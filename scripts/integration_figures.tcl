@@ -1,4 +1,3 @@
-set corner $::env(FIGURES_CORNER)
 set part $::env(FIGURES_PART)
 set out [open $::env(FIGURES_OUT) w]
 
