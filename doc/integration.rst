@@ -8,7 +8,7 @@ delivered design is the Vt-recovered database ``bpa_vt``
 on the routed database of the closed design (``build/bpa/results/6_final.odb``)
 by swapping LVT and SLVT cells to their RVT twins, so its outline, pins,
 placement, clock tree and every layer from M1 to M9 are those of the closed
-design ``bpa`` (signoff-vt-3, frozen 24 of 24). Ports, formats and registers
+design ``bpa`` (signoff-vt-4, frozen 24 of 24). Ports, formats and registers
 are specified in ``interface.rst``.
 
 Hand-off set
@@ -55,10 +55,9 @@ arrival at the registers (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``, see
 at the mean. That register differs between corners and modes, so each mode
 has one file for each corner, and a parent must read the file of the corner
 it analyzes. In ``bpa_func_slow.sdc`` the registers are
-``ingest.tracker.g_flight[18].slot[11]`` for ``clk`` and
-``ring.ring_out_data[4]`` for ``ring_clk``. At FF the first arrives 8.0 ps
-after the mean (computed on the vt-3 database with
-``scripts/clock_check.tcl``).
+``ingest.g_bank[1].bank.add_power[72]`` for ``clk`` and
+``ring.config_hold[76]`` for ``ring_clk``. At FF the first arrives 2.6 ps
+after the mean.
 
 Note that OpenSTA passes no rising edge through a clock gate whose ``SE`` is
 held at 1, so in shift mode it leaves the registers behind the clock gates
@@ -71,28 +70,29 @@ gap in its own registers' coverage.
 
 The GDS holds the eight ``fakeram_256x128`` instances as empty cells, because
 the kit has no layout for them. LVS in sign-off took them as black boxes with
-their LEF pins (signoff-6, signoff-vt-3).
+their LEF pins (signoff-7, signoff-vt-4).
 
 ``make handoff-check`` reads the set back. It compares the LEF and GDS outline
 and pins with the port table of ``interface.rst``, and the port slack of each
 Liberty view with that of the extracted netlist at the same corner, both in
 OpenSTA without derates. It then reads each mode SDC alone onto the netlist
-and SPEF of each corner. On the set of release 1.0 (handoff-1) every pin and
+and SPEF of each corner. On the delivered set (handoff-2) every pin and
 supply strap agreed, and the input arcs of both views equalled the netlist's
-to 0.1 ps. The clock-to-output arcs read 10 to 15 ps later than the netlist's
+to 0.1 ps. The clock-to-output arcs read 12 to 16 ps later than the netlist's
 latest arrival at SS and 5 to 7 ps at FF. A view holds one clock-to-output
 table, which serves hold as well, so the view puts the earliest change of an
-output up to 38 ps later than the netlist at SS and 18 ps at FF. That is
+output up to 39 ps later than the netlist at SS and 19 ps at FF. That is
 optimistic for hold at the parent (see Port timing). The function SDCs alone
-gave +5.6 ps setup and +21.0 ps hold at SS and +6.3 ps hold at FF, as
-sign-off did (signoff-vt-3). Setup at FF read +332.0 ps against sign-off's
-+350.6 ps, which extracts its own parasitics. The shift SDCs read better hold
-than sign-off (+26.1 ps at SS, +9.8 ps at FF). OpenSTA leaves the registers
-behind clock gates untimed in that mode (see below), which we take to be the
-cause without having traced the paths.
+gave +6.5 ps setup and +14.9 ps hold at SS, and +319.1 ps setup and +6.3 ps
+hold at FF, as sign-off did (signoff-vt-4). The shift SDCs read better hold
+than sign-off (+25.3 ps at SS, +10.0 ps at FF, against +14.9 and +6.3 ps).
+OpenSTA leaves the registers behind clock gates untimed in that mode (see
+above), which we take to be the cause without having traced the paths.
 
-The figures of this note that depend on the layout were taken by hand on the
-vt-3 database and its views. ``make integration-figures`` recomputes them from
+The figures of this note that depend on the layout come from the delivered
+set of the RTL of 20ca7b5 (route-6 and vt-4), as ``make integration-figures``
+printed them (figures-2), unless a sentence names another run. The target
+recomputes them from
 a hand-off set (``INTEGRATION_SET``, by default ``build/handoff/bpa_vt``), the
 scan chain file and ``flow/bpa_func.sdc``, and writes them under the headings
 of this note to ``build/handoff/check/integration_figures.txt``. Each OpenSTA
@@ -112,7 +112,7 @@ and no ``SYMMETRY`` statement.
 Each signal pin sits on the die edge, 0.240 um deep, with its centre on a
 routing track. The M4 (horizontal) and M5 (vertical) tracks start at 0.012 um
 and repeat every 0.048 um (``flow/pins.tcl`` and the kit's
-``make_tracks.tcl``). The figures are read from ``bpa.lef`` of the vt-3 views.
+``make_tracks.tcl``). The figures are read from ``bpa.lef`` of the vt-4 views.
 
 ======  =====  =====  ==============  ====================================
 edge    layer  pins   pin (x by y)    span of pin centres (um)
@@ -140,7 +140,7 @@ the rest, at these x centres:
   core (see Scan).
 
 The abstract obstructs every layer from M1 to M9 over the die, except a strip
-0.949 um tall along the south edge where the layout has no shape.
+0.325 um tall along the south edge where the layout has no shape.
 
 Clocks
 ------
@@ -150,52 +150,53 @@ Clocks
 flops. Both trees are built of ``BUFx12_ASAP7_75t_R``. The table gives the
 latency of the rising edge at the flops, midway between early and late, with a
 ``BUFx4_ASAP7_75t_R`` driving the pin as the SDC assumes. It comes from
-``make clock-check-final`` of route-4, on the closed design with the SPEF of
-its views.
+``make clock-check-final`` of route-6, on the closed design with the SPEF of
+its views (the FF table from the same script, since the target stops at the
+SS failure described below).
 
 =========  ======  ======  =======  ======  =======
 clock      corner  min ps  mean ps  max ps  skew ps
 =========  ======  ======  =======  ======  =======
-clk        SS      456.7   503.7    622.2   165.5
-clk        FF      248.0   273.6    332.2   84.2
-ring_clk   SS      149.2   156.0    161.6   12.4
-ring_clk   FF      78.4    82.9     86.3    7.9
+clk        SS      455.2   503.8    582.1   126.9
+clk        FF      238.3   269.7    315.2   76.9
+ring_clk   SS      144.4   148.7    151.4   7.0
+ring_clk   FF      76.4    79.6     81.9    5.6
 =========  ======  ======  =======  ======  =======
 
-``scripts/clock_check.tcl`` on the ``bpa_vt`` database and SPEF gives the same
-figures at both corners, as the recovery left the clock network alone. With an
-ideal edge at the pin, as the Liberty views see it, the ``clk`` mean is 466.8
-ps at SS and 260.9 ps at FF, and the ``ring_clk`` mean 131.9 and 74.2 ps
-(computed on the vt-3 database with the drivers held back). The views give the
-rising edge as ``min_clock_tree_path`` and ``max_clock_tree_path``, 410.8 and
-595.8 ps for ``clk`` at SS and 230.8 and 324.6 ps at FF, 120.7 and 141.7 ps for
-``ring_clk`` at SS and 67.6 and 79.8 ps at FF. The ``clk`` pin presents 12.46
-fF at SS and the ``ring_clk`` pin 6.93 fF.
+The delivered set's netlist and SPEF give the same figures at both corners,
+as the recovery left the clock network alone. With an ideal edge at the pin,
+as the Liberty views see it, the ``clk`` mean is 465.6 ps at SS and 256.5 ps
+at FF, and the ``ring_clk`` mean 126.3 and 71.3 ps. The views give the
+rising edge as ``min_clock_tree_path`` and ``max_clock_tree_path``, 409.5 and
+554.4 ps for ``clk`` at SS and 220.8 and 307.7 ps at FF, 118.0 and 133.2 ps for
+``ring_clk`` at SS and 66.1 and 75.6 ps at FF. The ``clk`` pin presents 12.70
+fF at SS and the ``ring_clk`` pin 6.33 fF.
 
 The port budgets count from the mean arrival, so the port registers must sit
-close to it. Their spread about the mean, computed on the vt-3 database with
-the BUFx4 driver, is:
+close to it. Their spread about the mean with the BUFx4 driver is:
 
 =========  ======  ===============  ================
 clock      corner  input registers  output registers
 =========  ======  ===============  ================
-clk        SS      -29.0 to +23.1   -22.2 to +23.1
-clk        FF      -16.9 to +7.9    -11.8 to +7.9
-ring_clk   SS      -6.7 to +5.5     -1.7 to 0.0
-ring_clk   FF      -4.2 to +3.3     -1.4 to +0.9
+clk        SS      -31.6 to +16.8   -28.4 to +10.2
+clk        FF      -16.6 to +8.8    -15.9 to +5.2
+ring_clk   SS      -4.0 to +2.7     +0.5 to +2.1
+ring_clk   FF      -3.2 to +2.3     +0.1 to +2.3
 =========  ======  ===============  ================
 
-The 514 port registers pass the flow's bar of 30 ps by 1.0 ps at SS
-(clock-check-final, route-4). With an ideal edge at the pin the worst of them
-(``ingest.in_data[74]``) moves to -30.9 ps, so the bar holds only for an edge
-about as slow as a BUFx4 gives. Sign-off's limit is 47.1 ps (signoff-6). The
-SRAM clock pins lie from -12.9 to +23.6 ps about the mean at SS.
+Of the 511 port registers, one misses the flow's bar of 30 ps at SS:
+``ingest.in_valid``, the ``est_tvalid`` register, is 31.6 ps early
+(clock-check-final, route-6), and 33.3 ps early with an ideal edge at the
+pin. It is 15.6 ps early at FF, where the worst is 16.6 ps. Sign-off's limit
+is 47.1 ps (signoff-7). A parent that times ``est_tvalid`` against the
+budget has 1.6 ps less hold margin there than the bar intends. The SRAM clock
+pins lie from -23.3 to +17.5 ps about the mean at SS.
 
 The parent must present ``clk`` at the block pin so that the arrival at the pin
 plus the block's mean insertion equals the arrival at the parent's flops that
-talk to the block. With a BUFx4-like edge the pin must be reached 503.7 ps
-before those flops at SS and 273.6 ps at FF, or 466.8 and 260.9 ps for an ideal
-edge. Inside the block the insertion shrinks by a factor of 1.84 from SS to FF,
+talk to the block. With a BUFx4-like edge the pin must be reached 503.8 ps
+before those flops at SS and 269.7 ps at FF, or 465.6 and 256.5 ps for an ideal
+edge. Inside the block the insertion shrinks by a factor of 1.87 from SS to FF,
 and a parent tree that scales differently will show the difference as skew at
 the ports. ``ring_clk`` is balanced in the same way against the parent's ring
 logic.
@@ -223,61 +224,62 @@ each port, shift at 5000 ps     its own   0 to 2000    0 to 2000
 
 The resets are bounded from the pin to their synchronizers, ``rst_n`` by 941.18
 ps and ``ring_rst_n`` by 10 ns, without clock latency and without a hold check.
-``rst_n`` meets its bound by 484.7 ps at SS (signoff-6).
+``rst_n`` meets its bound by 457.3 ps at SS.
 
-The Liberty views of vt-3 state these ports as below. A short Python parse of
-their timing groups gave the figures. Setup and hold take the larger of the
+The Liberty views of vt-4 state these ports as below. Setup and hold take the larger of the
 rise and fall constraint over the ports of a row, and clock-to-output is
 interpolated at 4 fF, the load of the budgets.
 
 ====================  ================  ===============  ===============
 ports                 arc               SS ps            FF ps
 ====================  ================  ===============  ===============
-``est_*``             setup, worst      -252.3           -159.4
-``est_*``             hold, worst       373.3            211.3
-``rpt_*``             clock to output   602.6 to 722.2   326.4 to 374.2
-``ring_in_*``         setup, worst      595.8            272.9
-``ring_in_*``         hold, worst       57.1             34.7
-``ring_out_*``        clock to output   287.0 to 300.0   148.8 to 152.6
-``scan_in[14:0]``     setup, worst      -273.7           -166.3
-``scan_in[14:0]``     hold, worst       373.7            214.4
-``scan_out[14:0]``    clock to output   626.7 to 713.8   332.5 to 369.6
+``est_*``             setup, worst      -160.9           -113.4
+``est_*``             hold, worst       343.3            199.2
+``rpt_*``             clock to output   613.4 to 737.9   324.3 to 371.3
+``ring_in_*``         setup, worst      633.1            299.5
+``ring_in_*``         hold, worst       52.3             29.5
+``ring_out_*``        clock to output   283.8 to 326.2   146.7 to 161.0
+``scan_in[14:0]``     setup, worst      -179.1           -121.8
+``scan_in[14:0]``     hold, worst       341.7            199.5
+``scan_out[14:0]``    clock to output   574.7 to 738.9   312.6 to 381.1
 ====================  ================  ===============  ===============
 
-The worst setup is at ``est_tdata[2]`` and the worst hold at ``est_tvalid`` at
-both corners. The arcs count from the edge at the ``clk`` pin, so they contain
+The worst setup is at ``est_tvalid`` at both corners, and the worst hold at
+``est_tdata[123]`` at SS and ``est_tdata[117]`` at FF. The arcs count from the edge at the ``clk`` pin, so they contain
 the block's insertion delay. OpenSTA reads them that way with propagated
 clocks, and with ideal clocks it moves the checks back by the
 ``min_clock_tree_path``.
 
 Moved to the pin with the ideal-edge mean, and before the parent's uncertainty,
-the budgets promise ``est_*`` data stable from 74.4 ps before to 466.8 ps after
-the capturing edge at SS. The Liberty asks for stable data from 252.3 to 373.3
-ps after that edge. At FF the budgets give 280.3 ps before to 260.9 ps after,
-against 159.4 to 211.3 ps after. On the outputs the budgets allow a
-clock-to-output from 466.8 to 938.0 ps at SS and from 260.9 to 732.1 ps at FF,
+the budgets promise ``est_*`` data stable from 75.6 ps before to 465.6 ps after
+the capturing edge at SS. The Liberty asks for stable data from 160.9 to 343.3
+ps after that edge. At FF the budgets give 284.7 ps before to 256.5 ps after,
+against 113.4 to 199.2 ps after. On the outputs the budgets allow a
+clock-to-output from 465.6 to 936.8 ps at SS and from 256.5 to 727.7 ps at FF,
 which holds the ranges of the table.
 
 The views carry one delay for each arc, without the early and late spread that
 the SDC's 5% derates give the block's own analysis. We measured the gap by
-timing the vt-3 database with zero port delays at the pin, drivers held back,
-and comparing each port with its arc. The ``est_*`` setup and hold constraints
-of the views are 27 to 30 ps looser at SS and 14 to 17 ps at FF. The ``rpt_*``
-clock-to-output is up to 34 ps shorter than the block's late figure and up to
-69 ps longer than its early one at SS (18 and 35 ps at FF). The parent must
+timing the delivered netlist and SPEF with zero port delays at the pin,
+drivers held back, and comparing each port with its arc. The ``est_*`` setup
+and hold constraints of the views are 27 to 33 ps looser at SS and 15 to 18
+ps at FF. The ``rpt_*`` clock-to-output is up to 34 ps shorter than the
+block's late figure and up to 71 ps longer than its early one at SS (18 and
+35 ps at FF). The parent must
 therefore derate the block's arcs, delays and checks alike, as it derates its
 cells, or time the ports flat on the netlist and SPEF.
 
 In function mode ``scan_en`` must be held at 0, as the function-mode SDCs do by
 case analysis. The views still carry its arcs from the flow's 5 ns bound, and
-the setup arc (1264.1 ps to ``clk`` at SS) cannot be met in a core period, so
+the setup arc (1388.7 ps to ``clk`` at SS for a rising input) cannot be met in a core period, so
 the parent's function constraints must hold the pin constant too. ``rst_n`` and
-``ring_rst_n`` carry only a setup arc (-380.4 and -68.2 ps at SS) and must stay
+``ring_rst_n`` carry only a setup arc (-364.7 and -60.6 ps at SS for a rising
+input, -373.7 and -69.6 ps for a falling one) and must stay
 asynchronous in the parent's constraints.
 
 The views state no slew or capacitance limit at the ports. The budgets assume
 4 fF on each output, and at the largest load of the tables (92.16 fF) the
-output slew reaches 657.7 ps at SS, so the parent should buffer the outputs
+output slew reaches 658.1 ps at SS, so the parent should buffer the outputs
 close to the pins.
 
 Resets
@@ -329,14 +331,14 @@ SRAMs) reach the M1 and M2 rails of the rows and the M4 supply pins of the
 SRAMs. M6 and M7 carry only the via stacks to M8.
 
 Sign-off's static IR drop took each rail's 19 M9 straps as ideal sources over
-their whole shape, at TT 0.7 V with 76.8 mW on the workload (signoff-6). Each
+their whole shape, at TT 0.7 V with 77.3 mW on the workload (signoff-7). Each
 SRAM counts as 3.5 mW (``signoff/bpa.limits.toml``), 28 mW of the total.
 
 =====  =================  ============  ========================
-rail   block, signoff-6   signoff-vt-3  left to the parent at 3%
+rail   block, signoff-7   signoff-vt-4  left to the parent at 3%
 =====  =================  ============  ========================
-VDD    0.74% (5.16 mV)    0.74%         2.26% (15.8 mV)
-VSS    1.06% (7.45 mV)    1.06%         1.94% (13.6 mV)
+VDD    1.05% (7.31 mV)    1.04%         1.95% (13.7 mV)
+VSS    0.83% (5.79 mV)    0.83%         2.17% (15.2 mV)
 =====  =================  ============  ========================
 
 Drops add down a hierarchy, so the requirement of at most 3% per rail leaves
@@ -401,27 +403,27 @@ the pattern inverted at ``scan_out`` when the chain length is odd. Each
 =======  ========  =====  ==========  ===========  =============
 chain    clock     flops  scan_in x   scan_out x   at scan_out
 =======  ========  =====  ==========  ===========  =============
-0        clk       899    12.204      13.212       inverted
-1        clk       899    29.292      30.300       inverted
-2        clk       899    46.380      47.388       inverted
-3        clk       899    63.468      64.428       inverted
-4        clk       899    80.556      81.516       inverted
-5        clk       899    97.596      98.604       inverted
-6        clk       899    114.684     115.692      inverted
-7        clk       898    131.772     132.780      as shifted in
-8        clk       898    188.844     189.852      as shifted in
-9        clk       898    205.932     206.940      as shifted in
-10       clk       898    223.020     224.028      as shifted in
-11       clk       898    240.108     241.116      as shifted in
-12       clk       898    257.196     258.204      as shifted in
-13       clk       898    274.284     275.292      as shifted in
-14       clk       898    291.372     292.380      as shifted in
+0        clk       905    12.204      13.212       inverted
+1        clk       905    29.292      30.300       inverted
+2        clk       905    46.380      47.388       inverted
+3        clk       905    63.468      64.428       inverted
+4        clk       905    80.556      81.516       inverted
+5        clk       905    97.596      98.604       inverted
+6        clk       905    114.684     115.692      inverted
+7        clk       905    131.772     132.780      inverted
+8        clk       905    188.844     189.852      inverted
+9        clk       905    205.932     206.940      inverted
+10       clk       905    223.020     224.028      inverted
+11       clk       904    240.108     241.116      as shifted in
+12       clk       904    257.196     258.204      as shifted in
+13       clk       904    274.284     275.292      as shifted in
+14       clk       904    291.372     292.380      as shifted in
 15       ring_clk  429    182.268     183.276      inverted
 =======  ========  =====  ==========  ===========  =============
 
 Lengths and polarity come from ``scan_chains_cts.txt`` and from the scan shift
-simulation of route-4 (``make scan-sim`` on the closed design's routed netlist,
-13,906 flops, 1,099 cycles). The recovery keeps every flop, link and pin.
+simulation of route-6 (``make scan-sim`` on the closed design's routed netlist,
+14,000 flops, 1,105 cycles). The recovery keeps every flop, link and pin.
 
 In shift, ``scan_en`` is high, the clock gates are open (their ``SE`` is on
 ``scan_en``) and both clocks run at 200 MHz (5000 ps) from separate sources.
@@ -431,28 +433,27 @@ do not depend on the period, so they serve shift as well as function.
 Margins left to the parent
 --------------------------
 
-Hold at the block alone is +21.0 ps at SS, +10.6 ps at TT and +6.3 ps at FF
-(signoff-6), the same in signoff-vt-3. The worst hold at FF and TT is a port
-path, ``scan_in[7]`` into the SI pin of ``ingest.tracker.commit_user[4]``,
-timed against the 0 ps minimum of its budget. The worst register-to-register
-hold at FF is +8.7 ps (``g_table[86].count[5]`` to ``g_table[30].count[5]``).
+Hold at the block alone is +14.9 ps at SS, +15.3 ps at TT and +6.3 ps at FF
+(signoff-7), the same in signoff-vt-4. The worst hold at FF is a register
+path, ``ingest.tracker.flight_valid[0]`` into the SI pin of
+``ingest.g_bank[0].bank.asm_rd_data[84]``, and at TT
+``ingest.in_data[97]`` into the SI pin of ``ingest.in_data[126]``.
 The flow repairs hold with a 10 ps margin after the clock trees
 (``HOLD_SLACK_MARGIN``), meant for the slack a parent sees, but the closure
 rounds on the routed wires repair to 10 and 4 ps and then keep a floor of 3 ps
 at FF. What is left is the 6.3 ps above. A parent's flat timing brings its edge
 at the pin, its derates and its pessimism removal, and may read hold inside the
-block a few ps worse than the block alone. Setup at SS is +5.9 ps for ``bpa``
-(signoff-6) and +5.6 ps for ``bpa_vt`` (signoff-vt-3).
+block a few ps worse than the block alone. Setup at SS is +7.4 ps for ``bpa``
+(signoff-7) and +6.5 ps for ``bpa_vt`` (signoff-vt-4).
 
 ``fakeram_256x128`` has a typical Liberty view only, which serves both corners,
 and the SDC derates its cell delays by 0.90 early and 1.10 late. The figures
 that rest on that model are:
 
-- The SRAM paths of ``bpa_vt``, computed on the vt-3 database. Write setup is
-  +59.2 ps and read setup +518.2 ps at SS, write hold +9.9 ps and read hold
-  +121.2 ps at FF.
-- The SRAM leakage, 1,031.2 uW of the 1,065.4 uW of ``bpa_vt`` at TT (vt-3).
-- The power, 76.8 mW at TT (signoff-6) and 76.7 mW (signoff-vt-3).
+- The SRAM paths of ``bpa_vt``. Write setup is +111.2 ps and read setup
+  +528.1 ps at SS, write hold +8.9 ps and read hold +132.6 ps at FF.
+- The SRAM leakage, 1,031.2 uW of the 1,063.3 uW of ``bpa_vt`` at TT (vt-4).
+- The power, 77.3 mW at TT (signoff-7 and signoff-vt-4).
 - The IR drop, with each SRAM taken as 3.5 mW.
 
 Not checked

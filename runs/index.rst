@@ -370,14 +370,47 @@ extraction.
      - not counted
      - not counted
      - not counted
+   * - ``route-6``, ``signoff-7``
+     - 1fbbf85 (``make signoff`` on route-5's build folder, from the first ECO round's detailed route; RTL of 20ca7b5, flow of 35a1150)
+     - the three ECO rounds (round 3 swapped nothing), final database, views, whole sign-off run SIGNOFF PASS, 28 checks; ``make signoff`` FAIL on ``clock-check-final`` alone (record ``route-6.rst``, ``signoff-7.txt``, recorded in ``signoff.csv``)
+     - +7.4
+     - 0
+     - +6.3 ps at FF, +15.3 ps at TT, +14.9 ps at SS
+     - 0
+     - pass (100 of 496 windows)
+     - 15,176 (routed, sign-off)
+     - 115,750 without fill
+     - 87.3 / 11.7 / 1.0 %
+   * - ``vt-4``, ``signoff-vt-4``
+     - 1fbbf85, in the ``make signoff`` of ``route-6``
+     - Vt recovery, 9,299 cells to RVT (95.3% RVT); whole sign-off run SIGNOFF PASS, 29 checks, frozen and goals among them (record ``vt-4.rst``, ``signoff-vt-4.txt``, ``vt-report-2.txt``)
+     - +6.5
+     - 0
+     - +6.3 ps at FF
+     - 0
+     - pass (100 of 496 windows)
+     - not counted
+     - 115,750
+     - 95.3 / 3.7 / 1.0 %
+   * - ``handoff-2``, ``figures-2``
+     - 1fbbf85, in the ``make signoff`` of ``route-6``; figures from 64ac3a4
+     - hand-off sets of both designs built by ``make handoff`` and read back by ``make handoff-check``, PASS (record ``handoff-2.rst``); ``make integration-figures`` on the delivered set (``figures-2.txt``), the source of doc/integration.rst's figures
+     - +6.5 (function SDC alone at SS)
+     - not run
+     - +6.3 ps at FF (function SDC alone)
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - not counted
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``place-4.rst``,
 ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``cts-trial-sram-lead.rst``, ``route-1.rst``,
-``route-trial-1.rst``, ``route-trial-2.rst``, ``cts-3.rst``, ``route-2.rst``, ``route-trial-3.rst``, ``route-3.rst``, ``vt-1.rst``, ``vt-2.rst``, ``route-4.rst``, ``vt-3.rst``, ``release-1.rst``, ``handoff-1.rst``, ``route-5.rst``, ``figures-1.rst``, and the sign-off
-excerpts ``signoff-1.txt`` to ``signoff-6.txt``, ``signoff-vt-1.txt`` to ``signoff-vt-3.txt``, ``release-1.txt`` and ``release-vt-1.txt``, with the Vt report ``vt-report-1.txt``. ``signoff.csv`` holds the
-main figures of ``signoff-6`` and ``signoff-vt-3``, written by ``signoff run --record``, against
-which later runs' record check compares. The routed pictures are ``route-2.png`` and ``route-3.png`` (route-4 drew the same picture, byte for byte);
+``route-trial-1.rst``, ``route-trial-2.rst``, ``cts-3.rst``, ``route-2.rst``, ``route-trial-3.rst``, ``route-3.rst``, ``vt-1.rst``, ``vt-2.rst``, ``route-4.rst``, ``vt-3.rst``, ``release-1.rst``, ``handoff-1.rst``, ``route-5.rst``, ``figures-1.rst``, ``route-6.rst``, ``vt-4.rst``, ``handoff-2.rst``, and the sign-off
+excerpts ``signoff-1.txt`` to ``signoff-7.txt``, ``signoff-vt-1.txt`` to ``signoff-vt-4.txt``, ``release-1.txt`` and ``release-vt-1.txt``, with the Vt reports ``vt-report-1.txt`` and ``vt-report-2.txt`` and the integration figures ``figures-2.txt``. ``signoff.csv`` holds the
+main figures of ``signoff-7`` and ``signoff-vt-4``, written by ``signoff run --record``, against
+which later runs' record check compares. The routed pictures are ``route-2.png``, ``route-3.png`` (route-4 drew the same picture, byte for byte) and ``route-6.png``;
 the placed pictures
 are ``place-2.png`` and ``place-3.png`` (made by ``scripts/layout_dump.tcl`` and
 ``scripts/layout_picture.py``).
