@@ -302,7 +302,9 @@ A clean checkout ran `.ci/run` with an empty HOME in 29 minutes alone
 (commit 8a5eb17), and in 41 minutes beside eight DRC runs (commit bbfcea2),
 most of it synthesis and placement. Clean checkouts of 86cb214 and ce862a9
 passed in 33 and 40 minutes alone. A clean checkout of e68b2a8 (the RTL
-of 20ca7b5 with its bench) passed in 55 minutes beside route-5.
+of 20ca7b5 with its bench) passed in 55 minutes beside route-5. A clean checkout of 586f612, whose
+later commits change only documents and run records, passed in 47 minutes,
+its first 20 beside route-6's last own checks.
 
 ## Own checks
 
