@@ -144,7 +144,7 @@ Open items and known weaknesses:
   and each design of this layout was drawn once, in its sign-off run
   (100 of 496 windows each). The further draws of release 1.0
   (368 windows of its delivered design) were not repeated on this layout
-  (`make -j8 drc-seeds` does it, about an hour).
+  (`make -j8 drc-seeds` draws 24 more in about three hours: six draws side by side checked 10 windows each in 5.5 minutes).
 - The Liberty views are nominal: `write_timing_model` writes no derate, and
   one clock-to-output table serves setup and hold. At an output the views
   put the earliest change up to 39 ps later at SS (19 ps at FF)
