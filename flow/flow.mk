@@ -228,12 +228,17 @@ ECO3_MARGINS = 5 3
 ECO2_GRT_ODB = $(FLOW_RESULTS)/5_5_eco_grt.odb
 ECO2_ODB = $(FLOW_RESULTS)/5_5_eco.odb
 ECO3_ODB = $(FLOW_RESULTS)/5_6_eco.odb
+ECO_PORT_WINDOW = 22
+ECO_PORT_GRT_ODB = $(FLOW_RESULTS)/5_5_port_grt.odb
+ECO_PORT_ODB = $(FLOW_RESULTS)/5_5_port.odb
 
 ECO_ROUTE_INPUTS = $(FLOW_COMMON) flow/route_eco_drt.tcl scripts/drt_access_pins.py
 STAMP_eco1 := $(call STAMP,eco1,$(FLOW_DONT_USE) margins $(ECO1_MARGINS),$(FLOW_COMMON) flow/eco_extract.tcl flow/route_eco.tcl)
 STAMP_eco1_route := $(call STAMP,eco1_route,$(FLOW_DONT_USE) full 1 tries $(ECO_ROUTE_TRIES),$(ECO_ROUTE_INPUTS))
 STAMP_eco2 := $(call STAMP,eco2,$(FLOW_DONT_USE) margins $(ECO2_MARGINS),$(FLOW_COMMON) flow/eco_extract.tcl flow/route_eco.tcl)
 STAMP_eco2_route := $(call STAMP,eco2_route,$(FLOW_DONT_USE) full 0 tries $(ECO_ROUTE_TRIES),$(ECO_ROUTE_INPUTS))
+STAMP_eco_port := $(call STAMP,eco_port,window $(ECO_PORT_WINDOW),$(FLOW_COMMON) flow/eco_extract.tcl flow/eco_port_clock.tcl scripts/clock_arrivals.tcl)
+STAMP_eco_port_route := $(call STAMP,eco_port_route,$(FLOW_DONT_USE) full 0 tries $(ECO_ROUTE_TRIES),$(ECO_ROUTE_INPUTS))
 STAMP_eco3 := $(call STAMP,eco3,$(FLOW_DONT_USE) margins $(ECO3_MARGINS),$(FLOW_COMMON) flow/eco_extract.tcl flow/eco_vt_setup.tcl)
 
 $(ECO_GRT_ODB): $(FILLED_ODB) $(STAMP_eco1)
@@ -254,15 +259,33 @@ $(ECO2_ODB): $(ECO2_GRT_ODB) $(STAMP_eco2_route)
 # DRT-1231 on the scan pins of two unchanged flops, with or without the free
 # sites (route-3); with 4 and 6 ps it changes 71 cells (route-3, round 2b),
 # and with those two flops' nets routed from scratch its route ends clean.
-# The third round swaps Vt alone on the second round's routed database, so
+# Between the second and third rounds, each register on a port path that is
+# more than ECO_PORT_WINDOW ps early at SS on the extracted wires gets delay
+# stages ahead of its clock pin (flow/eco_port_clock.tcl), and the changed
+# clock nets and their neighbours' nets are routed again. The window leaves
+# 8 ps of the clock check's 30 ps for the new wires and the third round; in
+# route-6 five registers lay beyond it (-24.6 to -31.6 ps) and the next at
+# -21.3 ps.
+$(ECO_PORT_GRT_ODB): $(ECO2_ODB) $(STAMP_eco_port)
+	rm -f $(ECO_PORT_GRT_ODB) $(FLOW_RESULTS)/5_5_port_before.spef
+	$(ORFS) ECO_INPUT=5_5_eco.odb ECO_STEM=5_5_port RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_5_port_extract run
+	test -f $(FLOW_RESULTS)/5_5_port_before.spef
+	$(ORFS) CORNERS=slow ECO_INPUT=5_5_eco.odb ECO_STEM=5_5_port ECO_PORT_WINDOW=$(ECO_PORT_WINDOW) \
+		RUN_SCRIPT=$(abspath flow/eco_port_clock.tcl) RUN_LOG_NAME_STEM=5_5_port run
+	test -f $(ECO_PORT_GRT_ODB)
+
+$(ECO_PORT_ODB): $(ECO_PORT_GRT_ODB) $(STAMP_eco_port_route)
+	$(call ECO_ROUTE,5_5_port,0,5_5_eco.odb)
+
+# The third round swaps Vt alone on the port-register round's routed database, so
 # it needs no routing: setup to ECO3_MARGINS' first figure at SS, with the
-# worst hold at FF kept over the second. doc/plan.rst (Closure ECO) derives
+# worst hold at FF kept over its start database. doc/plan.rst (Closure ECO) derives
 # each round's margins from the slack movement measured in route-3.
-$(ECO3_ODB): $(ECO2_ODB) $(STAMP_eco3)
+$(ECO3_ODB): $(ECO_PORT_ODB) $(STAMP_eco3)
 	rm -f $(ECO3_ODB) $(FLOW_RESULTS)/5_6_eco_before.spef
-	$(ORFS) ECO_INPUT=5_5_eco.odb ECO_STEM=5_6_eco RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_6_eco_extract run
+	$(ORFS) ECO_INPUT=5_5_port.odb ECO_STEM=5_6_eco RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_6_eco_extract run
 	test -f $(FLOW_RESULTS)/5_6_eco_before.spef
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_INPUT=5_5_eco.odb ECO_STEM=5_6_eco \
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_INPUT=5_5_port.odb ECO_STEM=5_6_eco \
 		ECO_SETUP_MARGIN=$(word 1,$(ECO3_MARGINS)) ECO_HOLD_MARGIN=$(word 2,$(ECO3_MARGINS)) \
 		RUN_SCRIPT=$(abspath flow/eco_vt_setup.tcl) RUN_LOG_NAME_STEM=5_6_eco run
 	test -f $(ECO3_ODB)

@@ -56,27 +56,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 sta::worst_slack_cmd max
 
-# ARRIVAL AT A CLOCK PIN
-# The rising edge's latency from the clock source, midway between early and
-# late, in ps. Empty where the clock does not arrive.
-proc arrival {pin clock} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp "\\m$clock \\^ \\(clock prop" [$path tag]]} {
-        lappend times [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
-      }
-    }
-    $paths finish
-  }
-  if {[llength $times] == 0} {
-    return ""
-  }
-  return [sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]]
-}
+source [file join [file dirname [file normalize [info script]]] clock_arrivals.tcl]
 
 # SINKS BY CLOCK
 # Flops only. Clock gates are nodes of the tree, and the SRAMs are listed apart.
@@ -111,7 +91,7 @@ set clock_of {}
 dict for {clock port} $clock_ports {
   set times {}
   foreach pin $flops {
-    set time [arrival $pin $clock]
+    set time [clock_arrival $pin $clock]
     if {$time ne ""} {
       lappend times $time
       dict set clock_of [get_full_name $pin] [list $clock $time]
@@ -144,7 +124,7 @@ dict for {clock port} $clock_ports {
 # SRAM CLOCK PINS
 lappend report_lines "" [format "  %-44s %9s %9s" "SRAM clock pin" "ps" "from mean"]
 foreach pin $srams {
-  set time [arrival $pin clk]
+  set time [clock_arrival $pin clk]
   if {$time eq "" || ![dict exists $means clk]} {
     fail "SRAM clock pin [get_full_name $pin] gets no clk arrival"
     continue
@@ -154,34 +134,8 @@ foreach pin $srams {
 }
 
 # PORT REGISTERS
-# Registers that capture from an input or launch to an output, against the
-# mean arrival that the port budgets count from. scan_en is held in the
-# functional mode, and the resets are bounded without clock latency.
-set register_pins {}
-foreach pin $flops {
-  dict set register_pins [get_full_name [$pin instance]] [get_full_name $pin]
-}
-set port_registers {}
-foreach port [get_ports -quiet [all_inputs]] {
-  set name [get_full_name $port]
-  if {$name in {clk ring_clk scan_en rst_n ring_rst_n}} {
-    continue
-  }
-  foreach end [get_fanout -from $port -endpoints_only -flat] {
-    set inst [get_full_name [$end instance]]
-    if {[dict exists $register_pins $inst]} {
-      dict set port_registers [dict get $register_pins $inst] $name
-    }
-  }
-}
-foreach port [get_ports -quiet [all_outputs]] {
-  foreach start [get_fanin -to $port -startpoints_only -flat] {
-    set inst [get_full_name [$start instance]]
-    if {[dict exists $register_pins $inst]} {
-      dict set port_registers [dict get $register_pins $inst] [get_full_name $port]
-    }
-  }
-}
+# Against the mean arrival that the port budgets count from.
+set port_registers [port_register_pins $flops]
 
 set ranked {}
 dict for {pin port} $port_registers {
