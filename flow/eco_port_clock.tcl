@@ -28,7 +28,7 @@ read_spef $results/${stem}_before.spef
 set ::clock_tree_built 1
 source $::env(BPA_SDC)
 set_propagated_clock [all_clocks]
-source $::env(BPA_ROOT)/scripts/clock_arrivals.tcl
+source [file dirname $::env(BPA_FLOW)]/scripts/clock_arrivals.tcl
 set block [ord::get_db_block]
 
 # Clock pins of the flops (clock gates and SRAMs excepted, as in the check).
