@@ -437,6 +437,12 @@ rounds. Each round:
      - 10%
      - 6 ps
      - the changed nets, their neighbours' nets and the nets of two named flops
+   * - port registers (``5_5_port``)
+     - none
+     - none
+     - none
+     - none
+     - the changed clock nets and their neighbours' nets
    * - 3 (``5_6_eco``)
      - 5 ps
      - hold at FF kept over 3 ps
@@ -453,7 +459,23 @@ log names have their nets routed from scratch and the route is tried again
 (ECO_ROUTE in flow/flow.mk); route-3 met it on the scan pins of two
 unchanged flops, far from any changed cell. The third round moves the cells
 of failing setup paths one Vt step faster (flow/eco_vt_setup.tcl), which
-changes no wire. ``make eco`` runs the three rounds.
+changes no wire. ``make eco`` runs the three rounds and, between the second
+and the third, the port-register round.
+
+The port budgets count from each clock's mean arrival, and the clock check
+holds every register on a port path within 30 ps of it. The tree stage aims
+them within 12 ps on estimated wires (flow/cts_post.tcl), but the routed wires move
+them: in route-6 the ``est_tvalid`` register went from -12.0 ps after the tree
+to -31.6 ps at SS after extraction. The port-register round
+(flow/eco_port_clock.tcl) reads the second round's routed database with its
+extracted wires at SS alone, where the offsets are about twice those at FF,
+and gives each port register more than 22 ps early one delay stage of the
+tree's buffer per 32 ps of offset, at least one, ahead of its clock pin. The
+new stages are legalized with every other cell locked, and the changed clock
+nets and their neighbours' nets are routed again as in the second round. A
+late port register cannot be mended by delay, and the round only reports it.
+The 22 ps window leaves 8 ps of the 30 ps bar for the new wires and the third
+round.
 
 Margins from the measured slack movement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

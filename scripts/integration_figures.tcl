@@ -85,27 +85,8 @@ foreach command {set_driving_cell set_input_delay set_output_delay} {
 }
 
 # ARRIVAL AT A CLOCK PIN
-# As in scripts/clock_check.tcl: the rising edge's latency from the clock
-# source, midway between early and late, in ps. Empty where the clock does
-# not arrive.
-proc arrival {pin clock} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp "\\m$clock \\^ \\(clock prop" [$path tag]] } {
-        lappend times [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
-      }
-    }
-    $paths finish
-  }
-  if {[llength $times] == 0} {
-    return ""
-  }
-  return [sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]]
-}
+# As in scripts/clock_check.tcl.
+source [file join [file dirname [file normalize [info script]]] clock_arrivals.tcl]
 
 # PORT REGISTERS
 # The registers behind each input and in front of each output, without the
@@ -151,7 +132,7 @@ proc clock_figures {edge} {
   foreach clock {clk ring_clk} {
     set times {}
     foreach pin $flops {
-      set time [arrival $pin $clock]
+      set time [clock_arrival $pin $clock]
       if {$time ne ""} {
         lappend times $time
         dict set clock_of [get_full_name $pin] [list $clock $time]
@@ -181,7 +162,7 @@ proc clock_figures {edge} {
   }
 
   foreach pin $srams {
-    set time [arrival $pin clk]
+    set time [clock_arrival $pin clk]
     if {$time eq "" || ![dict exists $means clk]} {
       figure fail "SRAM clock pin [get_full_name $pin] gets no clk arrival"
       continue
@@ -191,7 +172,7 @@ proc clock_figures {edge} {
 
   foreach {clock pin} $::env(FIGURES_REFERENCE) {
     set found [get_pins -quiet $pin]
-    set time [expr {[llength $found] ? [arrival $found $clock] : ""}]
+    set time [expr {[llength $found] ? [clock_arrival $found $clock] : ""}]
     if {$time eq "" || ![dict exists $means $clock]} {
       figure fail "reference pin $pin gets no $clock arrival"
       continue
