@@ -8,7 +8,7 @@ delivered design is the Vt-recovered database ``bpa_vt``
 on the routed database of the closed design (``build/bpa/results/6_final.odb``)
 by swapping LVT and SLVT cells to their RVT twins, so its outline, pins,
 placement, clock tree and every layer from M1 to M9 are those of the closed
-design ``bpa`` (signoff-vt-4, frozen 24 of 24). Ports, formats and registers
+design ``bpa`` (signoff-vt-5, frozen 24 of 24). Ports, formats and registers
 are specified in ``interface.rst``.
 
 Hand-off set
@@ -55,8 +55,8 @@ arrival at the registers (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``, see
 at the mean. That register differs between corners and modes, so each mode
 has one file for each corner, and a parent must read the file of the corner
 it analyzes. In ``bpa_func_slow.sdc`` the registers are
-``ingest.g_bank[1].bank.add_power[72]`` for ``clk`` and
-``ring.config_hold[76]`` for ``ring_clk``. At FF the first arrives 2.6 ps
+``ingest.g_bank[0].bank.write_sum[126]`` for ``clk`` and
+``ring.config_hold[76]`` for ``ring_clk``. At FF the first arrives 8.1 ps
 after the mean.
 
 Note that OpenSTA passes no rising edge through a clock gate whose ``SE`` is
@@ -70,28 +70,30 @@ gap in its own registers' coverage.
 
 The GDS holds the eight ``fakeram_256x128`` instances as empty cells, because
 the kit has no layout for them. LVS in sign-off took them as black boxes with
-their LEF pins (signoff-7, signoff-vt-4).
+their LEF pins (signoff-8, signoff-vt-5).
 
 ``make handoff-check`` reads the set back. It compares the LEF and GDS outline
 and pins with the port table of ``interface.rst``, and the port slack of each
 Liberty view with that of the extracted netlist at the same corner, both in
 OpenSTA without derates. It then reads each mode SDC alone onto the netlist
-and SPEF of each corner. On the delivered set (handoff-2) every pin and
+and SPEF of each corner. On the delivered set (handoff-3) every pin and
 supply strap agreed, and the input arcs of both views equalled the netlist's
 to 0.1 ps. The clock-to-output arcs read 12 to 16 ps later than the netlist's
 latest arrival at SS and 5 to 7 ps at FF. A view holds one clock-to-output
 table, which serves hold as well, so the view puts the earliest change of an
 output up to 39 ps later than the netlist at SS and 19 ps at FF. That is
 optimistic for hold at the parent (see Port timing). The function SDCs alone
-gave +6.5 ps setup and +14.9 ps hold at SS, and +319.1 ps setup and +6.3 ps
-hold at FF, as sign-off did (signoff-vt-4). The shift SDCs read better hold
-than sign-off (+25.3 ps at SS, +10.0 ps at FF, against +14.9 and +6.3 ps).
-OpenSTA leaves the registers behind clock gates untimed in that mode (see
-above), which we take to be the cause without having traced the paths.
+gave +8.7 ps setup and +14.9 ps hold at SS and +5.5 ps hold at FF, as
+sign-off did (signoff-vt-5). Their worst setup at FF, +321.5 ps, compares
+with sign-off's output setup there (+321.2 ps; +335.0 ps at the registers).
+The shift SDCs read better hold than sign-off (+25.3 ps at SS, +9.9 ps at
+FF, against +14.9 and +5.5 ps). OpenSTA leaves the registers behind clock
+gates untimed in that mode (see above), which is the likely cause; the paths
+were not traced.
 
 The figures of this note that depend on the layout come from the delivered
-set of the RTL of 20ca7b5 (route-6 and vt-4), as ``make integration-figures``
-printed them (figures-2), unless a sentence names another run. The target
+set of the RTL of 20ca7b5 (route-7 and vt-5), as ``make integration-figures``
+printed them (figures-3), unless a sentence names another run. The target
 recomputes them from
 a hand-off set (``INTEGRATION_SET``, by default ``build/handoff/bpa_vt``), the
 scan chain file and ``flow/bpa_func.sdc``, and writes them under the headings
@@ -112,7 +114,7 @@ and no ``SYMMETRY`` statement.
 Each signal pin sits on the die edge, 0.240 um deep, with its centre on a
 routing track. The M4 (horizontal) and M5 (vertical) tracks start at 0.012 um
 and repeat every 0.048 um (``flow/pins.tcl`` and the kit's
-``make_tracks.tcl``). The figures are read from ``bpa.lef`` of the vt-4 views.
+``make_tracks.tcl``). The figures are read from ``bpa.lef`` of the vt-5 views.
 
 ======  =====  =====  ==============  ====================================
 edge    layer  pins   pin (x by y)    span of pin centres (um)
@@ -150,25 +152,24 @@ Clocks
 flops. Both trees are built of ``BUFx12_ASAP7_75t_R``. The table gives the
 latency of the rising edge at the flops, midway between early and late, with a
 ``BUFx4_ASAP7_75t_R`` driving the pin as the SDC assumes. It comes from
-``make clock-check-final`` of route-6, on the closed design with the SPEF of
-its views (the FF table from the same script, since the target stops at the
-SS failure described below).
+``make clock-check-final`` of route-7, on the closed design with the SPEF of
+its views.
 
 =========  ======  ======  =======  ======  =======
 clock      corner  min ps  mean ps  max ps  skew ps
 =========  ======  ======  =======  ======  =======
-clk        SS      455.2   503.8    582.1   126.9
-clk        FF      238.3   269.7    315.2   76.9
+clk        SS      455.3   503.8    582.2   126.9
+clk        FF      238.3   269.6    315.2   76.9
 ring_clk   SS      144.4   148.7    151.4   7.0
 ring_clk   FF      76.4    79.6     81.9    5.6
 =========  ======  ======  =======  ======  =======
 
 The delivered set's netlist and SPEF give the same figures at both corners,
 as the recovery left the clock network alone. With an ideal edge at the pin,
-as the Liberty views see it, the ``clk`` mean is 465.6 ps at SS and 256.5 ps
+as the Liberty views see it, the ``clk`` mean is 465.6 ps at SS and 256.4 ps
 at FF, and the ``ring_clk`` mean 126.3 and 71.3 ps. The views give the
-rising edge as ``min_clock_tree_path`` and ``max_clock_tree_path``, 409.5 and
-554.4 ps for ``clk`` at SS and 220.8 and 307.7 ps at FF, 118.0 and 133.2 ps for
+rising edge as ``min_clock_tree_path`` and ``max_clock_tree_path``, 409.6 and
+554.5 ps for ``clk`` at SS and 220.9 and 307.7 ps at FF, 118.0 and 133.2 ps for
 ``ring_clk`` at SS and 66.1 and 75.6 ps at FF. The ``clk`` pin presents 12.70
 fF at SS and the ``ring_clk`` pin 6.33 fF.
 
@@ -178,24 +179,25 @@ close to it. Their spread about the mean with the BUFx4 driver is:
 =========  ======  ===============  ================
 clock      corner  input registers  output registers
 =========  ======  ===============  ================
-clk        SS      -31.6 to +16.8   -28.4 to +10.2
-clk        FF      -16.6 to +8.8    -15.9 to +5.2
+clk        SS      -21.7 to +16.4   -19.5 to +10.2
+clk        FF      -12.4 to +8.4    -10.9 to +5.3
 ring_clk   SS      -4.0 to +2.7     +0.5 to +2.1
 ring_clk   FF      -3.2 to +2.3     +0.1 to +2.3
 =========  ======  ===============  ================
 
-Of the 511 port registers, one misses the flow's bar of 30 ps at SS:
-``ingest.in_valid``, the ``est_tvalid`` register, is 31.6 ps early
-(clock-check-final, route-6), and 33.3 ps early with an ideal edge at the
-pin. It is 15.6 ps early at FF, where the worst is 16.6 ps. Sign-off's limit
-is 47.1 ps (signoff-7). A parent that times ``est_tvalid`` against the
-budget has 1.6 ps less hold margin there than the bar intends. The SRAM clock
-pins lie from -23.3 to +17.5 ps about the mean at SS.
+All 511 port registers lie within the flow's bar of 30 ps at both corners
+(clock-check-final, route-7). The earliest at SS is ``ingest.in_data[69]``
+(``est_tdata[69]``), 21.7 ps early and 23.5 ps early with an ideal edge at the
+pin; at FF ``ingest.tracker.d_match[24]`` (``scan_in[2]``), 12.4 ps early.
+Sign-off's limit is 47.1 ps (signoff-8). The closure ECO's port-register
+round gave five registers that had been 24.6 to 31.6 ps early at SS a delay
+stage of the tree's buffer ahead of their clock pins (doc/plan.rst, Closure
+ECO). The SRAM clock pins lie from -23.8 to +17.1 ps about the mean at SS.
 
 The parent must present ``clk`` at the block pin so that the arrival at the pin
 plus the block's mean insertion equals the arrival at the parent's flops that
 talk to the block. With a BUFx4-like edge the pin must be reached 503.8 ps
-before those flops at SS and 269.7 ps at FF, or 465.6 and 256.5 ps for an ideal
+before those flops at SS and 269.6 ps at FF, or 465.6 and 256.4 ps for an ideal
 edge. Inside the block the insertion shrinks by a factor of 1.87 from SS to FF,
 and a parent tree that scales differently will show the difference as skew at
 the ports. ``ring_clk`` is balanced in the same way against the parent's ring
@@ -226,43 +228,43 @@ The resets are bounded from the pin to their synchronizers, ``rst_n`` by 941.18
 ps and ``ring_rst_n`` by 10 ns, without clock latency and without a hold check.
 ``rst_n`` meets its bound by 457.3 ps at SS.
 
-The Liberty views of vt-4 state these ports as below. Setup and hold take the larger of the
+The Liberty views of vt-5 state these ports as below. Setup and hold take the larger of the
 rise and fall constraint over the ports of a row, and clock-to-output is
 interpolated at 4 fF, the load of the budgets.
 
 ====================  ================  ===============  ===============
 ports                 arc               SS ps            FF ps
 ====================  ================  ===============  ===============
-``est_*``             setup, worst      -160.9           -113.4
-``est_*``             hold, worst       343.3            199.2
-``rpt_*``             clock to output   613.4 to 737.9   324.3 to 371.3
+``est_*``             setup, worst      -187.3           -128.3
+``est_*``             hold, worst       359.3            204.3
+``rpt_*``             clock to output   613.5 to 737.9   324.3 to 371.1
 ``ring_in_*``         setup, worst      633.1            299.5
 ``ring_in_*``         hold, worst       52.3             29.5
 ``ring_out_*``        clock to output   283.8 to 326.2   146.7 to 161.0
-``scan_in[14:0]``     setup, worst      -179.1           -121.8
-``scan_in[14:0]``     hold, worst       341.7            199.5
-``scan_out[14:0]``    clock to output   574.7 to 738.9   312.6 to 381.1
+``scan_in[14:0]``     setup, worst      -178.7           -121.4
+``scan_in[14:0]``     hold, worst       353.7            208.6
+``scan_out[14:0]``    clock to output   574.6 to 738.4   312.2 to 380.6
 ====================  ================  ===============  ===============
 
-The worst setup is at ``est_tvalid`` at both corners, and the worst hold at
-``est_tdata[123]`` at SS and ``est_tdata[117]`` at FF. The arcs count from the edge at the ``clk`` pin, so they contain
+The worst setup is at ``est_tdata[112]`` at SS and ``est_tvalid`` at FF, and
+the worst hold at ``est_tuser[31]`` at both corners. The arcs count from the edge at the ``clk`` pin, so they contain
 the block's insertion delay. OpenSTA reads them that way with propagated
 clocks, and with ideal clocks it moves the checks back by the
 ``min_clock_tree_path``.
 
 Moved to the pin with the ideal-edge mean, and before the parent's uncertainty,
 the budgets promise ``est_*`` data stable from 75.6 ps before to 465.6 ps after
-the capturing edge at SS. The Liberty asks for stable data from 160.9 to 343.3
-ps after that edge. At FF the budgets give 284.7 ps before to 256.5 ps after,
-against 113.4 to 199.2 ps after. On the outputs the budgets allow a
-clock-to-output from 465.6 to 936.8 ps at SS and from 256.5 to 727.7 ps at FF,
+the capturing edge at SS. The Liberty asks for stable data from 187.3 to 359.3
+ps after that edge. At FF the budgets give 284.7 ps before to 256.4 ps after,
+against 128.3 to 204.3 ps after. On the outputs the budgets allow a
+clock-to-output from 465.6 to 936.7 ps at SS and from 256.4 to 727.6 ps at FF,
 which holds the ranges of the table.
 
 The views carry one delay for each arc, without the early and late spread that
 the SDC's 5% derates give the block's own analysis. We measured the gap by
 timing the delivered netlist and SPEF with zero port delays at the pin,
 drivers held back, and comparing each port with its arc. The ``est_*`` setup
-and hold constraints of the views are 27 to 33 ps looser at SS and 15 to 18
+and hold constraints of the views are 27 to 35 ps looser at SS and 15 to 18
 ps at FF. The ``rpt_*`` clock-to-output is up to 34 ps shorter than the
 block's late figure and up to 71 ps longer than its early one at SS (18 and
 35 ps at FF). The parent must
@@ -273,8 +275,8 @@ In function mode ``scan_en`` must be held at 0, as the function-mode SDCs do by
 case analysis. The views still carry its arcs from the flow's 5 ns bound, and
 the setup arc (1388.7 ps to ``clk`` at SS for a rising input) cannot be met in a core period, so
 the parent's function constraints must hold the pin constant too. ``rst_n`` and
-``ring_rst_n`` carry only a setup arc (-364.7 and -60.6 ps at SS for a rising
-input, -373.7 and -69.6 ps for a falling one) and must stay
+``ring_rst_n`` carry only a setup arc (-364.3 and -60.6 ps at SS for a rising
+input, -373.2 and -69.6 ps for a falling one) and must stay
 asynchronous in the parent's constraints.
 
 The views state no slew or capacitance limit at the ports. The budgets assume
@@ -331,11 +333,11 @@ SRAMs) reach the M1 and M2 rails of the rows and the M4 supply pins of the
 SRAMs. M6 and M7 carry only the via stacks to M8.
 
 Sign-off's static IR drop took each rail's 19 M9 straps as ideal sources over
-their whole shape, at TT 0.7 V with 77.3 mW on the workload (signoff-7). Each
+their whole shape, at TT 0.7 V with 77.4 mW on the workload (signoff-8). Each
 SRAM counts as 3.5 mW (``signoff/bpa.limits.toml``), 28 mW of the total.
 
 =====  =================  ============  ========================
-rail   block, signoff-7   signoff-vt-4  left to the parent at 3%
+rail   block, signoff-8   signoff-vt-5  left to the parent at 3%
 =====  =================  ============  ========================
 VDD    1.05% (7.31 mV)    1.04%         1.95% (13.7 mV)
 VSS    0.83% (5.79 mV)    0.83%         2.17% (15.2 mV)
@@ -422,7 +424,7 @@ chain    clock     flops  scan_in x   scan_out x   at scan_out
 =======  ========  =====  ==========  ===========  =============
 
 Lengths and polarity come from ``scan_chains_cts.txt`` and from the scan shift
-simulation of route-6 (``make scan-sim`` on the closed design's routed netlist,
+simulation of route-7 (``make scan-sim`` on the closed design's routed netlist,
 14,000 flops, 1,105 cycles). The recovery keeps every flop, link and pin.
 
 In shift, ``scan_en`` is high, the clock gates are open (their ``SE`` is on
@@ -433,27 +435,33 @@ do not depend on the period, so they serve shift as well as function.
 Margins left to the parent
 --------------------------
 
-Hold at the block alone is +14.9 ps at SS, +15.3 ps at TT and +6.3 ps at FF
-(signoff-7), the same in signoff-vt-4. The worst hold at FF is a register
-path, ``ingest.tracker.flight_valid[0]`` into the SI pin of
-``ingest.g_bank[0].bank.asm_rd_data[84]``, and at TT
-``ingest.in_data[97]`` into the SI pin of ``ingest.in_data[126]``.
+Hold at the block alone is +14.9 ps at SS, +13.2 ps at TT and +5.5 ps at FF
+(signoff-8); signoff-vt-5 reads the same at SS and FF and +15.2 ps at TT. The
+worst hold at FF is the port path from ``scan_in[4]`` into the SI pin of
+``ingest.tracker.sweep_ahead_select[51]``, whose clock the port-register
+round delayed; the worst register path there is
+``ingest.tracker.flight_valid[0]`` into the SI pin of
+``ingest.g_bank[0].bank.asm_rd_data[84]`` (+6.1 ps, figures-3). At TT the
+worst is ``est_tuser[31]`` into ``ingest.in_sideband[31]`` for ``bpa`` and
+``ingest.in_data[97]`` into the SI pin of ``ingest.in_data[126]`` for
+``bpa_vt``.
 The flow repairs hold with a 10 ps margin after the clock trees
 (``HOLD_SLACK_MARGIN``), meant for the slack a parent sees, but the closure
 rounds on the routed wires repair to 10 and 4 ps and then keep a floor of 3 ps
-at FF. What is left is the 6.3 ps above. A parent's flat timing brings its edge
+at FF. What is left is the 5.5 ps above. A parent's flat timing brings its edge
 at the pin, its derates and its pessimism removal, and may read hold inside the
-block a few ps worse than the block alone. Setup at SS is +7.4 ps for ``bpa``
-(signoff-7) and +6.5 ps for ``bpa_vt`` (signoff-vt-4).
+block a few ps worse than the block alone. Setup at SS is +9.6 ps for ``bpa``
+(signoff-8) and +8.7 ps for ``bpa_vt`` (signoff-vt-5).
 
 ``fakeram_256x128`` has a typical Liberty view only, which serves both corners,
 and the SDC derates its cell delays by 0.90 early and 1.10 late. The figures
 that rest on that model are:
 
-- The SRAM paths of ``bpa_vt``. Write setup is +111.2 ps and read setup
-  +528.1 ps at SS, write hold +8.9 ps and read hold +132.6 ps at FF.
-- The SRAM leakage, 1,031.2 uW of the 1,063.3 uW of ``bpa_vt`` at TT (vt-4).
-- The power, 77.3 mW at TT (signoff-7 and signoff-vt-4).
+- The SRAM paths of ``bpa_vt``. Write setup is +110.8 ps and read setup
+  +528.6 ps at SS, write hold +9.3 ps and read hold +132.1 ps at FF.
+- The SRAM leakage, 1,031.2 uW of the 1,063.3 uW of ``bpa_vt`` at TT (vt-5).
+- The power, 77.4 mW for ``bpa`` and 77.3 mW for ``bpa_vt`` at TT (signoff-8
+  and signoff-vt-5).
 - The IR drop, with each SRAM taken as 3.5 mW.
 
 Not checked

@@ -403,14 +403,47 @@ extraction.
      - not counted
      - not counted
      - not counted
+   * - ``route-7``, ``signoff-8``
+     - 6042c81 (``make signoff`` on route-6's build folder, from the new port-register round; RTL of 20ca7b5)
+     - port-register round (5 delay stages, route of 113 neighbour nets), third round (14 Vt swaps), final database, views, whole sign-off run SIGNOFF PASS, 28 checks; ``make signoff`` PASS, all 26 steps (record ``route-7.rst``, ``signoff-8.txt``, recorded in ``signoff.csv``)
+     - +9.6
+     - 0
+     - +5.5 ps at FF, +13.2 ps at TT, +14.9 ps at SS
+     - 0
+     - pass (100 of 496 windows)
+     - 15,177 (routed, sign-off)
+     - 115,755 without fill
+     - 87.3 / 11.7 / 1.1 %
+   * - ``vt-5``, ``signoff-vt-5``
+     - 6042c81, in the ``make signoff`` of ``route-7``
+     - Vt recovery, 9,329 cells to RVT (95.3% RVT); whole sign-off run SIGNOFF PASS, 29 checks, frozen and goals among them (record ``vt-5.rst``, ``signoff-vt-5.txt``, ``vt-report-3.txt``)
+     - +8.7
+     - 0
+     - +5.5 ps at FF
+     - 0
+     - pass (100 of 496 windows)
+     - not counted
+     - 115,755
+     - 95.3 / 3.7 / 1.0 %
+   * - ``handoff-3``, ``figures-3``
+     - 6042c81, in the ``make signoff`` of ``route-7``; figures from 4ec994f
+     - hand-off sets of both designs built by ``make handoff`` and read back by ``make handoff-check``, PASS (record ``handoff-3.rst``); ``make integration-figures`` on the delivered set (``figures-3.txt``), the source of doc/integration.rst's figures
+     - +8.7 (function SDC alone at SS)
+     - not run
+     - +5.5 ps at FF (function SDC alone)
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - not counted
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``place-4.rst``,
 ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``cts-trial-sram-lead.rst``, ``route-1.rst``,
-``route-trial-1.rst``, ``route-trial-2.rst``, ``cts-3.rst``, ``route-2.rst``, ``route-trial-3.rst``, ``route-3.rst``, ``vt-1.rst``, ``vt-2.rst``, ``route-4.rst``, ``vt-3.rst``, ``release-1.rst``, ``handoff-1.rst``, ``route-5.rst``, ``figures-1.rst``, ``route-6.rst``, ``vt-4.rst``, ``handoff-2.rst``, and the sign-off
-excerpts ``signoff-1.txt`` to ``signoff-7.txt``, ``signoff-vt-1.txt`` to ``signoff-vt-4.txt``, ``release-1.txt`` and ``release-vt-1.txt``, with the Vt reports ``vt-report-1.txt`` and ``vt-report-2.txt`` and the integration figures ``figures-2.txt``. ``signoff.csv`` holds the
-main figures of ``signoff-7`` and ``signoff-vt-4``, written by ``signoff run --record``, against
-which later runs' record check compares. The routed pictures are ``route-2.png``, ``route-3.png`` (route-4 drew the same picture, byte for byte) and ``route-6.png``;
+``route-trial-1.rst``, ``route-trial-2.rst``, ``cts-3.rst``, ``route-2.rst``, ``route-trial-3.rst``, ``route-3.rst``, ``vt-1.rst``, ``vt-2.rst``, ``route-4.rst``, ``vt-3.rst``, ``release-1.rst``, ``handoff-1.rst``, ``route-5.rst``, ``figures-1.rst``, ``route-6.rst``, ``vt-4.rst``, ``handoff-2.rst``, ``route-7.rst``, ``vt-5.rst``, ``handoff-3.rst``, and the sign-off
+excerpts ``signoff-1.txt`` to ``signoff-8.txt``, ``signoff-vt-1.txt`` to ``signoff-vt-5.txt``, ``release-1.txt`` and ``release-vt-1.txt``, with the Vt reports ``vt-report-1.txt`` to ``vt-report-3.txt`` and the integration figures ``figures-2.txt`` and ``figures-3.txt``. ``signoff.csv`` holds the
+main figures of ``signoff-8`` and ``signoff-vt-5``, written by ``signoff run --record``, against
+which later runs' record check compares. The routed pictures are ``route-2.png``, ``route-3.png`` (route-4 drew the same picture, byte for byte) and ``route-6.png`` (route-7 drew the same picture from the same detailed route, byte for byte);
 the placed pictures
 are ``place-2.png`` and ``place-3.png`` (made by ``scripts/layout_dump.tcl`` and
 ``scripts/layout_picture.py``).

@@ -18,38 +18,31 @@ the notes for the chip team that places the two copies in
 
 ## Status
 
-**Both designs of this commit pass sign-off; one own check misses its bar.**
+**Both designs of this commit pass sign-off, and every own check passes.**
 The delivered design is `bpa_vt`, the Vt recovery of the closed design
 `bpa`, as an ECO on its routed database. Both come from the RTL of 20ca7b5
 and were built by `make signoff SIGNOFF_RECORD=--record`, 12 threads a
-stage, in two runs on one build folder. `route-5` started from an empty
+stage, in three runs on one build folder. `route-5` started from an empty
 build folder on a checkout of 35a1150 and was stopped in the first ECO
-round's detailed route. `route-6`, on a checkout of 1fbbf85, found every
-earlier stage's inputs unchanged by content and went on from that route
-(2026-12-24 23:06 to 2026-12-25 03:44 UTC, [runs/route-6.rst](runs/route-6.rst)).
-No commit after 35a1150 changes a file that a flow stage reads, and none
-after 1fbbf85 changes a file that a sign-off run reads apart from
+round's detailed route; `route-6`, on a checkout of 1fbbf85, went on from
+that route to the end ([runs/route-6.rst](runs/route-6.rst)); `route-7`, on
+a checkout of 6042c81, which adds the closure ECO's port-register round,
+found every stage's inputs up to the second ECO round's routed database
+unchanged by content and went on from there (2026-12-25 05:47 to
+09:13 UTC, [runs/route-7.rst](runs/route-7.rst)). No commit after 6042c81
+changes a file that a flow stage or a sign-off run reads, apart from
 `runs/signoff.csv`, which the two recording runs wrote.
 
-- `signoff-7`: `signoff run signoff/bpa.toml --record`, SIGNOFF PASS, 28
+- `signoff-8`: `signoff run signoff/bpa.toml --record`, SIGNOFF PASS, 28
   checks passed;
-- `signoff-vt-4`: `signoff run signoff/bpa_vt.toml --record`, SIGNOFF PASS,
+- `signoff-vt-5`: `signoff run signoff/bpa_vt.toml --record`, SIGNOFF PASS,
   29 checks passed, frozen (24 of 24) and goals (10 of 10) among them;
 - the hand-off sets of both designs, built by `make handoff` and read back
-  by `make handoff-check`, PASS (`handoff-2`);
-- every other own check passed except `clock-check-final`. The project's
-  own bar holds every port register within 30 ps of its clock's mean
-  arrival, and on the extracted layout `ingest.in_valid` (the `est_tvalid`
-  register) is 31.6 ps early at SS. Sign-off's port-skew limit of 47.1 ps
-  is met (signoff-7, 31.6 ps), and the register is 15.6 ps early at FF.
-  `make signoff` therefore ended `make signoff: FAIL, 25 of 26 steps
-  passed`.
-
-The miss needs a layout change: a delay on that register's clock pin in the
-second ECO round, which routes, and the rounds, sign-off runs and hand-off
-after it again (about three hours). Until then the hand-off set of this
-commit is complete but its port budgets carry 1.6 ps less margin at
-`est_tvalid` than the project's bar allows.
+  by `make handoff-check`, PASS (`handoff-3`);
+- every other own check passed, `clock-check-final` among them: the worst
+  port register is 21.7 ps from its clock's mean arrival at SS and 12.4 ps
+  at FF, within the project's own bar of 30 ps. `make signoff` ended
+  `make signoff: PASS, all 26 steps`.
 
 Changes from release 1.0, all in the RTL (release 1.0 was the RTL of
 4163978, laid out in `route-4`):
@@ -71,47 +64,52 @@ after the freeze only at 10d3b6d and 20ca7b5, for these two faults. The
 floorplan takes the frozen outline from flow/config.mk, so the die keeps the
 signed-off area of 46,378 um2 (doc/plan.rst, Size and outline).
 
-`route-6` runs the closure ECO in three rounds on the extracted, routed
-database: repair and a new detailed route of every net, then repair of what
-that route moved with only the changed nets and their neighbours' nets routed
-again, then Vt swaps alone under a 5 ps setup floor, which this time found
-nothing to swap. Fill, the final database, GDS and the views follow. The same
-`make signoff` then ran the Vt recovery (`vt-4`: RVT from 87.3% to 95.3% of
-cells), both sign-off runs and every own check. No ECO script or patch in
-the tree is specific to one layout, so nothing is kept aside for route-4's.
+The closure ECO runs on the extracted, routed database in four steps:
+repair and a new detailed route of every net (round 1, route-6); repair of
+what that route moved, with only the changed nets and their neighbours' nets
+routed again (round 2, route-6); the port-register round (route-7), which
+gives each port register more than 22 ps early at SS on the extracted wires
+a delay stage ahead of its clock pin and routes the changed clock nets and
+their neighbours' nets again; then Vt swaps alone under a 5 ps setup floor
+(round 3, route-7: 14 cells, which took setup at SS from -0.3 to +9.6 ps
+after the port-register round's route). Fill, the final database, GDS and
+the views follow. The same `make signoff` then ran the Vt recovery (`vt-5`:
+RVT from 87.3% to 95.3% of cells), both sign-off runs and every own
+check. No ECO script or patch in the tree is specific to one layout, so
+nothing is kept aside for route-4's.
 
-Figures come from `route-6`, `signoff-7` and `vt-4`, unless a row names
+Figures come from `route-7`, `signoff-8` and `vt-5`, unless a row names
 another run. The Vt-recovered design has the same figures except where the
 RVT row says otherwise.
 
 | target | specification | measured | status | source |
 |---|---|---|---|---|
-| core clock at SS 0.63 V 100 C | 941.18 ps, setup met | +7.4 ps (TT +244.3 ps, FF +318.8 ps); 58,958 timed endpoints | met | signoff-7 |
-| hold at SS and FF | met | SS +14.9 ps, TT +15.3 ps, FF +6.3 ps | met | signoff-7 |
-| reset budget | met | rst_n into its synchronizer +465.7 ps at SS | met | make final, route-6 |
-| port registers near the mean clock | sign-off port skew | 31.6 ps at most at SS (limit 47.1 ps) | met | signoff-7 |
-| port registers, own bar of 30 ps | every port register | worst -31.6 ps (`ingest.in_valid`, est_tvalid, SS, extracted); FF -16.6 ps | **missed by 1.6 ps** | make clock-check-final, route-6 |
-| clock skew and slew | sign-off clocks check | clk skew 126.9 ps (own check, SS), clock slew 47.7 ps at TT | met | signoff-7 |
-| slew, capacitance | Liberty and SDC limits | 0 pins over; worst slew 0.298 ns at SS, worst load 17.1 fF | met | signoff-7 |
-| port buffers | every digital port | met | met | signoff-7 |
-| ingest rate | 1 beat per cycle | 1.0 | met | bench `workload`, signoff-7 goals |
-| report interval | 256/LANES + 8 = 72 cycles | 72 | met | bench `workload`, signoff-7 goals |
-| latency, commit to first report beat | fixed, at most 20 | 19 in every run | met | bench, signoff-7 goals |
+| core clock at SS 0.63 V 100 C | 941.18 ps, setup met | +9.6 ps (TT +252.0 ps, FF +335.0 ps); 58,958 timed endpoints | met | signoff-8 |
+| hold at SS and FF | met | SS +14.9 ps, TT +13.2 ps, FF +5.5 ps | met | signoff-8 |
+| reset budget | met | rst_n into its synchronizer +465.7 ps at SS | met | make final, route-7 |
+| port registers near the mean clock | sign-off port skew | 21.7 ps at most at SS (limit 47.1 ps) | met | signoff-8 |
+| port registers, own bar of 30 ps | every port register | worst -21.7 ps at SS (`ingest.in_data[69]`, est_tdata[69], extracted), -12.4 ps at FF | met | make clock-check-final, route-7 |
+| clock skew and slew | sign-off clocks check | clk skew 126.9 ps (own check, SS), clock slew 47.7 ps at TT | met | signoff-8 |
+| slew, capacitance | Liberty and SDC limits | 0 pins over; worst slew 0.298 ns at SS, worst load 17.1 fF | met | signoff-8 |
+| port buffers | every digital port | met | met | signoff-8 |
+| ingest rate | 1 beat per cycle | 1.0 | met | bench `workload`, signoff-8 goals |
+| report interval | 256/LANES + 8 = 72 cycles | 72 | met | bench `workload`, signoff-8 goals |
+| latency, commit to first report beat | fixed, at most 20 | 19 in every run | met | bench, signoff-8 goals |
 | lanes | 4 or 8 | 4 | met | bpa_pkg |
 | outline | 2:1 at 54% starting utilization | core 300.240 x 147.960 um, die 304.560 x 152.280 um (46,378 um2); 54.05% at synthesis, 59.8% routed | met | doc/plan.rst, make utilization-check |
-| placed instances | about 50,000 (estimate) | 115,750 routed, without fill (103,425 at global placement) | over the estimate | make vt-mix-final, route-6 |
-| SLVT share | at most 35% of cells | 1.0% routed | met | make vt-mix-final, route-6 |
-| RVT share after recovery | at least 30% of cells, setup and hold met | 95.3% RVT (87.3% closed); setup +6.5 ps at SS (TT +244.0 ps, FF +319.1 ps), hold +6.3 ps at FF | met | make vt-report, vt-4; signoff-vt-4 |
-| TT leakage before and after the recovery | reported | standard cells 40.5 to 31.6 uW; with the SRAMs' Liberty 1,072.2 to 1,063.3 uW | recorded | make vt-report, vt-4 (runs/vt-report-2.txt) |
-| hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC by mode | built by `make handoff`; read back by `make handoff-check`, PASS | met | handoff-2 |
-| static IR drop | at most 3% per rail | VDD 1.05% (7.31 mV), VSS 0.83% | met | signoff-7 |
-| power | recorded | 77.3 mW at TT on the workload | recorded | signoff-7 |
-| DRC | no class beyond a stock block's | none in the sampled windows: 100 of 496 in signoff-7, 100 in signoff-vt-4 | met where checked | signoff-7, signoff-vt-4 |
-| LVS, routing, antennas | clean | LVS and routing clean; the kit has no antenna rules | met | signoff-7 |
-| signal layers | M1 to M7, M8 and M9 for power | M2 to M7 | met | signoff-7 |
-| equivalence, gate-level bench | pass | both pass on the final netlist | met | signoff-7 |
-| coverage | 90% of lines and branches | lines 100%, branches 100%, one guard excluded with its bound | met | signoff-7 |
-| mutants | 26 of 30 drawn, 14 of 20 control | 29 of 30, 20 of 20 | met | signoff-7 |
+| placed instances | about 50,000 (estimate) | 115,755 routed, without fill (103,425 at global placement) | over the estimate | make vt-mix-final, route-7 |
+| SLVT share | at most 35% of cells | 1.1% routed | met | make vt-mix-final, route-7 |
+| RVT share after recovery | at least 30% of cells, setup and hold met | 95.3% RVT (87.3% closed); setup +8.7 ps at SS (TT +251.8 ps, FF +335.0 ps), hold +5.5 ps at FF | met | make vt-report, vt-5; signoff-vt-5 |
+| TT leakage before and after the recovery | reported | standard cells 40.5 to 31.6 uW; with the SRAMs' Liberty 1,072.2 to 1,063.3 uW | recorded | make vt-report, vt-5 (runs/vt-report-3.txt) |
+| hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC by mode | built by `make handoff`; read back by `make handoff-check`, PASS | met | handoff-3 |
+| static IR drop | at most 3% per rail | VDD 1.05% (7.31 mV), VSS 0.83% | met | signoff-8 |
+| power | recorded | 77.4 mW at TT on the workload | recorded | signoff-8 |
+| DRC | no class beyond a stock block's | none in the sampled windows: 100 of 496 in signoff-8, 100 in signoff-vt-5 | met where checked | signoff-8, signoff-vt-5 |
+| LVS, routing, antennas | clean | LVS and routing clean; the kit has no antenna rules | met | signoff-8 |
+| signal layers | M1 to M7, M8 and M9 for power | M2 to M7 | met | signoff-8 |
+| equivalence, gate-level bench | pass | both pass on the final netlist | met | signoff-8 |
+| coverage | 90% of lines and branches | lines 100%, branches 100%, one guard excluded with its bound | met | signoff-8 |
+| mutants | 26 of 30 drawn, 14 of 20 control | 29 of 30, 20 of 20 | met | signoff-8 |
 
 The block is one flat level, so there is no flat timing across a hierarchy to
 check.
@@ -122,19 +120,24 @@ Closed:
   sign-off check and the goals, for the closed and the delivered design;
 - the Vt targets, with setup and hold met after the recovery;
 - the hand-off set of both designs, built by make and read back by
-  `make handoff-check` (handoff-2), and the integration notes with the
-  figures of this layout (`make integration-figures`, figures-2);
-- every own check except `clock-check-final`, in route-6's `make signoff`.
+  `make handoff-check` (handoff-3), and the integration notes with the
+  figures of this layout (`make integration-figures`, figures-3);
+- every own check, in route-7's `make signoff`, `clock-check-final` among
+  them.
 
 Open items and known weaknesses:
 
-- `clock-check-final`: `ingest.in_valid` is 31.6 ps before the mean
-  arrival of `clk` at SS, over the own bar of 30 ps (see above). The clock
-  tree stage put it at -12.0 ps on its estimated wires. The tree's port
-  register passes work on those estimates, and against the extracted wires
-  this register lies about 20 ps further from the mean, more than the
-  1.0 ps that route-4 had left. With an ideal edge at the clock pin it is
-  at -33.3 ps (figures-2).
+- The port-register round mends early port registers only. A late one
+  would need a move to an earlier leaf, which no stage makes; in route-7 the
+  latest was +16.4 ps at SS (figures-3). The tree
+  stage's estimate and the routed wires differed by up to 20 ps on a port
+  register (route-6), so the round's 22 ps window is set from one layout.
+- The port-register round delays the clock of five registers, three of
+  which capture from ports (`est_tvalid`; `est_tuser[31]` with the scan
+  input of chain 3; the scan input of chain 4), which costs hold on those
+  port paths: the worst hold at FF is now `scan_in[4]` into
+  `sweep_ahead_select[51]` (+5.5 ps, signoff-8; the worst was +6.3 ps in
+  route-6), and at TT `est_tuser[31]` into `in_sideband[31]` (+13.2 ps).
 - After a pause within 16 slots of a whole number of stamp laps the records
   from before it stay in force, and a pending user whose records expire at
   a move of 17 or more before its report's cutoff is not reported
@@ -149,7 +152,7 @@ Open items and known weaknesses:
   one clock-to-output table serves setup and hold. At an output the views
   put the earliest change up to 39 ps later at SS (19 ps at FF)
   than the extracted netlist does, which is optimistic for hold at the
-  parent, and the latest change 12 to 16 ps later at SS (handoff-2).
+  parent, and the latest change 12 to 16 ps later at SS (handoff-3).
   doc/integration.rst says how the parent must allow for it.
 - The port budgets count from the mean clock arrival, which write_sdc can
   only name as one register's clock pin, and that register differs between
@@ -163,20 +166,22 @@ Open items and known weaknesses:
 - `bpa.lef` declares no `SYMMETRY`, so a mirrored copy needs it added in the
   parent's copy of the abstract (doc/integration.rst).
 - No part of the hand-off set has been read into a parent design.
-- Setup at SS passes by 6.5 ps (7.4 ps for `bpa`) and hold at FF by
-  6.3 ps: the margins are thin, and a parent's flat timing may read hold a
+- Setup at SS passes by 8.7 ps (9.6 ps for `bpa`) and hold at FF by
+  5.5 ps in both: the margins are thin, and a parent's flat timing may read hold a
   few ps worse.
 - The closure ECO's first round routes every net again in detail, and the
   second round's route of the neighbour nets moves slack again: in route-3
   by up to 42 ps on an SRAM input and by -69.7 ps on the tracker's
   `row_ahead` paths, which the third round's Vt swaps took back. In route-6
   the second round's route moved setup at SS from +8.6 to +7.4 ps and hold
-  at FF from +4.1 to +6.3 ps, and the third round had nothing to do. No
+  at FF from +4.1 to +6.3 ps; in route-7 the port-register round's route of
+  113 neighbour nets moved setup at SS from +7.4 to -0.3 ps, which the third
+  round's Vt swaps (14 cells) took to +9.6 ps. No
   margin that a repair can reach bounds that movement. doc/plan.rst
   (Closure ECO) derives each round's margins from route-3's measurements.
 - An incremental detailed route can stop with DRT-1231 (a pin without access
   point) on pins of unchanged cells far from any change, as in route-3 and
-  route-4 (runs/route-4.rst); route-6's did not. The cause is not proven.
+  route-4 (runs/route-4.rst); route-6's and route-7's did not. The cause is not proven.
   The ECO route handles it as a scripted step: scripts/drt_access_pins.py
   takes the pins' instances from the router's log and the route is tried
   again with their nets routed from scratch, up to four tries; no instance
@@ -192,11 +197,11 @@ Open items and known weaknesses:
   it within its minute.
 - The lane's power saturation cannot be reached from legal inputs and is
   excluded from coverage with that bound (signoff/bpa.common.toml).
-- The nine bench runs took 86 s together in signoff-7 and 94 s in
-  signoff-vt-4, where the two sign-off runs shared the machine, against the
+- The nine bench runs took 85 s together in signoff-8 and 91 s in
+  signoff-vt-5, where the two sign-off runs shared the machine, against the
   40 s over which sign-off notes that gatesim and mutants slow down.
 - After the Vt recovery the worst slew at SS is 0.319 ns against the
-  0.32 ns limit (signoff-vt-4, `g_table[3].slot[10]/SI`): it passes by 1 ps.
+  0.32 ns limit (signoff-vt-5, `g_table[3].slot[10]/SI`): it passes by 1 ps.
 - The four-state check runs on the RTL as yosys writes it out, because Icarus
   cannot read the RTL's packed structure patterns. The ring's configuration
   and counter handshakes have no reset, so the check sets their ten flops to 0
@@ -210,8 +215,8 @@ Open items and known weaknesses:
   stage, so any change to it rebuilds from synthesis. A change that is
   undone again also redoes its stage, since the stamp's date moved twice.
   Even a dry run (`make -n`) rewrites a changed stamp.
-- This layout was built once, in two runs on one build folder (route-5 and
-  route-6). That a rebuild repeats rests on route-4, whose stages up to the
+- This layout was built once, in three runs on one build folder (route-5,
+  route-6 and route-7). That a rebuild repeats rests on route-4, whose stages up to the
   second ECO repair gave route-3's figures exactly.
 
 ## Hand-off
@@ -221,17 +226,17 @@ Open items and known weaknesses:
 `build/handoff/bpa/`), and `make handoff-check` reads it back.
 doc/integration.rst describes each file, how it was written and how a parent
 must use it, and `make integration-figures` recomputes its layout figures
-from a set. Sizes are those of handoff-2.
+from a set. Sizes are those of handoff-3.
 
 | file | contents | bytes |
 |---|---|---|
-| bpa.gds | layout, SRAMs as empty cells | 152,883,170 |
+| bpa.gds | layout, SRAMs as empty cells | 152,878,376 |
 | bpa.lef | abstract: outline, pins on M4 and M5, M8 and M9 supply straps | 59,869 |
 | bpa_slow.lib, bpa_fast.lib | timing models at SS and FF, each written with one corner loaded and no port driver | 300,933 and 300,226 |
-| bpa.v | netlist without physical-only cells | 14,067,766 |
-| bpa_slow.spef, bpa_fast.spef | parasitics of each corner's session | 185,179,820 each |
-| bpa_func_slow.sdc, bpa_func_fast.sdc, bpa_shift_slow.sdc, bpa_shift_fast.sdc | each mode's constraints with the port budgets the block was closed to, resolved at each corner | 158,459 to 162,007 |
-| Vt mix report | `make vt-report` | runs/vt-report-2.txt |
+| bpa.v | netlist without physical-only cells | 14,068,263 |
+| bpa_slow.spef, bpa_fast.spef | parasitics of each corner's session | 185,177,109 each |
+| bpa_func_slow.sdc, bpa_func_fast.sdc, bpa_shift_slow.sdc, bpa_shift_fast.sdc | each mode's constraints with the port budgets the block was closed to, resolved at each corner | 161,187 to 164,735 |
+| Vt mix report | `make vt-report` | runs/vt-report-3.txt |
 
 ## Tools
 
@@ -328,11 +333,10 @@ Latency, ingest rate and report interval are measured by the sign-off's goals
 from the bench's figures, so they have no own script. `make signoff` rebuilds
 what changed in the flow (from an empty folder, all of it), runs both sign-off runs (`signoff/bpa.toml` and,
 for the Vt recovery, `signoff/bpa_vt.toml`) and every own check, and fails if
-any step fails. In the `make signoff` of route-6
-(`build/checks/signoff_steps/summary.txt`) every step passed except
-`clock-check-final`, which failed on one port register at SS (see Status):
+any step fails. In the `make signoff` of route-7
+(`build/checks/signoff_steps/summary.txt`) every step passed:
 `scan-sim` (16 chains, 14,000 flops of the routed netlist), `scan-sim-test`,
-`clock-check-test`, `xprop`, `xprop-test`, `utilization-check` (59.8%),
+`clock-check-final`, `clock-check-test`, `xprop`, `xprop-test`, `utilization-check` (59.8%),
 `utilization-check-test`, `vt-mix-final`, `vt-mix-test`, `vt-report`,
 `vt-recovery-test`, `handoff-check`, `handoff-check-closed` and
 `handoff-check-test`. `drt-access-pins-test` and `stage-stamp-test` run in
