@@ -309,7 +309,10 @@ most of it synthesis and placement. Clean checkouts of 86cb214 and ce862a9
 passed in 33 and 40 minutes alone. A clean checkout of e68b2a8 (the RTL
 of 20ca7b5 with its bench) passed in 55 minutes beside route-5. A clean checkout of 586f612, whose
 later commits change only documents and run records, passed in 47 minutes,
-its first 20 beside route-6's last own checks.
+its first 20 beside route-6's last own checks. A clean checkout of 7282d2e,
+whose later commits change only documents and run records, passed in 47
+minutes (2,796 s), partly beside the `make integration-figures` run of
+figures-3.
 
 ## Own checks
 
